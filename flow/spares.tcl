@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] scan_procs.tcl]
+source [file join [file dirname [info script]] scan_settings.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set flavor _ASAP7_75t_L
+
+# group size
+set group_area 0.0
+foreach {kind cell} $spare_group {
+  set master [$db findMaster $cell$flavor]
+  if {$master eq "NULL"} { error "spares: $cell$flavor is not loaded" }
+  set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lassign [scan_cell_area $block] logic_area
+set wanted [expr {max(1, round($spare_area_share * $logic_area / $group_area))}]
+
+# keep-outs: macros with their halo, and blockages such as the east column
+set core [$block getCoreArea]
+set halo [expr {round($::macro_halo * $dbu) + 2 * [[$db findMaster SDFHx1$flavor] getHeight]}]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Rows of group sites at one pitch, with each row's free stretches split at
+# the same pitch, so that every channel gets a column of groups however narrow.
+proc spare_sites {core obstacles pitch least} {
+  set sites {}
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
+    set free [list [list [$core xMin] [$core xMax]]]
+    foreach box $obstacles {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y0 || $y > $y1} continue
+      set cut {}
+      foreach span $free {
+        lassign $span a b
+        if {$x0 > $a} { lappend cut [list $a [expr {min($b, $x0)}]] }
+        if {$x1 < $b} { lappend cut [list [expr {max($a, $x1)}] $b] }
+      }
+      set free $cut
+    }
+    foreach span $free {
+      lassign $span a b
+      if {$b - $a < $least} continue
+      set count [expr {max(1, round(($b - $a) / $pitch))}]
+      for {set k 0} {$k < $count} {incr k} {
+        lappend sites [list [expr {round($a + ($k + 0.5) * ($b - $a) / $count)}] [expr {round($y)}]]
+      }
+    }
+  }
+  return $sites
+}
+
+set least [expr {6 * $dbu}]
+set low [expr {2.0 * $dbu}]
+set high [expr {double([$core dx] + [$core dy])}]
+for {set step 0} {$step < 40} {incr step} {
+  set pitch [expr {($low + $high) / 2}]
+  if {[llength [spare_sites $core $obstacles $pitch $least]] > $wanted} { set low $pitch } else { set high $pitch }
+}
+set sites [spare_sites $core $obstacles $high $least]
+set more [spare_sites $core $obstacles $low $least]
+if {[llength $more] - $wanted < $wanted - [llength $sites]} { set sites $more }
+if {[llength $sites] == 0} { error "spares: no room for a group in the core" }
+
+# one group beside the grant logic
+set grant_x 0.0
+set grant_y 0.0
+set grant_count 0
+foreach inst [$block getInsts] {
+  if {[string first u_grant [$inst getName]] < 0} continue
+  lassign [$inst getLocation] x y
+  set grant_x [expr {$grant_x + $x}]
+  set grant_y [expr {$grant_y + $y}]
+  incr grant_count
+}
+if {$grant_count == 0} { error "spares: no instance of u_grant to place a group beside" }
+set grant [list [expr {round($grant_x / $grant_count)}] [expr {round($grant_y / $grant_count)}]]
+set nearest 0
+set best Inf
+for {set i 0} {$i < [llength $sites]} {incr i} {
+  lassign [lindex $sites $i] x y
+  set distance [expr {abs($x - [lindex $grant 0]) + abs($y - [lindex $grant 1])}]
+  if {$distance < $best} { set best $distance; set nearest $i }
+}
+set sites [lreplace $sites $nearest $nearest]
+set groups [list [list spare_grant {*}$grant]]
+set index 0
+foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
+  lappend groups [list [format spare_g%03d $index] {*}$site]
+  incr index
+}
+
+# build the groups
+set clock [[$block findBTerm clk] getNet]
+set scan_en [[$block findBTerm scan_en] getNet]
+set row_height [[$db findMaster SDFHx1$flavor] getHeight]
+set spare_cells {}
+foreach group $groups {
+  lassign $group prefix x y
+  set low_net [odb::dbNet_create $block ${prefix}_lo]
+  set high_net [odb::dbNet_create $block ${prefix}_hi]
+  set offset {0 0}
+  foreach {kind cell} $spare_group {
+    set master [$db findMaster $cell$flavor]
+    set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+    lappend spare_cells $inst
+    set row [expr {[string match SDF* $cell] ? 0 : 1}]
+    $inst setLocation [expr {$x + [lindex $offset $row]}] [expr {$y + $row * $row_height}]
+    $inst setPlacementStatus PLACED
+    lset offset $row [expr {[lindex $offset $row] + [$master getWidth]}]
+    switch -glob $cell {
+      TIELO* { [$inst findITerm L] connect $low_net }
+      TIEHI* { [$inst findITerm H] connect $high_net }
+      SDF* {
+        [$inst findITerm D] connect $low_net
+        [$inst findITerm CLK] connect $clock
+        [$inst findITerm SE] connect $scan_en
+      }
+      default {
+        # inputs of NOR, OAI and INV go high, the rest low
+        set tie [expr {[regexp {^(NOR|OAI|INV)} $cell] ? $high_net : $low_net}]
+        foreach iterm [scan_signal_inputs $inst] { $iterm connect $tie }
+      }
+    }
+    if {![string match SDF* $cell]} { $inst setDoNotTouch 1 }
+  }
+  $low_net setDoNotTouch 1
+  $high_net setDoNotTouch 1
+}
+global_connect
+
+lassign [scan_cell_area $block] logic_area spare_area
+puts [format "spares: %d groups of %d cells, %.1f um2, %.2f%% of %.1f um2 of logic" \
+  [llength $groups] [expr {[llength $spare_group] / 2}] $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area]
+
+# spare map, before legalization moves each cell by a few sites
+file mkdir $scan_report_dir
+set map [open [file join $scan_report_dir spares.csv] w]
+puts $map "name,master,x,y"
+foreach inst $spare_cells {
+  lassign [$inst getLocation] x y
+  puts $map [format "%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $map
