@@ -91,6 +91,7 @@ module plu_ctrl (
     .clear_write      (clear_write),
     .request          (request),
     .acknowledge      (acknowledge),
+    .received_valid   (mode_received_valid),
     .held_mode        (held_mode),
     .held_clear       (held_clear),
     .snapshot_vectors (snapshot_vectors),

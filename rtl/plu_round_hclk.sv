@@ -6,6 +6,7 @@ module plu_round_hclk (
   input  logic        clear_write,
   output logic        request,
   input  logic        acknowledge,
+  input  logic        received_valid,
   output logic [2:0]  held_mode,
   output logic        held_clear,
   input  logic [31:0] snapshot_vectors,
@@ -24,6 +25,7 @@ module plu_round_hclk (
 );
 
   logic       acknowledge_sync;
+  logic       received_valid_sync;
   logic [1:0] quiet_count;
   logic       settled;
   logic       launch;
@@ -31,7 +33,6 @@ module plu_round_hclk (
   logic       clear_pending;
   logic       mode_sent;
   logic       snapshot_fresh;
-  logic       busy;
   logic       captured_open;
   logic       mode_in_use;
 
@@ -39,6 +40,13 @@ module plu_round_hclk (
     .clk (hclk),
     .d   (acknowledge),
     .q   (acknowledge_sync)
+  );
+
+  // clk side in reset, or not yet reached by a round since
+  plu_sync u_received_valid_sync (
+    .clk (hclk),
+    .d   (received_valid),
+    .q   (received_valid_sync)
   );
 
   // wait after reset
@@ -94,7 +102,7 @@ module plu_round_hclk (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       mode_sent <= 1'b0;
-    end else if (mode_write) begin
+    end else if (mode_write || !received_valid_sync) begin
       mode_sent <= 1'b0;
     end else if (launch) begin
       mode_sent <= 1'b1;
@@ -129,20 +137,17 @@ module plu_round_hclk (
     end
   end
 
-  // mode busy
+  // MODE_BUSY, also set while the clk side is in reset
   assign mode_in_use = snapshot_valid && captured_open && (applied_mode == mode);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      busy <= 1'b1;
-    end else if (mode_write) begin
-      busy <= 1'b1;
+      mode_busy <= 1'b1;
+    end else if (mode_write || !received_valid_sync) begin
+      mode_busy <= 1'b1;
     end else if (snapshot_fresh && mode_in_use) begin
-      busy <= 1'b0;
+      mode_busy <= 1'b0;
     end
   end
-
-  // a clk-side reset alone closes the ports without a MODE write
-  assign mode_busy = busy || !mode_in_use;
 
 endmodule
