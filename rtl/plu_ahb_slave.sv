@@ -87,9 +87,8 @@ module plu_ahb_slave (
   end
 
   // read mux
-  // A read whose address phase is the data phase of a MODE write sees the
-  // written value and MODE_BUSY already set, because hrdata is registered
-  // before the register takes the write.
+  // hrdata is registered before MODE takes a write, so a read in the data
+  // phase of a MODE write takes hwdata and MODE_BUSY set from that write
   assign mode_read = mode_write ? hwdata[2:0] : mode;
 
   always_comb begin

@@ -36,9 +36,8 @@ module plu_round_clk (
   );
 
   // handshake delay line
-  // It has no reset, so rounds keep running and the snapshot stays fresh
-  // while rst_sync_n is low. It settles from the hclk side's reset of
-  // the request, because the acknowledge is the request delayed.
+  // no reset, so rounds and snapshots go on while rst_sync_n is low and
+  // the line settles from the hclk-side reset of the request it delays
   always_ff @(posedge clk) begin
     request_seen <= request_sync;
     request_cleared <= request_seen;

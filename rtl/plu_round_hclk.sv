@@ -50,9 +50,9 @@ module plu_round_hclk (
   );
 
   // wait after reset
-  // An acknowledge for a request cut short by hresetn can still arrive up
-  // to three cycles after the reset edge, so the first round waits for
-  // four quiet cycles instead of taking that acknowledge as its own.
+  // the acknowledge of a request cut short by hresetn can reach
+  // acknowledge_sync up to four cycles after the reset edge, so the first
+  // round waits for four cycles of it low rather than take it as its own
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       quiet_count <= 2'd0;
