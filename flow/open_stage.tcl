@@ -1,0 +1,149 @@
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set platform $platform_dir
+set pnr_dir $::env(PNR_DIR)
+set func_sdc $::env(FUNC_SDC)
+
+# technology, cells and macro views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+
+# slow, typical and fast corners
+define_corners ss tt ff
+foreach {corner tag} {ss SS tt TT ff FF} {
+  foreach flavour $vt_flavours {
+    foreach group $liberty_groups {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*]] 0]
+    }
+  }
+  # the SRAM has a typical view only, derated in the constraints
+  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+}
+source $platform/liberty_suppressions.tcl
+
+proc open_stage {odb clock_tree_built} {
+  read_db $odb
+  set ::clock_tree_built $clock_tree_built
+  read_sdc $::func_sdc
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform/setRC.tcl
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+
+  # clock wires run on M5 and above, so the platform's clock estimate is far too resistive
+  set_wire_rc -clock -layer M5
+
+  # hold repair may use the HB delay cells, which the platform bars only to ease congestion
+  set_dont_use $::dont_use_cells
+  unset_dont_use {HB*}
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc clock_sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return {} }
+  list $early $late
+}
+
+proc note {text} {
+  puts $text
+  set channel [open $::report_file a]
+  puts $channel $text
+  close $channel
+}
+
+proc report_clock_insertion {clock} {
+  set sinks [clock_sinks $clock]
+  note "clock $clock at [llength $sinks] register clock pins (ps, derates included)"
+  note [format "%-6s %10s %10s %10s" corner earliest latest spread]
+  foreach corner {ss tt ff} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $sinks {
+      lassign [clock_arrival $pin $corner $clock] early late
+      if {$early eq ""} continue
+      set earliest [expr {min($earliest, $early)}]
+      set latest [expr {max($latest, $late)}]
+    }
+    note [format "%-6s %10.1f %10.1f %10.1f" $corner $earliest $latest [expr {$latest - $earliest}]]
+  }
+}
+
+proc report_slack {stage} {
+  note [format "%s: setup at ss %.1f ps (tns %.1f), hold at ff %.1f ps (tns %.1f)" $stage \
+    [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
+    [worst_slack -min -scene ff] [total_negative_slack -min -scene ff]]
+}
+
+proc report_sram_clocks {launch} {
+  note "SRAM clock against its launch registers' mean arrival at ff (ps)"
+  note [format "%-24s %10s %10s %10s %10s" SRAM clock launch offset "hold slack"]
+  dict for {name launch_arrival} $launch {
+    lassign [clock_arrival [get_pins $name/clk] ff clk] early late
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold} { set hold $slack }
+    }
+    note [format "%-24s %10.1f %10.1f %10.1f %10.1f" $name $late $launch_arrival [expr {$launch_arrival - $late}] $hold]
+  }
+}
+
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+proc count_markers {file} {
+  if {![file exists $file]} { return 0 }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc report_flavours {} {
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+      incr total
+    }
+  }
+  set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+  note [format "cells by threshold: %s, SLVT share %.1f%%" $counts [expr {100.0 * $slvt / max($total, 1)}]]
+}
+
+proc save_stage {name} {
+  write_db $::pnr_dir/$name.odb
+  write_def $::pnr_dir/$name.def
+  write_verilog $::pnr_dir/$name.v
+  write_sdc $::pnr_dir/$name.sdc
+}
+
+# extraction drops the router's patches, so it comes after save_stage
+proc extract_stage {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::pnr_dir/$name.spef
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::pnr_dir/$name.spef
+  }
+}
