@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] open_stage.tcl]
+set report_file $pnr_dir/5_route.rpt
+close [open $report_file w]
+open_stage $pnr_dir/4_cts.odb 1
+
+# trunk nets stay on M5 to M7
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend trunk_nets [$net getName] }
+}
+set_net_routing -layers M5-M7 [get_nets $trunk_nets]
+
+# global route
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $pnr_dir/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+report_clock_insertion clk
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "repaired on global routes"
+report_design_area
+write_db $pnr_dir/5_1_global.odb
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} { exit }
+
+# detailed route
+detailed_route -output_drc $pnr_dir/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+run_hook POST_DETAIL_ROUTE_TCL
+detailed_route -check_only -output_drc $pnr_dir/5_route_drc.rpt
+note "detailed route: [count_markers $pnr_dir/5_route_drc.rpt] violations"
+note "antennas: [check_antennas -report_file $pnr_dir/5_route_antenna.rpt] violations"
+
+save_stage 5_route
+
+# extracted timing
+extract_stage 5_route
+report_slack "detailed route, extracted"
+report_clock_insertion clk
