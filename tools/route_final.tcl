@@ -1,0 +1,1 @@
+note "check_wiring: [check_wiring] faults"
