@@ -113,7 +113,7 @@ Placed design check
 
 .. code-block:: sh
 
-   CHECK_DESIGN=build/place/results/3_place.def openroad -exit flow/check_floorplan.tcl
+   CHECK_DESIGN=build/pnr/3_place.def openroad -exit flow/check_floorplan.tcl
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ Placed design check
    * - macro_field
      - ``macro_rows`` times ``macro_columns`` macros are fixed, flush with the core's south-west corner
    * - macro_halo
-     - every macro has a halo of ``macro_halo`` or more and no row enters it
+     - no row comes within ``macro_halo`` of a macro, and a macro halo, where set, is as wide
    * - macro_orientation
      - the west macro of each pair is mirrored (MY), the east one is not (R0), and the channel between them is ``channel_min_width`` or wider
    * - pin_sides
@@ -145,4 +145,11 @@ Placed design check
    * - spares
      - spare area is 2% of the logic area within 0.2 points, and ``spare_grant`` lies within 10 um of the grant logic's centre
 
-``tests/floorplan_check/run.sh`` runs the check on a placed DEF (``PLACED_DEF``) and on four copies, each with one fault: a north pin moved to the south edge, a west macro unmirrored, one ``SI`` disconnected and the spares renamed. It passes when each fault fails its own check, which passed on the placed design, and the check exits with 1.
+``tests/floorplan_check/run.sh`` runs the check on a placed DEF (``PLACED_DEF``, by default ``3_place.def`` in ``PNR_DIR``) and on four copies, each with one fault: a north pin moved to the south edge, a west macro unmirrored, one ``SI`` disconnected and the spares renamed. It passes when each fault fails its own check, which passed on the placed design, and the check exits with 1.
+
+Shift simulation
+----------------
+
+``tb/scan_shift_tb.sv`` shifts pseudo-random bits through all sixteen chains of a layout netlist at once, with ``scan_en`` high and both clocks at 10 ns in phase. It reads the chain lengths from ``build/scan/chains.txt`` (plusarg ``chains``). Before every rising edge it compares each ``scan_out[i]`` with the bit that entered L clocks earlier, inverted L times. A chain passes when all of at least 64 such bits match, and an unknown value counts as a mismatch. The testbench ends with one line per chain and a count of chains passed and failed.
+
+``make scan-shift`` runs it on the routed netlist (``6_final.v`` in ``PNR_DIR``, or ``SCAN_NETLIST``) with the kit's cell models. ``make scan-shift-selftest`` also runs it with chain 0 listed one flip-flop short and expects that run to fail. The commands are in ``tools/scan.mk``.

@@ -82,14 +82,18 @@ check macro_field {
     "[llength $macros] of $wanted macros fixed[expr {$flush ? {, flush with the core's south and west edges} : {, not flush with the core's corner}}][expr {$bad eq {} ? {} : ", loose: [join $bad {, }]"}]"
 }
 
+# The keep-out is the halo where the macro has one, else the rows cut around it.
 check macro_halo {
   set halo [expr {round($macro_halo * $dbu)}]
   set bad {}
+  set with_halo 0
   foreach inst $macros {
     set box [$inst getHalo]
-    if {$box eq "NULL" || [$box xMin] < $halo || [$box yMin] < $halo || [$box xMax] < $halo || [$box yMax] < $halo} {
-      lappend bad "[$inst getName] has no halo of $macro_halo um"
-      continue
+    if {$box ne "NULL"} {
+      if {[$box xMin] < $halo || [$box yMin] < $halo || [$box xMax] < $halo || [$box yMax] < $halo} {
+        lappend bad "[$inst getName] has a halo under $macro_halo um"
+      }
+      incr with_halo
     }
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $halo + 1}]
@@ -104,7 +108,7 @@ check macro_halo {
       }
     }
   }
-  report macro_halo [expr {$bad eq {}}] [expr {$bad eq {} ? "[llength $macros] macros with a $macro_halo um halo and no rows inside it" : [join [lrange $bad 0 3] {; }]}]
+  report macro_halo [expr {$bad eq {} && [llength $macros] > 0}] [expr {$bad eq {} ? "[llength $macros] macros kept $macro_halo um clear of rows, $with_halo with a halo" : [join [lrange $bad 0 3] {; }]}]
 }
 
 # Pins face the channel: the left macro of a pair is mirrored about the Y

@@ -6,7 +6,9 @@ import sys
 def move_pin_south(text, pin="lookup_valid"):
     start = text.index(f"- {pin} + NET")
     end = text.index(";", start)
-    block = re.sub(r"PLACED \( (-?\d+) -?\d+ \) \w+", r"PLACED ( \1 0 ) N", text[start:end])
+    block = text[start:end]
+    low = -int(re.search(r"LAYER \S+ \( -?\d+ (-?\d+) \)", block).group(1))
+    block = re.sub(r"(PLACED|FIXED) \( (-?\d+) -?\d+ \) \w+", rf"\1 ( \2 {low} ) N", block)
     return text[:start] + block + text[end:]
 
 

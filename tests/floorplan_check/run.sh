@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-placed=${PLACED_DEF:-$root/build/place/results/3_place.def}
+placed=${PLACED_DEF:-${PNR_DIR:-$root/build/pnr}/3_place.def}
 work=${WORK_DIR:-$root/build/scan/floorplan_check}
 checker=${CHECKER:-openroad}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
