@@ -27,7 +27,7 @@ The scripts run inside the layout stages, on the design those stages hold.
      - ``flow/check_floorplan.tcl``
      - checks the placed design against the floorplan and scan targets
 
-Spares come before stitching so that their flip-flops are stitched with the rest. Both placement scripts leave new cells at their planned places, and the detailed placement that follows in the stage legalizes them. Shared procedures are in ``flow/scan_procs.tcl`` and the scan and spare targets in ``flow/scan_settings.tcl``. The chain count is ``scan_chain_count`` of ``flow/settings.tcl``.
+Spares come before stitching so that their flip-flops are stitched with the rest. If the stage sources the stitch first, the stitch adds the spares itself, and the later call of ``flow/spares.tcl`` finds them in place and does nothing. Both placement scripts leave new cells at their planned places, and the detailed placement that follows in the stage legalizes them. Shared procedures are in ``flow/scan_procs.tcl`` and the scan and spare targets in ``flow/scan_settings.tcl``. The chain count is ``scan_chain_count`` of ``flow/settings.tcl``.
 
 Scan flip-flops
 ---------------
@@ -67,7 +67,7 @@ Within a clock, the flip-flops are ordered along a Hilbert curve over their boun
 
 ``QN`` of each flip-flop drives ``SI`` of the next, so every stage inverts. With ``scan_en`` high, a bit b shifted in from ``scan_in[i]`` is held as b inverted k times in the flip-flop at position k (k = 0 next to ``scan_in``), counting the stored value as the complement of ``QN``. It leaves at ``scan_out[i]`` after L clocks in a chain of length L, inverted L times.
 
-The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. Later repair steps may resize these buffers or add more.
+The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It also removes any buffers that timing-driven placement put on ``scan_en``, and then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. Later repair steps may resize these buffers or add more.
 
 The stitch writes the chain listing that the shift simulation reads.
 
@@ -102,7 +102,7 @@ Spare cells take 2% of the logic cell area, which counts every standard cell but
    * - ``TIELOx1``, ``TIEHIx1``
      - drive the inputs of their group
 
-The groups lie on an even grid over the standard-cell area, which is the north band, the channels and the east column above the macro field. Rows of groups are one pitch apart, and each free stretch of a row gets groups at the same pitch, at least one however narrow, so every channel holds a column of groups. The pitch is chosen so that the group count is nearest to 2%. The grid point nearest to the centre of the grant logic (instances named ``u_grant``) is moved onto it, and that group is named ``spare_grant``. The others are ``spare_g000`` and up, counted from the south-west.
+The groups lie on an even grid over the standard-cell area, which is the north band, the channels and the east column above the macro field. Rows of groups are one pitch apart, and each free stretch of a row gets groups at the same pitch, at least one however narrow, so every channel holds a column of groups. The pitch is the largest that still gives the group count that 2% needs, and surplus sites are dropped at even steps to reach that count exactly. The grid point nearest to the centre of the grant logic (instances named ``u_grant``) is moved onto it, and that group is named ``spare_grant``. The others are ``spare_g000`` and up, counted from the south-west.
 
 The gates, ties and tie nets are marked dont_touch so that repair leaves them. The spare flip-flops are not, because the clock tree builder stops on a dont_touch sink. They are connected to the ``clk`` port and the tree builder puts them on a leaf near by.
 

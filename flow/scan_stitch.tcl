@@ -6,6 +6,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::scan_chain_count
 
+# spare flops must be on the chains, so their groups come first
+if {[$block findInst spare_grant_flop0] eq "NULL"} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # scan flops by clock
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -125,10 +130,45 @@ foreach chain $chains {
   if {$old ne "NULL"} { scan_clear_net $old }
 }
 
-# scan enable tree, each buffer driving a run of the Hilbert curve
+# Timing-driven placement may already have buffered scan_en. Those buffers
+# are taken out, so that the tree below is the whole of it.
 set scan_en [[$block findBTerm scan_en] getNet]
+set loads {}
+set emptied {}
+set queue [list [list $scan_en 0]]
+while {$queue ne {}} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[regexp {^(BUF|INV|HB)} $master] && [llength $output] == 1} {
+      set next [[lindex $output 0] getNet]
+      if {$next ne "NULL"} { lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]] }
+      $iterm disconnect
+      [lindex $output 0] disconnect
+      odb::dbInst_destroy $inst
+      if {$next ne "NULL"} { lappend emptied $next }
+    } else {
+      if {$inverted} { error "scan stitch: [$inst getName] gets scan_en inverted" }
+      lappend loads $iterm
+    }
+  }
+}
+foreach iterm $loads {
+  if {[$iterm getNet] ne $scan_en} {
+    $iterm disconnect
+    $iterm connect $scan_en
+  }
+}
+foreach net $emptied {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+# scan enable tree, each buffer driving a run of the Hilbert curve
 set buffer [$db findMaster ${scan_en_buffer}_ASAP7_75t_L]
-set loads [lmap iterm [$scan_en getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set level 0
 while {[llength $loads] > $scan_en_fanout} {
   set order [scan_hilbert [lmap iterm $loads {list $iterm {*}[scan_center [$iterm getInst]]}]]

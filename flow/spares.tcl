@@ -6,6 +6,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set flavor _ASAP7_75t_L
 
+# the stitch adds the spares itself when it comes first
+if {[$block findInst spare_grant_flop0] ne "NULL"} {
+  puts "spares: already in place"
+  return
+}
+
 # group size
 set group_area 0.0
 foreach {kind cell} $spare_group {
@@ -66,9 +72,18 @@ for {set step 0} {$step < 40} {incr step} {
   set pitch [expr {($low + $high) / 2}]
   if {[llength [spare_sites $core $obstacles $pitch $least]] > $wanted} { set low $pitch } else { set high $pitch }
 }
-set sites [spare_sites $core $obstacles $high $least]
-set more [spare_sites $core $obstacles $low $least]
-if {[llength $more] - $wanted < $wanted - [llength $sites]} { set sites $more }
+
+# The finer grid holds a few sites too many, because a row adds many at
+# once. Sites are dropped at even steps along it to reach the count exactly.
+set sites [spare_sites $core $obstacles $low $least]
+set extra [expr {[llength $sites] - $wanted}]
+if {$extra > 0} {
+  set step [expr {double([llength $sites]) / $extra}]
+  for {set k [expr {$extra - 1}]} {$k >= 0} {incr k -1} {
+    set drop [expr {int(($k + 0.5) * $step)}]
+    set sites [lreplace $sites $drop $drop]
+  }
+}
 if {[llength $sites] == 0} { error "spares: no room for a group in the core" }
 
 # one group beside the grant logic
