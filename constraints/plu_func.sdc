@@ -1,0 +1,43 @@
+# clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# functional mode
+# scan_en is low in functional operation, so the scan muxes and the clock gates' test enables stay off
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] plu_common.sdc]
+
+# lookup request and result
+set lookup_inputs [get_ports {lookup_valid lookup_mask[*] lookup_index[*]}]
+set_input_delay {*}$core -max 380 $lookup_inputs
+set_input_delay {*}$core -min 0 $lookup_inputs
+# table_ready gets the 330 ps of lookup_ready, because the DMA samples it in the same way as the core samples lookup_ready
+set core_outputs [get_ports {result_valid result_data[*] table_ready}]
+set_output_delay {*}$core -max 330 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+# A1 adds a gate to lookup_ready and may not resize a cell, so A0 keeps 60 ps of this path in reserve. A1's timing sets lookup_ready_reserve to 0.
+if {![info exists lookup_ready_reserve]} {
+  set lookup_ready_reserve 60
+}
+set_output_delay {*}$core -max [expr {330 + $lookup_ready_reserve}] [get_ports lookup_ready]
+set_output_delay {*}$core -min 0 [get_ports lookup_ready]
+
+# table write
+set table_inputs [get_ports {table_valid table_addr[*] table_data[*]}]
+set_input_delay {*}$core -max 470 $table_inputs
+set_input_delay {*}$core -min 0 $table_inputs
+
+# register slave
+# hresetn is released synchronously to hclk by the system, so it is timed as an AHB input
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
