@@ -67,7 +67,7 @@ Within a clock, the flip-flops are ordered along a Hilbert curve over their boun
 
 ``QN`` of each flip-flop drives ``SI`` of the next, so every stage inverts. With ``scan_en`` high, a bit b shifted in from ``scan_in[i]`` is held as b inverted k times in the flip-flop at position k (k = 0 next to ``scan_in``), counting the stored value as the complement of ``QN``. It leaves at ``scan_out[i]`` after L clocks in a chain of length L, inverted L times.
 
-The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It also removes any buffers that timing-driven placement put on ``scan_en``, and then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. Later repair steps may resize these buffers or add more.
+The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It also removes any buffers that timing-driven placement put on ``scan_en``, and then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. The tree, its nets and the ``scan_en`` net are dont_touch. Without that, area recovery in timing repair merged its clusters into chains of up to five buffers with 52 pins a net.
 
 The stitch writes the chain listing that the shift simulation reads.
 

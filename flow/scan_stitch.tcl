@@ -167,9 +167,12 @@ foreach net $emptied {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }
 
-# scan enable tree, each buffer driving a run of the Hilbert curve
+# Each buffer of the scan enable tree drives a run of the Hilbert curve. The
+# tree is dont_touch, because area recovery in timing repair otherwise merged
+# its clusters into chains five buffers deep with up to 52 pins a net.
 set buffer [$db findMaster ${scan_en_buffer}_ASAP7_75t_L]
 set level 0
+set tree {}
 while {[llength $loads] > $scan_en_fanout} {
   set order [scan_hilbert [lmap iterm $loads {list $iterm {*}[scan_center [$iterm getInst]]}]]
   set drivers {}
@@ -192,10 +195,12 @@ while {[llength $loads] > $scan_en_fanout} {
     [$inst findITerm Y] connect $net
     [$inst findITerm A] connect $scan_en
     lappend drivers [$inst findITerm A]
+    lappend tree $inst $net
   }
   set loads $drivers
   incr level
 }
+foreach object [concat $tree $scan_en] { $object setDoNotTouch 1 }
 global_connect
 
 # chain listing for the shift simulation
