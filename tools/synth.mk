@@ -19,7 +19,7 @@ cell_libs       = $(foreach group,INVBUF_$(1)_SS_nldm_220122 SIMPLE_$(1)_SS_nldm
 SYNTH_LIBS     := $(call cell_libs,LVT) $(call cell_libs,SLVT) \
                   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_NLDM)/fakeram_256x64.lib
 
-SYNTH_INPUTS    = $(SYNTH_DESIGN) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+SYNTH_INPUTS    = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -29,7 +29,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(SYNTH_TOP)" -a -n "$(RTL_FILES)" -a -n "$(SYNTH_SDC)" \
 	  || { echo "$(SYNTH_DESIGN) names no top, RTL files or constraints"; exit 1; }
-	@{ sha256sum $(SYNTH_INPUTS) && $(SYNTH) --version && echo $(SYNTH_LIBS); } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) && $(SYNTH) --version && echo $(SYNTH_TOP) $(RTL_INCLUDES) $(SYNTH_SDC) $(SYNTH_LIBS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256

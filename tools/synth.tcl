@@ -28,7 +28,7 @@ set_timing_derate -late 1.10
 set instantiated [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 set_dont_touch $instantiated
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # reports
 report_results > $out_dir/$top.results.rpt
