@@ -1,0 +1,57 @@
+set design_name plu
+set platform_dir $::env(PLATFORM_DIR)
+
+# libraries
+set base_vt L
+set vt_flavours {L SL}
+set liberty_groups {AO INVBUF OA SEQ SIMPLE}
+set macro_master fakeram_256x64
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set slvt_share_limit 0.32
+
+# outline
+set core_utilization 0.46
+set aspect_ratio 1.2
+set site_name asap7sc7p5t
+
+# Die margin of 8 rows, a whole number of M4 tracks as well, so that the
+# macro pins sit on tracks when the macros are flush with the core edge.
+set die_margin 2.16
+
+# macro field
+set macro_rows 2
+set macro_columns 8
+set macro_halo 1.0
+set channel_min_width 13.0
+
+# The east column holds the clock trunk and the 35 south pins. 8 um fits the
+# pins at two M5 tracks apart and a trunk buffer with its wires, and leaves the
+# channels 13.8 um wide at the outline of the first synthesis.
+set east_column_width 8.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_$base_vt
+set tap_distance 25
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 3.0}
+set strap_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
+set strap_m9 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# pins
+set north_pin_layer M5
+set south_pin_layer M5
+set west_pin_layer M4
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.60
+set scan_chain_count 16
