@@ -1,0 +1,24 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/report.tcl
+
+source $flow_dir/libraries.tcl
+read_db $::env(PNR_DIR)/2_place_global.odb
+source $flow_dir/timing.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+report_named_paths 3_place
+write_db $::env(PNR_DIR)/3_place.odb
+write_def $::env(PNR_DIR)/3_place.def
+write_verilog $::env(PNR_DIR)/3_place.v
