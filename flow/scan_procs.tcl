@@ -63,7 +63,7 @@ proc scan_is_synchronizer {inst} {
   return 0
 }
 
-# logic cells, without taps, fill, macros or spares
+# logic and spare cell area, without taps, fill or macros
 proc scan_cell_area {block} {
   set area 0.0
   set spare 0.0

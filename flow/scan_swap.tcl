@@ -86,8 +86,8 @@ foreach inst $swap {
     [$scan findITerm $pin] connect [[$inst findITerm $pin] getNet]
   }
   [$scan findITerm SE] connect $scan_en
-  # SI rides on D until the chains are stitched; with SE low the flop loads D
-  # either way, and no tie net spans the die during global placement
+  # SI shares the D net until the chains are stitched. The flop then loads D
+  # whatever SE is, and no tie net spans the die during global placement.
   [$scan findITerm SI] connect [[$inst findITerm D] getNet]
   odb::dbInst_destroy $inst
   $scan rename $name
