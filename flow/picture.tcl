@@ -1,0 +1,20 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+read_def $::env(PICTURE_DEF)
+
+# The viewer draws nothing until the console has printed a line.
+puts "picture of $::env(PICTURE_DEF)"
+gui::fit
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M9" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $area -resolution 0.2 $::env(PICTURE_PNG)
