@@ -27,6 +27,9 @@ set_timing_derate -late 1.10
 # the RTL instantiates clock gates, tie cells and the kept gates of the metal-only revision; all stay as written
 set instantiated [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 set_dont_touch $instantiated
+# spare instances have no reader until the metal-only revision connects them
+set spares [get_cells -hierarchical *spare*]
+set_dont_touch $spares
 
 synthesize -effort high -stages $out_dir/stages
 
