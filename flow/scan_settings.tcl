@@ -1,4 +1,4 @@
-set scan_report_dir build/scan
+set scan_report_dir [expr {[info exists ::env(SCAN_REPORT_DIR)] ? $::env(SCAN_REPORT_DIR) : "build/scan"}]
 
 # spares
 set spare_area_share 0.02
