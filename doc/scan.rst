@@ -63,13 +63,13 @@ Chains
 
 The clock of each scan flip-flop is traced from its ``CLK`` pin back through buffers, inverters and clock gates to the ``clk`` or ``hclk`` port. Every chain holds flip-flops of one clock only, so no lockup latch is needed. Chains are handed out one at a time to the clock whose chains are then longest, which gives the shortest longest chain that whole single-clock chains allow. Chains of one clock differ in length by one flip-flop at most.
 
-Within a clock, the flip-flops are ordered along a Hilbert curve over their bounding box and cut into runs of equal length. Each run is a chain and stays in a compact region, so a chain of the macro field stays in its channel. Chains are numbered west to east by their centre, matching the order of the ``scan_in`` pins, and each chain starts at its end nearer to ``scan_in[i]``.
+Within a clock, the flip-flops are ordered along a Hilbert curve over their bounding box and cut into runs of equal length. Each run is a chain and stays in a compact region, so a chain of the macro field mostly keeps to one channel. Chains are numbered west to east by their centre, matching the order of the ``scan_in`` pins, and each chain starts at its end nearer to ``scan_in[i]``.
 
 ``QN`` of each flip-flop drives ``SI`` of the next, so every stage inverts. With ``scan_en`` high, a bit b shifted in from ``scan_in[i]`` is held as b inverted k times in the flip-flop at position k (k = 0 next to ``scan_in``), counting the stored value as the complement of ``QN``. It leaves at ``scan_out[i]`` after L clocks in a chain of length L, inverted L times.
 
 The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It also removes any buffers that timing-driven placement put on ``scan_en``, and then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. The tree, its nets and the ``scan_en`` net are dont_touch. Without that, area recovery in timing repair merged its clusters into chains of up to five buffers with 52 pins a net.
 
-The stitch writes the chain listing that the shift simulation reads.
+The stitch writes the chain listing that the shift simulation reads, into ``build/scan`` or the folder named by ``SCAN_REPORT_DIR``. The spare map goes to the same folder.
 
 .. list-table::
    :header-rows: 1
