@@ -9,3 +9,5 @@ THREADS ?= 4
 -include tools/eqcheck.mk
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/pnr_route.mk
+-include tools/scan.mk
