@@ -9,5 +9,4 @@ THREADS ?= 4
 -include tools/eqcheck.mk
 -include tools/sim.mk
 -include tools/pnr.mk
--include tools/pnr_route.mk
 -include tools/scan.mk
