@@ -32,8 +32,10 @@
     "files": ["tb/plu_model.sv", "tb/plu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=modes", "+test=conflicts", "+test=writes", "+test=mode_change",
+                 "+test=ahb", "+test=reset_core", "+test=reset_bus", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/plu_model.sv",
