@@ -34,19 +34,25 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # scan ports
-# a chain stays in one clock domain, so each scan port is timed on the clock of the register that it reaches through buffers; before the chains are stitched nothing is reached and clk is taken
+# a chain stays in one clock domain, so each scan port is timed on the clock of the register that it reaches through buffers and inverters. Before the chains are stitched the ports reach no register and take clk.
 proc chain_clock {port} {
-  set toward [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  set toward [get_property $port direction]
   set away [expr {$toward eq "input" ? "output" : "input"}]
-  set nets [get_nets -quiet [get_name $port]]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  # OpenSTA reaches a port's net through its terminal, synthesis through the pin itself
+  set port_pin [sta::get_port_pin $port]
+  if {[catch {[$port_pin term] net} nets]} {
+    set nets [$port_pin net]
+  }
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next {}
     foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $toward"] {
       set cell [get_cells -of_objects $pin]
       set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
       if {[llength $clock_pins]} {
         set clocks [get_property [lindex $clock_pins 0] clocks]
-        if {[llength $clocks]} { return [get_name [lindex $clocks 0]] }
+        if {[llength $clocks]} {
+          return [get_name [lindex $clocks 0]]
+        }
       }
       set lib_cell [get_property $cell liberty_cell]
       if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
