@@ -39,7 +39,7 @@ report_estimate -path_count 4 > $out_dir/$top.estimate.rpt
 report_checks -path_count 40 -format end > $out_dir/$top.endpoints.rpt
 report_checks -path_count 10 > $out_dir/$top.paths.rpt
 report_cell_usage > $out_dir/$top.usage.rpt
-report_checks -path_count 3 -from [get_cells u_grant.pending*] -to [get_cells u_grant.pending*] > $out_dir/$top.grant.rpt
+report_checks -path_count 3 -from [get_cells u_grant.*] -to [get_cells u_grant.*] > $out_dir/$top.grant.rpt
 report_checks -path_count 3 -to [get_ports lookup_ready] > $out_dir/$top.ready.rpt
 report_checks -path_count 3 -to [get_cells u_xbar.g_lane*.result_q*] > $out_dir/$top.crossbar.rpt
 
