@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. A second review of the plan followed with four more cases (S1 to S4). Each row gives the failing case, its severity, the fix now in the plan and the interface page, and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - 1-copy mode, a vector with lanes 0, 5, 9 and 12 on bank 3 (rows 0 to 3). A registered ready let a conflict-free vector into a queue behind it, and it returned 7 cycles after acceptance (19 with 16 lanes on one bank), against a limit of 6.
+     - high
+     - No queue in front of the active stage. ``lookup_ready`` is high only when the current grant finishes the active vector, so an accepted vector is granted in the next cycle.
+     - bench ``test=conflicts`` (this case, then a conflict-free vector), with the latency assertion on every vector in every run
+   * - DR2
+     - 8-copy mode, lanes 1 and 2 want row 6 of bank position 0, lane 0 takes bank 0 and lane 2 takes bank 2. Lane 1's partner bank already reads its word, yet lane 1 was replayed.
+     - medium
+     - The partner pass also serves a lane whose partner bank was granted in the home pass to the same word.
+     - bench ``test=conflicts``, grant cycles checked against the reference model; pipeline model in ``make model``
+   * - DR3
+     - Two MODE writes in consecutive ``hclk`` cycles changed the register while the first value crossed (torn or lost). ``hresetn`` one cycle after a write did the same. ``rst_n`` alone in 4-copy mode reset the applied mode while MODE still read 4.
+     - high
+     - MODE and CONTROL cross in continuous rounds from a held copy loaded only between rounds. The ``clk`` side applies the received mode whenever it differs from the applied one, after draining, and follows MODE again within one round after either reset.
+     - bench ``test=mode_change``, ``test=reset_bus`` and ``test=reset_core``, each checking the applied mode and a lookup in the first cycle after
+   * - DR4
+     - The slave's own reset synchronizer still held it in reset after ``hresetn`` rose, so the first write completed with OKAY and was lost. AMBA also requires HREADYOUT high during reset.
+     - high
+     - ``hresetn`` is used directly as a timed input, released synchronously by the system. ``hreadyout`` is high with OKAY during reset.
+     - bench ``test=reset_bus`` (a write and a read in the first cycle after ``hresetn`` rises, ``hreadyout`` checked during reset)
+   * - DR5
+     - A gate of A1 in the grant loop or on a queue load enable costs 40 to 60 ps at SS, and A1 may not resize. A gated queue enable lost a vector. The force flag can last less than one ``hclk`` period, so a level synchronizer missed it. A constant STATUS bit has no read mux after synthesis.
+     - medium
+     - No queue, so A1 gates only ``lookup_ready``, whose output path keeps 60 ps of slack in A0. Kept two-input gates with a tied input sit on ``lookup_ready`` and on STATUS bit 1, and a spare synchronizer and a spare group are placed in A0. The write-forced event crosses as a stretched level (see S4).
+     - A0 timing of the ``lookup_ready`` path in the placement run record; the A1 run, its gate count, equivalence proof and base-layer comparison are not yet done
+   * - DR6
+     - With no traffic during reset, a counter's clock-gate enable stayed low, so the counter never took its synchronous reset.
+     - medium
+     - Every clock gate whose registers take a reset has the reset in its enable.
+     - bench ``test=reset_core`` and ``test=ahb`` (every counter read after each reset); four-state reset simulation
+   * - DR7
+     - The grant budget of 820 ps used typical flop figures. At SS the flop takes about 115 ps, leaving 755 ps, and the grant logic plus 80 to 115 ps of wire to a row register in the far southwest channel does not fit.
+     - high
+     - The row, enable and bank-select registers sit beside the grant logic, and the next cycle carries them to the macros.
+     - placed timing at SS of the grant loop and of the row path to the farthest macro, in the placement run record
+   * - DR8
+     - With 4,500 um2 of cells instead of 6,000 the 46% outline is 202.6 um wide, and the macro rows with 18 um channels need 205.8 um.
+     - medium
+     - The channel width follows from the outline, with a floor of 13 um, and the floorplan script fails below it.
+     - floorplan check, seen to fail on a narrow outline; the outline from the first synthesis
+   * - CK1
+     - Risk without a shown failure: insertion from the southeast corner was estimated at 280 to 360 ps at SS against the 350 ps limit.
+     - medium
+     - The trunk branches at the middle of the macro field's north boundary, with SLVT buffers on M5 to M7, and insertion is measured from the first placement on.
+     - insertion estimate in the placement run record
+   * - S1
+     - 8-copy mode, every vector enables lanes 0 and 1 with indexes 0 and 2. The partner pass finishes each vector in one grant cycle, but a ready decoded from home conflicts alone stayed low, so one vector was taken every second cycle.
+     - medium
+     - ``lookup_ready`` is decoded from an all-served signal that covers both passes, and the path to the pin is budgeted with the 60 ps for A1.
+     - bench ``test=conflicts`` (one acceptance per cycle in this case); pipeline model in ``make model``; placed timing of the ``lookup_ready`` path
+   * - S2
+     - After a MODE write the new value waits for the current round, and ``table_ready`` stays high in the old mode. A table word accepted then is written with the old bank map and lost when the mode changes.
+     - medium
+     - STATUS.MODE_BUSY is set by the MODE write and clears only when the ``clk`` side reports that value applied. Software polls it before loading the table.
+     - bench ``test=mode_change``
+   * - S3
+     - After ``rst_n`` alone both ready outputs rose before the programmed mode had returned, so a word written in that window went to the reset mode's bank map.
+     - medium
+     - After ``rst_n``, ``lookup_ready`` and ``table_ready`` stay low until the first MODE value received since the reset has been applied.
+     - bench ``test=reset_core`` (lookup and table write offered in the first cycle after the reset)
+   * - S4
+     - In A1 the write-forced event crossed as a toggle. A reset of either domain alone returned one side's toggle to 0 and set the sticky bit falsely after an odd number of forced writes.
+     - medium
+     - The event crosses as a level that resets to 0 and is high for four ``clk`` cycles per forced write, and it sets the sticky bit directly. Its flops and synchronizer are reserved as spares in A0.
+     - rule in the interface page (Revision A1); the A1 bench case is not yet written, because A1 is not built

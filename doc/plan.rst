@@ -1,0 +1,171 @@
+Chameleon-PLU implementation plan
+=================================
+
+Chameleon-PLU is the 16-lane table-lookup unit that sits beside the vector register file of each DSP core. It holds one table of 32-bit entries in sixteen 256x64 single-port SRAM banks, replicated into K copies so that sixteen lanes can read it in one cycle, and returns 64 bits (an entry and its successor) per lane. The block is one flat level, ``plu``, laid out in ASAP7 with sixteen ``fakeram_256x64`` macros at 1.06 GHz. Revision A0 is built from the RTL. Revision A1 is a metal-only change of the A0 layout that connects spare cells. The ports, registers and the behaviour seen at them are specified in the interface page (Chameleon-PLU interface).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 943 ps at SS (0.63 V, 100 C) with 5% OCV, hold also at FF; uncertainty 28 ps setup, 8 ps hold
+   * - fabric clock ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+   * - modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
+   * - port budgets
+     - lookup request 380 ps in, ``lookup_ready`` and the result 330 ps out, table write 470 ps in, AHB-Lite 1.25 ns each way
+   * - clock tree of ``clk``
+     - insertion delay at most 350 ps at every corner, skew at most 80 ps
+   * - threshold voltage
+     - LVT base flavour, SLVT at most 32% of cells
+   * - floorplan
+     - 46% starting utilization, a rectangle 1.2 times as wide as tall, fixed at RTL freeze
+   * - pins
+     - lookup ports on the north edge, table write and AHB-Lite on the west edge
+   * - routing
+     - signals on M1 to M7
+   * - static IR drop
+     - at most 3% per rail, with 1.5 mW per SRAM at full rate
+   * - spare cells
+     - 2% of cell area, spread evenly, spare flops on clock leaves and scan chains
+   * - latency
+     - a conflict-free vector returns at most 6 cycles after acceptance
+   * - throughput
+     - at least 15 lookups per cycle in 16-copy mode with one table write each 32 cycles
+
+Units
+-----
+
+The request stage splits each lane's 12-bit index by mode into word, home bank, partner bank and row, and compares every pair of lanes for the same home bank, the same word, and a partner bank that is another lane's home bank. These matrices are registered with the vector in the active stage, so that the grant cycle holds only the two passes, the merge and the replay mask.
+
+The grant serves the pending lanes of the active stage in a home pass and a partner pass (interface page, Bank grant). It registers the row and enable of each bank and the bank select of each lane beside the grant logic, and the next cycle carries them across the macro field. The same stage issues a buffered table write into the K banks of its position in a cycle without pending lanes.
+
+The bank array holds the sixteen SRAM wrappers and a 64-bit read register per bank, placed in the channel beside its macro. The crossbar selects, for each lane, 64 bits from any of the sixteen read registers into the lane's result register along the north edge.
+
+The register slave is an AHB-Lite slave on ``hclk``. MODE and CONTROL cross to ``clk`` in continuous request and acknowledge rounds from a held copy, and STATUS and the counters return the same way as a snapshot. The counters count in the ``clk`` domain.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+     - registers at the end of the cycle
+   * - request
+     - 0
+     - index split by mode, lane-pair matrices
+     - active stage: mask, rows, banks, matrices
+   * - grant
+     - 1 (and one more per replay)
+     - home pass, partner pass, same-word merge, replay mask
+     - replay mask; row, enable and write enable of each bank; bank select of each lane
+   * - bank
+     - 2
+     - row and enable cross the macro field to the SRAM pins
+     - SRAM output
+   * - read register
+     - 3
+     - SRAM data captured beside its macro
+     - bank read register, 16 x 64 bits
+   * - crossbar
+     - 4
+     - each lane selects 64 bits from any bank
+     - result register and ``result_valid``
+
+A conflict-free vector returns 4 cycles after acceptance, so two of the 6 cycles that the core's writeback allows are held in reserve. ``lookup_ready`` is decoded from the active stage through the grant: it is high when the active stage is empty or the current grant serves every pending lane in either pass. An accepted vector is therefore always granted in the next cycle, and nothing queues in front of the active stage.
+
+Budgets
+-------
+
+The budgets below are for the SS corner. The flop's clock-to-output and setup at SS take about 115 ps, and the 5% late derate takes about 45 ps of a 943 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - grant loop (active stage to replay mask)
+     - about 755 ps of logic and wire
+     - 943 - 28 uncertainty - 45 derate - 115 flop
+   * - ``lookup_ready`` output
+     - 585 ps from the clock to the pin, of which 60 ps stay unused in A0
+     - 943 - 330 - 28; A1 adds a gate on this path and may not resize any cell
+   * - lookup inputs to the active stage
+     - about 535 ps from the pin to the register
+     - 943 - 380 - 28
+   * - table write inputs
+     - about 445 ps from the pin to the write buffer
+     - 943 - 470 - 28
+   * - row and enable to the farthest macro
+     - a full cycle for about 190 um of wire
+     - the registers sit beside the grant logic
+   * - crossbar
+     - a full cycle for up to 350 um of wire and a 16:1 select
+     - read register beside its macro to result register at the north edge
+   * - latency
+     - 4 of 6 cycles
+     - five stages, the request stage being the acceptance cycle
+   * - throughput
+     - 15.5 lookups per cycle
+     - 31 vectors of 16 lanes every 32 cycles
+
+Floorplan
+---------
+
+The core area is the standard-cell area of the scan netlist plus the macro area (16 x 16.72 x 42 um = 11,236 um2), divided by the utilization of 0.46. For a core of area A that is 1.2 times as wide as tall, the width is the square root of 1.2 A. With 6,000 um2 of cells this gives A = 37,470 um2 and a core of about 212 x 177 um. The first synthesis replaces the estimate, and the outline is fixed at RTL freeze.
+
+The macros sit in two abutting rows of eight along the south edge, flush with the core's south and west edges, so the macro field is 84 um tall. Bank b sits in column b / 2, numbered west to east, so that in 16-copy mode bank L lies under the pins of lane L and every copy's banks lie under its home lanes. Each pair of columns faces its pins (west edge, M4) into a shared vertical channel, with the left macro mirrored and the right one unmirrored. The channel width is the core width less 133.8 um of macros and the east column, over 4, and must be at least 13 um. The floorplan script fails below that. Each channel holds the read registers and hold cells of its four banks. M1 to M4 are blocked over the macros, so the crossbar's vertical wires cross them on M5 to M7.
+
+The north band above the macro field holds the request registers, the grant logic at the centre, the crossbar in lane order and the result registers along the north edge. The table-write buffer and the register slave sit at the west end of the band. A column along the east edge carries the clock trunk.
+
+Pins
+----
+
+The lookup and result pins run west to east along the north edge in lane order, with each lane's index, mask and result bits together, and ``lookup_valid``, ``lookup_ready`` and ``result_valid`` near the centre. The table-write and AHB-Lite pins, ``hclk`` and ``hresetn`` are on the west edge. ``clk`` enters on the south edge at the southeast corner, beside ``rst_n`` and the scan pins.
+
+Clocking
+--------
+
+``clk`` enters at the southeast corner, because the DSP's clock spine ends there. The trunk runs up the east column to the middle of the boundary between the macro field and the north band and branches from there, so the longest path to a leaf is about 380 um. Trunk buffers are SLVT and trunk wires use M5 to M7 with a non-default rule. The estimate of 280 to 360 ps of insertion at SS leaves no margin against the 350 ps limit, so insertion is measured from the first placement on.
+
+The SRAMs need 50 ps of hold on every input at every corner. Part of it comes from the wire between the row, enable and write-data registers and the macros. The SRAM clock pins are scheduled ahead of those registers' leaves for the rest, so that few delay cells are needed, and the offset is recorded as a timing schedule.
+
+``hclk`` enters on the west edge and clocks only the register slave and its side of the crossings. Clock gates (``ICGx1``, test enable from ``scan_en``) sit on the result register of each lane, the read register of each bank and the counters.
+
+Resets and crossings
+--------------------
+
+``rst_n`` is asserted asynchronously at the pin and released through a two-stage reset synchronizer. ``hresetn`` is released synchronously to ``hclk`` by the system and is used directly as a timed input. The other flops take a synchronous reset, because ASAP7's scan flops have no asynchronous reset, and datapath registers have no reset. Every clock gate whose registers take a reset has the reset in its enable.
+
+Every bit that crosses between ``clk`` and ``hclk`` passes a two-flop synchronizer, and multi-bit values cross only as held copies qualified by the round handshake. Each crossing is bounded by a maximum delay without clock latency, and its hold check is removed.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps and a mesh on M8 and M9 that carries the supply pins. Signals stay on M1 to M7. Static IR drop is at most 3% of the supply per rail (21 mV at TT, 0.7 V), counting 1.5 mW for each SRAM, so the sixteen macros alone draw 24 mW.
+
+Spare cells and revision A1
+---------------------------
+
+Spare cells take 2% of the cell area in groups on an even grid, each with two scan flops and a mix of NAND, NOR, inverter, AOI, OAI and XOR gates. Spare flops hang on the nearest clock leaf of their region and on a scan chain, and their inputs are tied. One group sits beside the grant logic.
+
+A0 carries the hooks that keep each A1 change within 30 gates of spare cells. ``lookup_ready`` passes through a kept two-input gate with one input tied to its non-controlling value, and so does bit 1 of the STATUS read data. A spare synchronizer with its input tied sits beside the register slave. The A1 changes themselves are described in the interface page (Revision A1).
+
+Scan
+----
+
+The flops are swapped for scan flops after the floorplan and stitched by location after global placement into 16 balanced chains, each in one clock domain. ``scan_en`` has its own buffer tree. The reset synchronizer's flops have an asynchronous reset and stay off the chains.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the interface page. The testbench runs every mode, conflicts up to the worst case, writes, mode changes, bus errors, each reset alone in mid-traffic with an access in the first cycle after it, and the sustained workload, which prints the measured lookups per cycle and gives the activity for power. Two Murphi models check the grant, replay and write-ordering rules and the port messages (``make model``).

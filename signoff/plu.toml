@@ -1,0 +1,65 @@
+include = "signoff/plu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/plu.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plu_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# table_ready goes to the DMA, which samples it like the core samples lookup_ready
+[[timing.port]]
+name = ["table_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+# scan shift at 10 ns: a fifth of the period on each side of the block
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan ports in functional mode: timed against the chain's clock, a fifth of its period outside
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# every port is driven by a mid-size buffer of the base flavour and loads a short wire and a flop
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously at the pin and released through the reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[31:3]"]
+reason = "SEQ and NONSEQ are served alike, and no register has bits above 2 that take written data"
