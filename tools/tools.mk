@@ -10,3 +10,9 @@ THREADS ?= 4
 -include tools/sim.mk
 -include tools/pnr.mk
 -include tools/scan.mk
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; done
