@@ -8,3 +8,40 @@ all: place
 include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+
+# checks of every landing: sign-off's function group, the flow through placement,
+# equivalence of the placed netlist, the early sign-off and the floorplan targets
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_STEPS = tools-check ci-signoff ci-place ci-eqcheck ci-early ci-floorplan ci-floorplan-selftest
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-signoff:
+	signoff run signoff/plu.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+
+ci-place: place
+
+ci-eqcheck: place
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/3_place.v
+
+ci-early: place
+	signoff run signoff/plu.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+ci-floorplan: place
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-floorplan-selftest:
+	$(MAKE) --no-print-directory check-floorplan-selftest test-floorplan
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan: $(PNR_DIR)/3_place.def
+	CHECK_DESIGN=$(PNR_DIR)/3_place.def PLATFORM_DIR=$(PLATFORM_DIR) timeout 600 openroad -exit flow/check_floorplan.tcl
+
+check-floorplan-selftest: $(PNR_DIR)/3_place.def
+	PNR_DIR=$(PNR_DIR) tests/floorplan_check/run.sh
