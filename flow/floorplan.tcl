@@ -133,6 +133,55 @@ if {[file exists $flow_dir/scan_swap.tcl]} {
   global_connect
 }
 
+# placement regions
+# Regions are inclusive, so the hold cells and repair buffers of the channels
+# may still be placed among the read registers.
+set read_members [dict create]
+set result_members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $read_register_pattern [$inst getName] -> bank]} {
+    dict lappend read_members $bank $inst
+  } elseif {[regexp $result_register_pattern [$inst getName] -> lane]} {
+    dict lappend result_members $lane $inst
+  }
+}
+proc add_region {name box insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  for {set row 0} {$row < $macro_rows} {incr row} {
+    set west_bank [expr {4 * $pair + $row}]
+    set east_bank [expr {4 * $pair + 2 + $row}]
+    set members {}
+    foreach bank [list $west_bank $east_bank] {
+      if {![dict exists $read_members $bank]} {
+        error "floorplan: no read register found for bank $bank"
+      }
+      lappend members {*}[dict get $read_members $bank]
+    }
+    set west_box [[dict get $banks $west_bank] getBBox]
+    set east_box [[dict get $banks $east_bank] getBBox]
+    add_region read_banks_${west_bank}_${east_bank} [list \
+      [expr {double([$west_box xMax]) / $dbu + $macro_halo}] [expr {double([$west_box yMin]) / $dbu}] \
+      [expr {double([$east_box xMin]) / $dbu - $macro_halo}] [expr {double([$west_box yMax]) / $dbu}]] $members
+  }
+}
+dict for {lane span} $lane_spans {
+  if {![dict exists $result_members $lane]} {
+    error "floorplan: no result register found for lane $lane"
+  }
+  add_region result_lane_$lane [list [lindex $span 0] [expr {$core_ury - $result_band_depth}] \
+    [lindex $span 1] $core_ury] [dict get $result_members $lane]
+}
+
 # checks
 foreach bank [lsort -integer [dict keys $banks]] {
   set box [[dict get $banks $bank] getBBox]

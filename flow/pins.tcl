@@ -62,6 +62,7 @@ set m5_spans [strap_spans $strap_m5 $core_llx $core_urx]
 # Lane 2c takes the west half of column c and lane 2c+1 the east half; each
 # column owns half of the channel beside it.
 set field_centre [expr {$core_llx + $field_width / 2}]
+set lane_spans [dict create]
 for {set lane 0} {$lane < 16} {incr lane} {
   set column [expr {$lane / 2}]
   set pair_x [expr {$core_llx + ($column / 2) * $pair_width}]
@@ -86,6 +87,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
   if {$lane == 8} {
     set low [expr {$low + 0.6}]
   }
+  dict set lane_spans $lane [list $low $high]
 
   set ports {}
   for {set bit 0} {$bit < 12} {incr bit} {

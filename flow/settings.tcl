@@ -29,6 +29,13 @@ set channel_min_width 13.0
 # channels 13.8 um wide at the outline of the first synthesis.
 set east_column_width 8.0
 
+# placement regions
+# Each bank's read register sits in the channel beside its macro, and each
+# lane's result register in a band along the north edge under its pins.
+set read_register_pattern {^u_banks\.g_bank\\?\[(\d+)\\?\]\.(read_q|read_pending|u_read_gate)}
+set result_register_pattern {^u_xbar\.g_lane\\?\[(\d+)\\?\]\.(result_q|u_result_gate)}
+set result_band_depth 6.0
+
 # taps
 set tap_master TAPCELL_ASAP7_75t_$base_vt
 set tap_distance 25
@@ -53,5 +60,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # placement
-set place_density 0.60
+# The crossbar is bound by its wires. At a density of 0.60 its select logic
+# packs into the middle of the band, where global routing overflowed 2,194
+# gcell edges, against 654 at 0.35.
+set place_density 0.35
+
+# Repair leaves 20 ps in hand for what the clock tree and the routed wires take.
+set place_setup_margin 20
 set scan_chain_count 16
