@@ -4,10 +4,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC     ?= constraints/plu_func.sdc
 export PNR_DIR PLATFORM_DIR FUNC_SDC SYNTH_NETLIST
 
-# A core utilization given on the command line replaces the one in the settings.
+# A core utilization or placement density given on the command line replaces
+# the one in the settings.
 FLOORPLAN_SETTINGS = CORE_UTILIZATION=$(CORE_UTILIZATION)
+GLOBAL_SETTINGS    = PLACE_DENSITY=$(PLACE_DENSITY)
 ifdef CORE_UTILIZATION
 export CORE_UTILIZATION
+endif
+ifdef PLACE_DENSITY
+export PLACE_DENSITY
 endif
 
 PLACE_SCRIPTS    = flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/report.tcl \
@@ -31,7 +36,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.inputs
 $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/2_place_global.inputs: $(GLOBAL_INPUTS) FORCE
-	$(call content_stamp,$(PNR_PLACE_SETTINGS) $(PNR_VERSION))
+	$(call content_stamp,$(GLOBAL_SETTINGS) $(PNR_PLACE_SETTINGS) $(PNR_VERSION))
 $(PNR_DIR)/2_place_global.odb: $(PNR_DIR)/2_place_global.inputs
 	$(call pnr_stage,flow/place_global.tcl,$(PNR_DIR)/2_place_global.log)
 

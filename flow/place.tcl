@@ -11,7 +11,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement

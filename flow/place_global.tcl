@@ -1,5 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set place_density $::env(PLACE_DENSITY)
+}
 
 source $flow_dir/libraries.tcl
 read_db $::env(PNR_DIR)/1_floorplan.odb
