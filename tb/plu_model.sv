@@ -35,6 +35,7 @@ class plu_model;
   localparam int COUNTERS = 4;
 
   // reporting
+  bit     verbose;
   int     errors;
   int     error_limit;
   bit     armed;
@@ -124,6 +125,7 @@ class plu_model;
 
   function new();
     errors = 0;
+    verbose = 0;
     error_limit = 20;
     armed = 0;
     cycle = 0;
@@ -411,6 +413,7 @@ class plu_model;
           if (lookup_ready !== 1'b1 || table_ready !== 1'b1)
             fail($sformatf("ports open unevenly after rst_n: lookup_ready %b table_ready %b",
                            lookup_ready, table_ready));
+          if (verbose) $display("cycle %0d: ports open %0d cycles after rst_n rose", n, wait_count);
           open_ports(0);
           predict();
         end else begin
@@ -427,6 +430,7 @@ class plu_model;
           phase = DRAINING;
           drain_start = n;
           drains++;
+          if (verbose) $display("cycle %0d: drain starts %0t after the last MODE write", n, now - mode_write_time);
           predict();
         end else
           fail($sformatf("lookup_ready %b table_ready %b, expected %b %b (pending %h, replay %h, buffer %0d)",
@@ -446,6 +450,8 @@ class plu_model;
                            n, active, buffer_full, last_result_edge));
           else if (n > empty_edge + 4)
             fail($sformatf("ports reopen at cycle %0d, drained at edge %0d", n, empty_edge));
+          if (verbose) $display("cycle %0d: ports reopen, drain seen at %0d, last result %0d, last issue %0d",
+                                n, drain_start, last_result_edge, last_issue_edge);
           open_ports(1);
           predict();
         end else if (lookup_ready !== 1'b0 || table_ready !== 1'b0)

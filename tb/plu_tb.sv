@@ -68,6 +68,7 @@ module plu_tb;
 
   // clock-side stimulus
   longint       cycle;
+  longint       trace_from;
   vector_t      vector_queue[$];
   word_t        write_queue[$];
   int           lookup_rate;
@@ -101,6 +102,7 @@ module plu_tb;
   bit           hreset_request;
   bit           hreset_at_edge;
   bit           address_taken;
+  longint       bus_reads;
 
   // clocks
   initial begin
@@ -127,6 +129,10 @@ module plu_tb;
     plan_writes();
     drive_lookup();
     drive_table();
+    if (trace_from != 0 && cycle >= trace_from && cycle <= trace_from + 20)
+      $display("trace %0d: lr %b tr %b rv %b | lv %b mask %h tv %b | model %s pending %h buffer %0d served %h",
+               cycle, lookup_ready, table_ready, result_valid, lookup_valid, lookup_mask, table_valid,
+               model.phase.name(), model.pending, model.buffer_full, model.cur_served);
     model.advance(lookup_valid, lookup_mask, lookup_index, table_valid, table_addr, table_data);
   end
 
@@ -353,6 +359,11 @@ module plu_tb;
   endfunction
 
   function automatic void check_read(logic [7:0] addr, logic [31:0] value);
+    bus_reads++;
+    if ($isunknown(value)) begin
+      model.fail($sformatf("read of %h returns %h", addr, value));
+      return;
+    end
     case (addr)
       MODE_ADDR:
         if (value !== {29'b0, 3'(model.mode_reg)})
@@ -944,6 +955,17 @@ module plu_tb;
     check_counters();
     traffic(200, 100, 2, 20, 20);
     check_counters();
+
+    // with 16 copies VECTORS counts in every cycle, so the clear meets an increment
+    set_mode(4);
+    load_table();
+    lookup_rate = 100;
+    lookup_style = 0;
+    empty_rate = 0;
+    clk_cycles(20);
+    bus_write(CONTROL_ADDR, 1);
+    clk_cycles(150);
+    check_counters();
   endtask
 
   task automatic test_reset_core();
@@ -1046,6 +1068,17 @@ module plu_tb;
     traffic(300, 90, -1, 10);
     check_counters();
 
+    // with 16 copies applied the reset value needs no drain, so lookups go on
+    lookup_rate = 90;
+    write_rate = 10;
+    clk_cycles(50);
+    hreset_request = 1;
+    repeat (2) @(posedge hclk);
+    hreset_request = 0;
+    wait_mode_busy_clear();
+    clk_cycles(100);
+    check_counters();
+
     // hresetn one cycle after a MODE write, then a write and a read in the first cycle after it
     lookup_rate = 90;
     write_rate = 10;
@@ -1075,7 +1108,7 @@ module plu_tb;
     int words[16];
     startup();
     load_table();
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 60; step++) begin
       int choice = $urandom_range(99);
       if (choice < 35) traffic($urandom_range(100, 400), $urandom_range(30, 100), $urandom_range(5) - 1,
                                $urandom_range(30), $urandom_range(10));
@@ -1211,16 +1244,22 @@ module plu_tb;
     hreset_request = 1;
     hreset_at_edge = 1;
     address_taken = 0;
+    bus_reads = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    model.verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("trace=%d", trace_from)) trace_from = 0;
     if (!$value$plusargs("hclk_period_ns=%f", model.hclk_period)) model.hclk_period = 2.5;
 
     run_test(test_name);
 
     stop_traffic();
     clk_cycles(8);
+    $display("%s: %0d cycles, %0d vectors, %0d lanes, %0d replay cycles, %0d partner lanes, %0d writes, %0d drains, %0d bus reads",
+             test_name, cycle, model.vectors_done, model.lanes_served, model.replay_cycles, model.partner_lanes,
+             model.writes_issued, model.drains, bus_reads);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", model.errors);
     $finish;
