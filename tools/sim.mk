@@ -24,7 +24,7 @@ bench: $(BENCH_DIR)/verilator/Vplu_tb
 	  args=$$(echo $$run | tr ',' ' '); log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=' '-').log; \
 	  start=$$(date +%s.%N); \
 	  timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/verilator/Vplu_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  end=$$(date +%s.%N); last=$$(tail -1 $$log); \
+	  end=$$(date +%s.%N); last=$$(grep -v '^- ' $$log | tail -1); \
 	  printf '%-28s %6.1f s  %s\n' "$$args" $$(echo "$$end - $$start" | bc) "$$last"; \
 	  grep -q 'BENCH FAIL\|%Error' $$log && status=1; [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
