@@ -85,7 +85,7 @@ proc report_named_paths {stage} {
     regexp {g_bank\[(\d+)\]} [get_full_name $cell] -> bank
     set pins {}
     foreach pin [get_pins -of_objects $cell] {
-      if {[regexp {/(addr_in|ce_in|we_in)} [get_full_name $pin]]} {
+      if {[regexp {/(addr_in|ce_in|we_in|wd_in)} [get_full_name $pin]]} {
         lappend pins $pin
       }
     }
