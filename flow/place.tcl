@@ -6,6 +6,18 @@ source $flow_dir/libraries.tcl
 read_db $::env(PNR_DIR)/2_place_global.odb
 source $flow_dir/timing.tcl
 
+# constraints and supplies
+if {![check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+  error "place: the constraints leave endpoints or registers untimed"
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: [$inst getName] has no supply on [[$iterm getMTerm] getName]"
+    }
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
