@@ -6,16 +6,9 @@ source $flow_dir/libraries.tcl
 read_db $::env(PNR_DIR)/2_place_global.odb
 source $flow_dir/timing.tcl
 
-# constraints and supplies
+# constraints
 if {![check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
   error "place: the constraints leave endpoints or registers untimed"
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "place: [$inst getName] has no supply on [[$iterm getMTerm] getName]"
-    }
-  }
 }
 
 estimate_parasitics -placement
@@ -27,6 +20,15 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement
+
+# supplies of every cell, those added by repair too
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: [$inst getName] has no supply on [[$iterm getMTerm] getName]"
+    }
+  }
+}
 
 estimate_parasitics -placement
 report_stage 3_place
