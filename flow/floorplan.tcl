@@ -84,7 +84,6 @@ initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform_dir/openRoad/make_tracks.tcl
-source $flow_dir/timing.tcl
 
 # macro field
 # Bank b sits in column b/2, in the south row when b is even and the north row
@@ -132,6 +131,10 @@ if {[file exists $flow_dir/scan_swap.tcl]} {
   source $flow_dir/scan_swap.tcl
   global_connect
 }
+
+# The constraints are read once the flops are swapped, because exceptions on
+# the replaced instances would otherwise be dropped.
+source $flow_dir/timing.tcl
 
 # placement regions
 # Regions are inclusive, so the hold cells and repair buffers of the channels
