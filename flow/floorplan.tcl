@@ -53,6 +53,21 @@ set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
 set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 
+# The crossbar crosses the macros on M5 to M7, so the SRAM's own obstructions
+# must cover it whole on M1 to M4.
+foreach layer {M1 M2 M3 M4} {
+  set covered 0
+  foreach box [$macro_master_db getObstructions] {
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= 0 && [$box yMin] <= 0
+        && [$box xMax] >= [$macro_master_db getWidth] && [$box yMax] >= [$macro_master_db getHeight]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    error "floorplan: $macro_master does not block $layer over its whole area"
+  }
+}
+
 # outline
 set site [[lindex [$db getLibs] 0] findSite $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
