@@ -969,6 +969,7 @@ module plu_tb;
   endtask
 
   task automatic test_reset_core();
+    int drains;
     logic [31:0] value;
     int words[16];
     startup();
@@ -1025,6 +1026,29 @@ module plu_tb;
     wait_mode_busy_clear();
     expect_counters_zero();
     expect_status_mode(2);
+    traffic(300, 90, -1, 10);
+    check_counters();
+
+    // rst_n while a mode change drains behind 16-grant vectors
+    set_mode(0);
+    load_table();
+    lookup_rate = 100;
+    lookup_style = 2;
+    write_rate = 20;
+    drains = model.drains;
+    bus_write(MODE_ADDR, 2);
+    wait_drain(drains);
+    #(0.1ns);
+    rst_n = 1'b0;
+    lookup_rate = 0;
+    write_rate = 0;
+    held_valid = 0;
+    write_queue.delete();
+    clk_cycles(20);
+    release_rst_n();
+    wait_mode_busy_clear();
+    expect_status_mode(2);
+    load_table();
     traffic(300, 90, -1, 10);
     check_counters();
   endtask
@@ -1098,6 +1122,26 @@ module plu_tb;
     write_queue.delete();
     wait_mode_busy_clear();
     expect_status_mode(2);
+    load_table();
+    traffic(300, 90, -1, 10);
+    check_counters();
+
+    // hresetn while a mode change drains
+    lookup_rate = 100;
+    lookup_style = 2;
+    write_rate = 20;
+    drains = model.drains;
+    bus_write(MODE_ADDR, 0);
+    wait_drain(drains);
+    hreset_request = 1;
+    repeat (3) @(posedge hclk);
+    hreset_request = 0;
+    lookup_rate = 0;
+    write_rate = 0;
+    held_valid = 0;
+    write_queue.delete();
+    wait_mode_busy_clear();
+    expect_status_mode(4);
     load_table();
     traffic(300, 90, -1, 10);
     check_counters();
