@@ -26,7 +26,7 @@ set channel_min_width 13.0
 
 # The east column holds the clock trunk and the 35 south pins. 8 um fits the
 # pins at two M5 tracks apart and a trunk buffer with its wires, and leaves the
-# channels 13.8 um wide at the outline of the first synthesis.
+# channels 13.7 um wide at the outline of the first synthesis.
 set east_column_width 8.0
 
 # placement regions
@@ -67,4 +67,6 @@ set place_density 0.35
 
 # Repair leaves 20 ps in hand for what the clock tree and the routed wires take.
 set place_setup_margin 20
+
+# scan
 set scan_chain_count 16
