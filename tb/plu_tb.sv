@@ -116,9 +116,13 @@ module plu_tb;
     end
   end
 
+  // the seed also sets the phase of hclk against clk
   initial begin
+    int phase_seed;
     hclk = 1'b0;
     if (!$value$plusargs("hclk_period_ns=%f", hclk_period)) hclk_period = 2.5;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    #((phase_seed * 7919 % 2500) * 1ps);
     forever #(hclk_period * 0.5ns) hclk = ~hclk;
   end
 
@@ -712,6 +716,7 @@ module plu_tb;
   endtask
 
   task automatic test_writes();
+    logic [31:0] value;
     int words[16];
     int a;
     longint start;
@@ -760,7 +765,9 @@ module plu_tb;
     push_word(hot_words[0], {$urandom(), $urandom()});
     push_word(hot_words[1], {$urandom(), $urandom()});
     start = model.writes_issued;
-    clk_cycles(300);
+    clk_cycles(100);
+    bus_read(VECTORS_ADDR + 8'hc, value);
+    clk_cycles(200);
     if (model.writes_issued != start) model.fail("a write issued under sustained lookups");
     lookup_rate = 0;
     held_valid = 0;
