@@ -324,7 +324,7 @@ class plu_model;
     table_alt[a] = data;
   endfunction
 
-  function void push_history(bit [4:0] events_mask, int unsigned events[COUNTERS]);
+  function void push_history(int unsigned events[COUNTERS]);
     foreach (cum[k]) cum[k].push_back(cum[k][cum[k].size() - 1] + events[k]);
     cycle_time.push_back(now);
     if (phase == RESET || phase == WAIT_OPEN) cycle_modes.push_back(6'b100000);
@@ -353,7 +353,7 @@ class plu_model;
       obs_table_ready = 0;
       pred_lookup_ready = 0;
       pred_table_ready = 0;
-      push_history('0, none);
+      push_history(none);
       return;
     end
 
@@ -589,7 +589,7 @@ class plu_model;
 
     replay_cycles += events[1];
     partner_lanes += events[2];
-    push_history('0, events);
+    push_history(events);
     predict();
   endfunction
 

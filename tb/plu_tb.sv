@@ -900,7 +900,7 @@ module plu_tb;
       bus_wait(bus_post(0, bad[i]), unused, error);
       if (!error) model.fail($sformatf("read of %h not answered with ERROR", bad[i]));
     end
-    bus_wait(bus_post(1, 8'h05, 1), unused, error);
+    bus_write(8'h05, 1, 1);
     bus_read(MODE_ADDR, value);
 
     // an error followed at once by served transfers
