@@ -245,12 +245,12 @@ Resets
 - vectors in the pipeline and a buffered write are lost, and no ``result_valid`` is given for them;
 - the counters clear to 0 and the applied mode is re-acquired from MODE, which keeps its value;
 - a write accepted up to 3 cycles before the assertion of ``rst_n`` may or may not be stored, and every other word of the table keeps its content;
-- the register slave keeps working, and MODE_BUSY reads 1 until the mode has been applied again.
+- the register slave keeps working, and MODE_BUSY reads 1 from at most 4 ``hclk`` cycles after ``rst_n`` falls until the mode has been applied again.
 
 ``hresetn`` alone (``rst_n`` high):
 
 - MODE and CONTROL return to their reset values, and the first round after the reset brings MODE = 4 (16 copies) across, so the unit drains and changes mode if needed;
-- the first round after the reset clears the counters;
+- the first round after the reset clears the counters, and until its snapshot arrives (at most 32 ``hclk`` cycles) STATUS.APPLIED_MODE and the counters read 0;
 - lookups and table writes continue until such a mode change drains the unit.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -287,6 +287,6 @@ Revision A1
 
 A1 changes only metal and connects spare cells placed in A0. In A0 the changes below are absent.
 
-Write priority. A buffered write that has waited 4 cycles since its acceptance edge without issuing sets a force flag. While the flag is set ``lookup_ready`` is low. Since ``lookup_ready`` is high only in a cycle that ends a vector, the active stage then empties, and the write issues under the A0 rule in the following cycle, which clears the flag.
+Write priority. A buffered write that has waited 4 cycles since its acceptance edge without issuing sets a force flag. While the flag is set and the active stage holds a pending lane, ``lookup_ready`` is low. Since ``lookup_ready`` is high only in a cycle that ends a vector, the active stage then empties, and the write issues under the A0 rule in the following cycle, which clears the flag. ``lookup_ready`` is not held low in the issue cycle itself, so a forced write costs one acceptance slot (15.5 lookups per cycle in the sustained workload).
 
 Write-forced status. STATUS.WRITE_FORCED becomes 1 when a write has been forced and is cleared by writing 1 to it. The ``clk`` side sends each forced write as a level that is low after reset and high for four ``clk`` cycles (3.77 ns, longer than one ``hclk`` period). It is synchronized to ``hclk``, where it sets the bit directly. A reset of either domain alone therefore sets no false event. A clear written while the level is still high may be overridden by it.
