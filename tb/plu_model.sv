@@ -22,12 +22,14 @@ class plu_model;
     logic [63:0] data;
     longint      accepted;
     longint      issued;
+    int          tag;
   } write_t;
 
   typedef struct {
     longint accepted;
     int     grants;
     int     expected;
+    int     tag;
     bit     done;
   } handshake_t;
 
@@ -93,6 +95,11 @@ class plu_model;
   handshake_t  handshakes[$];
   longint      last_result_edge;
   int          next_expected;
+  int          next_tag;
+  int          next_write_tag;
+  longint      tag_result[int];
+  int          tag_grants[int];
+  longint      write_issue[int];
 
   // result fields: 0 undefined, 1 checked, 2 capture on this load
   int          field_state[16];
@@ -155,6 +162,8 @@ class plu_model;
     writes_issued = 0;
     max_grants = 0;
     next_expected = 0;
+    next_tag = -1;
+    next_write_tag = -1;
     foreach (table_known[a]) begin
       table_known[a] = 0;
       table_either[a] = 0;
@@ -475,6 +484,7 @@ class plu_model;
     end
     h = handshakes.pop_front();
     latency = n - h.accepted;
+    if (h.tag >= 0) tag_result[h.tag] = n;
     if (!h.done) begin
       fail($sformatf("vector accepted at edge %0d returned at edge %0d before its last grant", h.accepted, n));
       return;
@@ -529,6 +539,7 @@ class plu_model;
           if (!handshakes[i].done) begin
             handshakes[i].done = 1;
             handshakes[i].grants = vector_grants;
+            if (handshakes[i].tag >= 0) tag_grants[handshakes[i].tag] = vector_grants;
             break;
           end
         if (vector_grants > banks_per_copy(mode))
@@ -543,6 +554,7 @@ class plu_model;
     if (issue_now) begin
       int a = buffer.addr;
       buffer.issued = at;
+      if (buffer.tag >= 0) write_issue[buffer.tag] = at;
       table_value[a] = buffer.data;
       table_known[a] = 1;
       table_either[a] = 0;
@@ -573,8 +585,10 @@ class plu_model;
       h.accepted = at;
       h.grants = 0;
       h.expected = next_expected;
+      h.tag = next_tag;
       h.done = 0;
       next_expected = 0;
+      next_tag = -1;
       handshakes.push_back(h);
       events[0] = 1;
     end
@@ -585,6 +599,8 @@ class plu_model;
       buffer.data = data;
       buffer.accepted = at;
       buffer.issued = -1;
+      buffer.tag = next_write_tag;
+      next_write_tag = -1;
     end
 
     replay_cycles += events[1];
