@@ -9,11 +9,15 @@ module plu_tb;
     logic [15:0]  mask;
     logic [191:0] index;
     int           grants;
+    longint       offer_at;
+    int           tag;
   } vector_t;
 
   typedef struct {
     logic [11:0] addr;
     logic [63:0] data;
+    longint      offer_at;
+    int          tag;
   } word_t;
 
   typedef struct {
@@ -77,6 +81,9 @@ module plu_tb;
   int           write_rate;
   bit           workload;
   bit           closed_offers;
+  bit           drain_offers;
+  longint       vector_accepted_at[int];
+  longint       word_accepted_at[int];
   bit           held_valid;
   bit           write_hot;
   int           hot_words[4];
@@ -143,7 +150,8 @@ module plu_tb;
   function automatic bit may_offer();
     if (rst_n !== 1'b1) return 0;
     if (model.phase == plu_model::OPEN && model.mode >= 0) return 1;
-    return closed_offers && model.phase != plu_model::DRAINING;
+    if (model.phase == plu_model::DRAINING) return drain_offers;
+    return closed_offers;
   endfunction
 
   function automatic int table_size();
@@ -170,6 +178,8 @@ module plu_tb;
     int position = $urandom_range(15);
     foreach (words[i]) words[i] = $urandom_range(size - 1);
     v.grants = 0;
+    v.offer_at = 0;
+    v.tag = -1;
     v.mask = ($urandom_range(99) < 70) ? 16'hffff : 16'($urandom());
     if ($urandom_range(99) < empty_rate) v.mask = '0;
     for (int l = 0; l < 16; l++) begin
@@ -194,6 +204,8 @@ module plu_tb;
     end else if (write_rate == 0 || $urandom_range(99) >= write_rate) return;
     w.addr = alias_of(random_word(write_hot ? 4 : 0));
     w.data = {$urandom(), $urandom()};
+    w.offer_at = 0;
+    w.tag = -1;
     write_queue.push_back(w);
   endfunction
 
@@ -202,7 +214,7 @@ module plu_tb;
     if (may_offer()) begin
       if (vector_queue.size() != 0) begin
         if (vector_queue[0].grants < 0) void'(vector_queue.pop_front());
-        else begin
+        else if (vector_queue[0].offer_at <= cycle + 1) begin
           lookup_mask = vector_queue[0].mask;
           lookup_index = vector_queue[0].index;
           offer = 1;
@@ -240,12 +252,14 @@ module plu_tb;
       if (vector_queue.size() != 0) begin
         vector_t v = vector_queue.pop_front();
         model.expect_grants(v.grants);
+        model.next_tag = v.tag;
+        if (v.tag >= 0) vector_accepted_at[v.tag] = cycle + 1;
       end else held_valid = 0;
     end
   endfunction
 
   function automatic void drive_table();
-    bit offer = may_offer() && write_queue.size() != 0;
+    bit offer = may_offer() && write_queue.size() != 0 && write_queue[0].offer_at <= cycle + 1;
     if (offer) begin
       table_addr = write_queue[0].addr;
       table_data = write_queue[0].data;
@@ -255,8 +269,10 @@ module plu_tb;
     end
     table_valid = offer;
     if (offer && model.obs_table_ready) begin
-      void'(write_queue.pop_front());
+      word_t w = write_queue.pop_front();
       words_accepted++;
+      model.next_write_tag = w.tag;
+      if (w.tag >= 0) word_accepted_at[w.tag] = cycle + 1;
     end
   endfunction
 
@@ -436,7 +452,7 @@ module plu_tb;
     logic [31:0] status;
     for (int i = 0; i < 100; i++) begin
       bus_read(STATUS_ADDR, status);
-      if (status[0] === 1'b0) return;
+      if (status[0] === 1'b0 && model.settled()) return;
       repeat (4) @(posedge hclk);
     end
     model.fail("MODE_BUSY still set after 100 polls");
@@ -475,12 +491,7 @@ module plu_tb;
 
   task automatic load_table();
     int size = table_size();
-    for (int a = 0; a < size; a++) begin
-      word_t w;
-      w.addr = alias_of(a);
-      w.data = {$urandom(), $urandom()};
-      write_queue.push_back(w);
-    end
+    for (int a = 0; a < size; a++) push_word(a, {$urandom(), $urandom()});
     wait_quiet();
   endtask
 
@@ -542,6 +553,8 @@ module plu_tb;
     vector_t v;
     v.mask = mask;
     v.grants = grants;
+    v.offer_at = 0;
+    v.tag = -1;
     for (int l = 0; l < 16; l++) v.index[12*l +: 12] = alias_of(words[l]);
     vector_queue.push_back(v);
   endfunction
@@ -551,6 +564,8 @@ module plu_tb;
     v.mask = '0;
     v.index = '0;
     v.grants = -1;
+    v.offer_at = 0;
+    v.tag = -1;
     repeat (cycles) vector_queue.push_back(v);
   endfunction
 
@@ -558,6 +573,8 @@ module plu_tb;
     word_t w;
     w.addr = alias_of(a);
     w.data = data;
+    w.offer_at = 0;
+    w.tag = -1;
     write_queue.push_back(w);
   endfunction
 
@@ -1238,6 +1255,290 @@ module plu_tb;
     check_counters();
   endtask
 
+  // timeline cases from model checking
+  typedef struct {
+    logic [15:0]  mask;
+    logic [191:0] index;
+    int           offer;
+    int           accept;
+    int           grants;
+    int           latency;
+    int           result;
+  } case_vector_t;
+
+  typedef struct {
+    int          addr;
+    logic [63:0] data;
+    int          offer;
+    int          accept;
+    int          issue;
+  } case_word_t;
+
+  function automatic logic [63:0] hex_value(string text);
+    logic [63:0] value = '0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text[i];
+      if (c == "x" || c == "X") value = '0;
+      else if (c >= "0" && c <= "9") value = {value[59:0], 4'(c - "0")};
+      else if (c >= "a" && c <= "f") value = {value[59:0], 4'(c - "a" + 10)};
+      else if (c >= "A" && c <= "F") value = {value[59:0], 4'(c - "A" + 10)};
+    end
+    return value;
+  endfunction
+
+  task automatic run_case_file(string name);
+    int fd;
+    string line;
+    string text;
+    int k = 0;
+    bit a1 = 0;
+    case_vector_t vectors[$];
+    case_word_t words[$];
+    longint base;
+    int addr;
+    fd = $fopen({"tests/cases/", name}, "r");
+    if (fd == 0) begin
+      model.fail({"cannot read tests/cases/", name});
+      return;
+    end
+    while ($fgets(line, fd)) begin
+      case_vector_t v;
+      case_word_t w;
+      int mask;
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "mode K=%d", k) == 1) ;
+      else if (line.substr(0, 10) == "revision A1") a1 = 1;
+      else if ($sscanf(line, "table word %h = %s", addr, text) == 2) begin
+        w.addr = addr;
+        w.data = hex_value(text);
+        w.offer = -1;
+        words.push_front(w);
+      end else if ($sscanf(line, "vector offer=%d accept=%d mask=0x%h index=%s grants=%d latency=%d result=%d",
+                           v.offer, v.accept, mask, text, v.grants, v.latency, v.result) == 7) begin
+        v.mask = mask;
+        for (int l = 0; l < 16; l++) v.index[12*l +: 12] = 12'(hex_value(text.substr(4 * l, 4 * l + 2)));
+        vectors.push_back(v);
+      end else if ($sscanf(line, "write offer=%d accept=%d issue=%d addr=%h data=%s",
+                           w.offer, w.accept, w.issue, addr, text) == 5) begin
+        w.addr = addr;
+        w.data = hex_value(text);
+        words.push_back(w);
+      end
+    end
+    $fclose(fd);
+    if (k == 0 || vectors.size() == 0) begin
+      model.fail({"no mode or vector read from ", name});
+      return;
+    end
+
+    // the A1 case is replayed with its A0 outcome: a vector accepted at every edge up to 8, the write held
+    if (a1) begin
+      case_vector_t v = vectors[0];
+      vectors.delete();
+      for (int i = 0; i <= 8; i++) begin
+        v.offer = i;
+        v.accept = i;
+        v.result = i + v.latency;
+        vectors.push_back(v);
+      end
+      foreach (words[i]) if (words[i].offer >= 0) words[i].issue = 10;
+    end
+
+    set_mode($clog2(k));
+    load_table();
+    foreach (words[i]) if (words[i].offer < 0) push_word(words[i].addr, words[i].data);
+    wait_quiet();
+
+    base = cycle + 8;
+    vector_accepted_at.delete();
+    word_accepted_at.delete();
+    model.tag_result.delete();
+    model.tag_grants.delete();
+    model.write_issue.delete();
+    foreach (vectors[i]) begin
+      vector_t v;
+      v.mask = vectors[i].mask;
+      v.index = vectors[i].index;
+      v.grants = vectors[i].grants;
+      v.offer_at = base + vectors[i].offer;
+      v.tag = i;
+      vector_queue.push_back(v);
+    end
+    foreach (words[i]) if (words[i].offer >= 0) begin
+      word_t w;
+      w.addr = 12'(words[i].addr);
+      w.data = words[i].data;
+      w.offer_at = base + words[i].offer;
+      w.tag = i;
+      write_queue.push_back(w);
+    end
+    wait_quiet();
+
+    foreach (vectors[i]) begin
+      if (vectors[i].result != vectors[i].accept + vectors[i].latency)
+        model.fail($sformatf("%s: vector %0d lists result %0d and latency %0d", name, i, vectors[i].result,
+                             vectors[i].latency));
+      if (!vector_accepted_at.exists(i) || !model.tag_result.exists(i)) begin
+        model.fail($sformatf("%s: vector %0d was not accepted or returned", name, i));
+        continue;
+      end
+      if (vector_accepted_at[i] - base != vectors[i].accept || model.tag_result[i] - base != vectors[i].result)
+        model.fail($sformatf("%s: vector %0d accepted at edge %0d and returned at %0d, the case gives %0d and %0d",
+                             name, i, vector_accepted_at[i] - base, model.tag_result[i] - base,
+                             vectors[i].accept, vectors[i].result));
+    end
+    foreach (words[i]) if (words[i].offer >= 0) begin
+      if (!word_accepted_at.exists(i) || !model.write_issue.exists(i)) begin
+        model.fail($sformatf("%s: write %0d was not accepted or issued", name, i));
+        continue;
+      end
+      if (word_accepted_at[i] - base != words[i].accept || model.write_issue[i] - base != words[i].issue)
+        model.fail($sformatf("%s: write accepted at edge %0d and issued at %0d, the case gives %0d and %0d",
+                             name, word_accepted_at[i] - base, model.write_issue[i] - base,
+                             words[i].accept, words[i].issue));
+    end
+    $display("%s: %0d copies, %0d vectors and %0d table words checked", name, k, vectors.size(), words.size());
+    check_counters();
+  endtask
+
+  task automatic test_cases();
+    startup();
+    run_case_file("model_k1_four_lanes_one_bank.txt");
+    run_case_file("model_dr2_partner_merge.txt");
+    run_case_file("model_k8_partner_one_grant.txt");
+    run_case_file("model_write_during_replay.txt");
+    run_case_file("model_a1_forced_write.txt");
+    case_mode_change_in_flight();
+  endtask
+
+  // MODE from 8 to 4 copies while vectors replay and a starved write waits
+  task automatic case_mode_change_in_flight();
+    int words[16];
+    int drains;
+    set_mode(3);
+    for (int a = 0; a < 2048; a++) push_word(a, {32'(a + 1), 32'(a)});
+    wait_quiet();
+    foreach (words[l]) words[l] = (l % 2) ? 2 : 0;
+    repeat (6) push_vector(16'hffff, words, 2);
+    clk_cycles(2);
+    push_word(12'h00a, 64'h0bad_0bad_0bad_0bad);
+    clk_cycles(2);
+    repeat (200) push_vector(16'hffff, words);
+    drains = model.drains;
+    drain_offers = 1;
+    bus_write(MODE_ADDR, 2);
+    wait_drain(drains);
+    wait_open();
+    clk_cycles(10);
+    drain_offers = 0;
+    vector_queue.delete();
+    wait_quiet();
+    wait_mode_busy_clear();
+    expect_status_mode(2);
+    load_table();
+    traffic(200, 90, -1, 10);
+    check_counters();
+  endtask
+
+  // cases that cross the round at many phases
+  task automatic test_case_rounds();
+    logic [31:0] value;
+    int first;
+    int second;
+    int words[16];
+    logic [31:0] unused;
+    bit error;
+    startup();
+    load_table();
+
+    // two counter clears in one round, consecutive or 1 to 3 bus cycles apart, and a single one
+    for (int gap = -1; gap <= 3; gap++) begin
+      traffic(100, 100, 0, 5);
+      stop_traffic();
+      first = bus_post(1, CONTROL_ADDR, 1);
+      if (gap >= 0) begin
+        repeat (gap) @(posedge hclk);
+        second = bus_post(1, CONTROL_ADDR, 1);
+        bus_wait(second, unused, error);
+      end
+      bus_wait(first, unused, error);
+      repeat (30) @(posedge hclk);
+      expect_counters_zero();
+    end
+
+    // hresetn 0 to 4 bus cycles after a MODE write, with a STATUS read just after it
+    for (int offset = 0; offset <= 4; offset++) begin
+      int drains = model.drains;
+      lookup_rate = 90;
+      lookup_style = -1;
+      write_rate = 0;
+      clk_cycles(50);
+      bus_write(MODE_ADDR, 2);
+      repeat (offset) @(posedge hclk);
+      hreset_request = 1;
+      lookup_rate = 0;
+      held_valid = 0;
+      repeat (2) @(posedge hclk);
+      hreset_request = 0;
+      first = bus_post(0, STATUS_ADDR);
+      bus_wait(first, value, error);
+      if (error || value[0] !== 1'b1)
+        model.fail($sformatf("first STATUS read after hresetn: %h, error %0d", value, error));
+      bus_read(MODE_ADDR, value);
+      wait_mode_busy_clear();
+      expect_status_mode(4);
+      expect_counters_zero();
+      if (model.drains != drains) load_table();
+      traffic(100, 90, -1, 5);
+    end
+
+    // hresetn at each phase of a round after 100 vectors, with no lookups after it
+    for (int offset = 0; offset <= 13; offset++) begin
+      accepted_count = 0;
+      lookup_rate = 100;
+      lookup_style = 0;
+      while (accepted_count < 100) @(posedge clk);
+      stop_traffic();
+      repeat (offset) @(posedge hclk);
+      hreset_request = 1;
+      repeat (2) @(posedge hclk);
+      hreset_request = 0;
+      wait_mode_busy_clear();
+      expect_counters_zero();
+      repeat (40) @(posedge hclk);
+      expect_counters_zero();
+    end
+
+    // rst_n at each phase of the round that carries a MODE write of the same value
+    set_mode(3);
+    load_table();
+    foreach (words[l]) words[l] = 0;
+    words[1] = 2;
+    for (int offset = 0; offset <= 35; offset += 1) begin
+      lookup_rate = 90;
+      lookup_style = -1;
+      write_rate = 5;
+      clk_cycles(20);
+      bus_write(MODE_ADDR, 3);
+      clk_cycles(offset);
+      assert_rst_n();
+      lookup_rate = 0;
+      write_rate = 0;
+      held_valid = 0;
+      write_queue.delete();
+      clk_cycles(16);
+      closed_offers = 1;
+      push_vector(16'h0003, words, 1);
+      release_rst_n();
+      wait_open();
+      wait_quiet();
+      closed_offers = 0;
+      wait_mode_busy_clear();
+    end
+    expect_status_mode(3);
+    check_counters();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1249,6 +1550,8 @@ module plu_tb;
       "reset_core": test_reset_core();
       "reset_bus": test_reset_bus();
       "random": test_random();
+      "cases": test_cases();
+      "case_rounds": test_case_rounds();
       default: model.fail({"unknown test ", name});
     endcase
   endtask
@@ -1280,6 +1583,7 @@ module plu_tb;
     write_rate = 0;
     workload = 0;
     closed_offers = 0;
+    drain_offers = 0;
     held_valid = 0;
     write_hot = 0;
     hot_words = '{0, 1, 2, 3};
