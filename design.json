@@ -35,7 +35,8 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=modes", "+test=conflicts", "+test=writes", "+test=mode_change",
-                 "+test=ahb", "+test=reset_core", "+test=reset_bus", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=ahb", "+test=reset_core", "+test=reset_bus", "+test=cases", "+test=case_rounds",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/plu_model.sv",
