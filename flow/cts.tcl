@@ -7,6 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# placement regions are dropped
+# The legalizer keeps new cells out of them, so the tree's leaf buffers for the
+# read and result registers would stand outside the channels.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SRAM clock pins come off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked far
 # from their registers. They are hung on the register tree once it stands.
@@ -81,38 +91,26 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clocks ahead of their launch registers
-# Each SRAM clock pin hangs, through a buffer of its own, on the first tree node
-# that reaches the registers feeding the SRAM the hold offset earlier at ff.
-set sram_offset $::env(CTS_SRAM_OFFSET)
-set sram_launch {}
+# SRAM clock branch
+# The SRAMs get a branch of their own from the tree root, a strong buffer at
+# the branch point and a small one at each SRAM clock pin. It clocks them ahead
+# of the register leaves that feed them, and that offset with the wire across
+# the field gives the SRAM inputs their 50 ps of hold with few delay cells.
 foreach inst $srams {
-  set name [$inst getName]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && !is_clock"]
-  set leaves {}
-  set arrivals {}
-  foreach clock_pin [get_fanin -to $inputs -startpoints_only] {
-    if {[get_property $clock_pin is_port] || ![get_property $clock_pin is_register_clock]} continue
-    lassign [clock_arrival $clock_pin ff clk] early late
-    lappend arrivals [expr {($early + $late) / 2}]
-    dict incr leaves [get_full_name [get_nets -of_objects $clock_pin]]
-  }
-  set launch_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  dict set sram_launch $name $launch_arrival
-  set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  while {$net ne $clock_root} {
-    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-    lassign [clock_arrival $driver ff clk] early late
-    if {$launch_arrival - $late >= $sram_offset + $::env(CTS_SRAM_BUFFER_DELAY)} break
-    set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]]]
-  }
-  [$inst findITerm clk] connect [$block findNet $net]
-  set pin_box [[$inst findITerm clk] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell $::env(CTS_SRAM_CELL) -load_pins [get_pins $name/clk] \
-    -buffer_name sram_clock -net_name sram_clock -location [list $x $y]
+  [$inst findITerm clk] connect [$block findNet $clock_root]
 }
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"]
+set sram_root [insert_buffer -buffer_cell $::env(CTS_SRAM_ROOT_CELL) -load_pins $sram_clock_pins \
+  -buffer_name sram_clock -net_name sram_clock -location [list [expr {$branch_x / double($dbu)}] [expr {$branch_y / double($dbu)}]]]
+set sram_buffers [list [get_full_name $sram_root]]
+foreach inst $srams {
+  lassign [lrange [[$inst findITerm clk] getAvgXY] 1 2] x y
+  lappend sram_buffers [get_full_name [insert_buffer -buffer_cell $::env(CTS_SRAM_CELL) \
+    -load_pins [get_pins [$inst getName]/clk] -buffer_name sram_clock -net_name sram_clock \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]
+}
+set_dont_touch [get_cells $sram_buffers]
+note "SRAM branch: [llength $sram_buffers] buffers"
 detailed_placement
 estimate_parasitics -placement
 
@@ -123,7 +121,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_insertion clk
 report_clock_insertion hclk
-report_sram_clocks $sram_launch
+report_sram_clocks
 report_slack "after the tree"
 
 # setup at ss, hold at ff
@@ -133,7 +131,7 @@ detailed_placement
 estimate_parasitics -placement
 check_placement
 report_clock_insertion clk
-report_sram_clocks $sram_launch
+report_sram_clocks
 report_slack "after repair"
 report_design_area
 

@@ -65,20 +65,25 @@ proc note {text} {
   close $channel
 }
 
+# insertion is the latest late arrival, and skew the spread of the arrivals
+# midway between early and late, as the port budgets count them
 proc report_clock_insertion {clock} {
   set sinks [clock_sinks $clock]
-  note "clock $clock at [llength $sinks] register clock pins (ps, derates included)"
-  note [format "%-6s %10s %10s %10s" corner earliest latest spread]
+  note "clock $clock at [llength $sinks] register clock pins (ps)"
+  note [format "%-6s %10s %10s %10s" corner earliest insertion skew]
   foreach corner {ss tt ff} {
     set earliest 1e9
     set latest -1e9
+    set middles {}
     foreach pin $sinks {
       lassign [clock_arrival $pin $corner $clock] early late
       if {$early eq ""} continue
       set earliest [expr {min($earliest, $early)}]
       set latest [expr {max($latest, $late)}]
+      lappend middles [expr {($early + $late) / 2}]
     }
-    note [format "%-6s %10.1f %10.1f %10.1f" $corner $earliest $latest [expr {$latest - $earliest}]]
+    set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+    note [format "%-6s %10.1f %10.1f %10.1f" $corner $earliest $latest $skew]
   }
 }
 
@@ -88,18 +93,28 @@ proc report_slack {stage} {
     [worst_slack -min -scene ff] [total_negative_slack -min -scene ff]]
 }
 
-proc report_sram_clocks {launch} {
-  note "SRAM clock against its launch registers' mean arrival at ff (ps)"
-  note [format "%-24s %10s %10s %10s %10s" SRAM clock launch offset "hold slack"]
-  dict for {name launch_arrival} $launch {
-    lassign [clock_arrival [get_pins $name/clk] ff clk] early late
-    set hold 1e9
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-      if {[get_property $pin is_clock]} continue
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack < $hold} { set hold $slack }
+# each SRAM's clock against the mean arrival of the registers that feed it
+proc report_sram_clocks {} {
+  note "SRAM clocks ahead of their launch registers (ps)"
+  note [format "%-36s %10s %10s %10s %10s" SRAM "launch ff" "offset ff" "offset ss" "hold ff"]
+  foreach cell [get_cells -filter "is_memory"] {
+    set name [get_full_name $cell]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && !is_clock"]
+    set launch [get_fanin -to $inputs -startpoints_only]
+    set offsets {}
+    foreach corner {ff ss} {
+      set middles {}
+      foreach pin $launch {
+        if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} continue
+        lassign [clock_arrival $pin $corner clk] early late
+        lappend middles [expr {($early + $late) / 2}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      lassign [clock_arrival [get_pins $name/clk] $corner clk] early late
+      lappend offsets $mean [expr {$mean - ($early + $late) / 2}]
     }
-    note [format "%-24s %10.1f %10.1f %10.1f %10.1f" $name $late $launch_arrival [expr {$launch_arrival - $late}] $hold]
+    set hold [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_min}]]
+    note [format "%-36s %10.1f %10.1f %10.1f %10.1f" $name {*}[lrange $offsets 0 1] [lindex $offsets 3] $hold]
   }
 }
 
