@@ -12,15 +12,14 @@ export CTS_TRUNK_CELL        ?= BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_STEP        ?= 60
 export CTS_MAX_SKEW          ?= 30
 export CTS_ARGS              ?=
-export CTS_SRAM_OFFSET       ?= 40
-export CTS_SRAM_BUFFER_DELAY ?= 12
+export CTS_SRAM_ROOT_CELL    ?= BUFx16f_ASAP7_75t_SL
 export CTS_SRAM_CELL         ?= BUFx4f_ASAP7_75t_SL
 export CTS_SETUP_MARGIN      ?= 10
 export CTS_HOLD_MARGIN       ?= 10
-CTS_SETTINGS = $(foreach name,TRUNK_CELL TRUNK_STEP MAX_SKEW ARGS SRAM_OFFSET SRAM_BUFFER_DELAY SRAM_CELL SETUP_MARGIN HOLD_MARGIN,$(name)=$(CTS_$(name)))
+CTS_SETTINGS = $(foreach name,TRUNK_CELL TRUNK_STEP MAX_SKEW ARGS SRAM_ROOT_CELL SRAM_CELL SETUP_MARGIN HOLD_MARGIN,$(name)=$(CTS_$(name)))
 
 # routing
-export ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.3 M5-M7 0.2
+export ROUTE_LAYER_ADJUSTMENTS ?= M2 0.25 M3-M7 0.15
 export ROUTE_SETUP_MARGIN      ?= 5
 export ROUTE_HOLD_MARGIN       ?= 5
 ROUTE_SETTINGS = $(foreach name,LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN,$(name)=$(ROUTE_$(name)))
@@ -87,5 +86,5 @@ $(PNR_DIR)/6_final_png.inputs: $(PNR_DIR)/6_final.def flow/picture.tcl FORCE
 	$(call content_stamp,)
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final_png.inputs
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/6_final_png.log 2>&1 \
+	  timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(PNR_DIR)/6_final_png.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/6_final_png.log; exit 1; }

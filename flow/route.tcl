@@ -15,7 +15,7 @@ set_net_routing -layers M5-M7 [get_nets $trunk_nets]
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $pnr_dir/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $pnr_dir/5_route_congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 report_clock_insertion clk
@@ -26,12 +26,22 @@ repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
+file delete $pnr_dir/5_route_congestion.rpt
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "repaired on global routes"
 report_design_area
 write_db $pnr_dir/5_1_global.odb
-if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} { exit }
+
+# detailed routing starts only from a global route without overflow
+set overflow [count_markers $pnr_dir/5_route_congestion.rpt]
+note "global route: $overflow congested gcell edges"
+if {$overflow > 0} {
+  error "global route leaves $overflow congested gcell edges, see 5_route_congestion.rpt"
+}
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  exit
+}
 
 # detailed route
 detailed_route -output_drc $pnr_dir/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
