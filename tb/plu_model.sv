@@ -636,9 +636,10 @@ class plu_model;
     hreset_cycle = cycle;
   endfunction
 
+  // after hresetn no snapshot from before the reset is returned, so earlier clears no longer apply
   function void hreset_released(realtime t);
     hreset_release_time = t;
-    clear_prev = clear_cur;
+    clear_prev.delete();
     clear_cur.delete();
     for (longint q = hreset_cycle; q <= cycle + clear_bound; q++) clear_cur.push_back(q);
     clear_cur_fixed = 0;
@@ -729,7 +730,7 @@ class plu_model;
       return;
     end
     if (!consistent) begin
-      if (phase != OPEN && t - reset_time < snapshot_hclk * hclk_period * 1ns) return;
+      if (phase != OPEN && t - reset_time < 4.5 * hclk_period * 1ns) return;
       fail($sformatf("MODE_BUSY reads 0 while the clock side is %s with mode %0d, MODE %0d",
                      phase.name(), mode, mode_reg));
       return;
