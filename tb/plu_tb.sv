@@ -390,8 +390,10 @@ module plu_tb;
           model.fail($sformatf("MODE reads %h, expected %0d", value, model.mode_reg));
       CONTROL_ADDR:
         if (value !== '0) model.fail($sformatf("CONTROL reads %h", value));
-      STATUS_ADDR:
+      STATUS_ADDR: begin
+        if (model.verbose) $display("%0t: STATUS %h, clock side %s", $realtime, value, model.phase.name());
         model.check_status(value, $realtime);
+      end
       default:
         model.check_counter((addr - VECTORS_ADDR) / 4, value, $realtime);
     endcase
@@ -482,10 +484,8 @@ module plu_tb;
   endtask
 
   task automatic stop_traffic();
-    lookup_rate = 0;
-    write_rate = 0;
+    halt_traffic(0);
     workload = 0;
-    held_valid = 0;
     wait_quiet();
   endtask
 
@@ -603,30 +603,33 @@ module plu_tb;
   endtask
 
   task automatic traffic(int cycles, int rate, int style, int writes, int empty = 3);
+    start_traffic(rate, style, writes, empty);
+    clk_cycles(cycles);
+    halt_traffic(0);
+  endtask
+
+  function automatic void start_traffic(int rate, int style, int writes, int empty = 3);
     lookup_rate = rate;
     lookup_style = style;
     write_rate = writes;
     empty_rate = empty;
-    clk_cycles(cycles);
+  endfunction
+
+  function automatic void halt_traffic(bit drop_words = 1);
     lookup_rate = 0;
     write_rate = 0;
     held_valid = 0;
-  endtask
+    if (drop_words) write_queue.delete();
+  endfunction
 
   // MODE written while lookups and writes run, which stop once the unit drains
   task automatic change_mode_under_traffic(int m, int style);
     int drains;
-    lookup_rate = 100;
-    lookup_style = style;
-    write_rate = 20;
-    empty_rate = 0;
+    start_traffic(100, style, 20, 0);
     drains = model.drains;
     bus_write(MODE_ADDR, m);
     if (model.mode != m % 8) wait_drain(drains);
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
-    write_queue.delete();
+    halt_traffic();
     wait_mode_busy_clear();
   endtask
 
@@ -868,9 +871,7 @@ module plu_tb;
     bus_read(STATUS_ADDR, value);
     if (value[0] !== 1'b1) model.fail("MODE_BUSY not set by a MODE write");
     wait_mode_busy_clear();
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
+    halt_traffic(0);
     check_counters();
 
     // bits above the field are ignored
@@ -1001,17 +1002,14 @@ module plu_tb;
     load_table();
 
     // rst_n alone in mid-traffic, with a bus access in flight
-    lookup_rate = 100;
-    lookup_style = -1;
-    write_rate = 30;
-    empty_rate = 3;
+    start_traffic(100, -1, 30, 3);
     clk_cycles(200);
     void'(bus_post(0, STATUS_ADDR));
     assert_rst_n();
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
-    write_queue.delete();
+    halt_traffic();
+
+    // MODE_BUSY rises within 4 bus cycles of the fall of rst_n
+    repeat (8) void'(bus_post(0, STATUS_ADDR));
     clk_cycles(20);
     repeat (40) @(posedge hclk);
     bus_read(STATUS_ADDR, value);
@@ -1064,10 +1062,7 @@ module plu_tb;
     wait_drain(drains);
     #(0.1ns);
     rst_n = 1'b0;
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
-    write_queue.delete();
+    halt_traffic();
     clk_cycles(20);
     release_rst_n();
     wait_mode_busy_clear();
@@ -1088,10 +1083,7 @@ module plu_tb;
     load_table();
 
     // hresetn alone in mid-round, with lookups running on until the drain
-    lookup_rate = 100;
-    lookup_style = -1;
-    write_rate = 10;
-    empty_rate = 3;
+    start_traffic(100, -1, 10, 3);
     clk_cycles(100);
     repeat ($urandom_range(12)) @(posedge hclk);
     drains = model.drains;
@@ -1105,10 +1097,7 @@ module plu_tb;
     foreach (ids[i]) bus_wait(ids[i], unused, error);
     bus_read(MODE_ADDR, value);
     wait_drain(drains);
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
-    write_queue.delete();
+    halt_traffic();
     wait_mode_busy_clear();
     expect_status_mode(4);
     check_counters();
@@ -1139,9 +1128,7 @@ module plu_tb;
     ids.push_back(bus_post(0, MODE_ADDR));
     foreach (ids[i]) bus_wait(ids[i], value, error);
     if (value !== 32'd2) model.fail($sformatf("MODE reads %h after the first write behind hresetn", value));
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
+    halt_traffic(0);
     clk_cycles(2);
     write_queue.delete();
     wait_mode_busy_clear();
@@ -1160,10 +1147,7 @@ module plu_tb;
     hreset_request = 1;
     repeat (3) @(posedge hclk);
     hreset_request = 0;
-    lookup_rate = 0;
-    write_rate = 0;
-    held_valid = 0;
-    write_queue.delete();
+    halt_traffic();
     wait_mode_busy_clear();
     expect_status_mode(4);
     load_table();
@@ -1205,10 +1189,7 @@ module plu_tb;
         write_rate = 20;
         clk_cycles($urandom_range(20, 100));
         assert_rst_n();
-        lookup_rate = 0;
-        write_rate = 0;
-        held_valid = 0;
-        write_queue.delete();
+        halt_traffic();
         clk_cycles($urandom_range(16, 40));
         release_rst_n();
         wait_open();
@@ -1223,10 +1204,7 @@ module plu_tb;
         repeat ($urandom_range(2, 6)) @(posedge hclk);
         hreset_request = 0;
         if (model.mode != 4) wait_drain(drains);
-        lookup_rate = 0;
-        write_rate = 0;
-        held_valid = 0;
-        write_queue.delete();
+        halt_traffic();
         wait_mode_busy_clear();
         load_table();
       end else if (choice < 88) begin
@@ -1238,9 +1216,7 @@ module plu_tb;
           bus_read(readable[$urandom_range(6)], value);
           repeat ($urandom_range(10)) @(posedge hclk);
         end
-        lookup_rate = 0;
-        write_rate = 0;
-        held_valid = 0;
+        halt_traffic(0);
       end else begin
         for (int i = 0; i < 8; i++) begin
           int b = table_size() / 256;
@@ -1522,10 +1498,7 @@ module plu_tb;
       bus_write(MODE_ADDR, 3);
       clk_cycles(offset);
       assert_rst_n();
-      lookup_rate = 0;
-      write_rate = 0;
-      held_valid = 0;
-      write_queue.delete();
+      halt_traffic();
       clk_cycles(16);
       closed_offers = 1;
       push_vector(16'h0003, words, 1);
