@@ -952,7 +952,7 @@ module plu_tb;
       if (a == 8'h0c) continue;
       bus_write(8'(a), 32'hffff_ffff);
     end
-    bus_write(CONTROL_ADDR, 0);
+    bus_write(CONTROL_ADDR, 32'hffff_fffe);
     bus_read(CONTROL_ADDR, value);
     check_counters();
 
@@ -1114,6 +1114,19 @@ module plu_tb;
     hreset_request = 0;
     wait_mode_busy_clear();
     clk_cycles(100);
+    check_counters();
+
+    // hresetn cuts reads and an ERROR response in flight
+    ids.delete();
+    repeat (3) ids.push_back(bus_post(0, STATUS_ADDR));
+    ids.push_back(bus_post(0, 8'h30));
+    repeat (3) ids.push_back(bus_post(0, VECTORS_ADDR));
+    repeat (4) @(posedge hclk);
+    hreset_request = 1;
+    repeat (2) @(posedge hclk);
+    hreset_request = 0;
+    foreach (ids[i]) bus_wait(ids[i], unused, error);
+    wait_mode_busy_clear();
     check_counters();
 
     // hresetn one cycle after a MODE write, then a write and a read in the first cycle after it
