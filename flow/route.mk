@@ -15,7 +15,7 @@ export CTS_ARGS              ?=
 export CTS_SRAM_ROOT_CELL    ?= BUFx16f_ASAP7_75t_SL
 export CTS_SRAM_CELL         ?= BUFx4f_ASAP7_75t_SL
 export CTS_SETUP_MARGIN      ?= 10
-export CTS_HOLD_MARGIN       ?= 10
+export CTS_HOLD_MARGIN       ?= 5
 CTS_SETTINGS = $(foreach name,TRUNK_CELL TRUNK_STEP MAX_SKEW ARGS SRAM_ROOT_CELL SRAM_CELL SETUP_MARGIN HOLD_MARGIN,$(name)=$(CTS_$(name)))
 
 # routing
