@@ -27,8 +27,9 @@ module plu_write_buffer (
     end
   end
 
+  // the word loads whenever the buffer can take one, so the late table_valid only sets valid
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (table_ready) begin
       write_addr <= table_addr;
       write_data <= table_data;
     end
