@@ -41,11 +41,14 @@ module plu (
   logic              ready_early;
   logic              accept;
   logic              active;
+  logic [15:0]       first_lane;
   logic [15:0][15:0] pair_bank;
   logic [15:0][15:0] pair_word;
+  logic [15:0][15:0] pair_diff;
   logic [15:0][15:0] cross_bank;
-  logic [15:0][15:0] cross_word;
-  logic [15:0][3:0]  position;
+  logic [15:0][15:0] cross_diff;
+  logic [15:0][3:0]  home_bank;
+  logic [15:0][3:0]  partner_bank;
   logic [15:0][7:0]  row;
   logic              write_valid;
   logic              write_issue;
@@ -129,16 +132,21 @@ module plu (
 
   plu_request u_request (
     .clk           (clk),
+    .scan_en       (scan_en),
     .load          (accept),
     .bank_shift    (bank_shift),
     .position_mask (position_mask),
     .partner_bit   (partner_bit),
+    .lookup_mask   (lookup_mask),
     .lookup_index  (lookup_index),
+    .first_lane    (first_lane),
     .pair_bank     (pair_bank),
     .pair_word     (pair_word),
+    .pair_diff     (pair_diff),
     .cross_bank    (cross_bank),
-    .cross_word    (cross_word),
-    .position      (position),
+    .cross_diff    (cross_diff),
+    .home_bank     (home_bank),
+    .partner_bank  (partner_bank),
     .row           (row)
   );
 
@@ -150,11 +158,14 @@ module plu (
     .partner_bit         (partner_bit),
     .accept              (accept),
     .lookup_mask         (lookup_mask),
+    .first_lane          (first_lane),
     .pair_bank           (pair_bank),
     .pair_word           (pair_word),
+    .pair_diff           (pair_diff),
     .cross_bank          (cross_bank),
-    .cross_word          (cross_word),
-    .position            (position),
+    .cross_diff          (cross_diff),
+    .home_bank           (home_bank),
+    .partner_bank        (partner_bank),
     .row                 (row),
     .write_valid         (write_valid),
     .write_addr          (write_addr),

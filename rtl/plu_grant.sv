@@ -6,11 +6,14 @@ module plu_grant (
   input  logic [3:0]        partner_bit,
   input  logic              accept,
   input  logic [15:0]       lookup_mask,
+  input  logic [15:0]       first_lane,
   input  logic [15:0][15:0] pair_bank,
   input  logic [15:0][15:0] pair_word,
+  input  logic [15:0][15:0] pair_diff,
   input  logic [15:0][15:0] cross_bank,
-  input  logic [15:0][15:0] cross_word,
-  input  logic [15:0][3:0]  position,
+  input  logic [15:0][15:0] cross_diff,
+  input  logic [15:0][3:0]  home_bank,
+  input  logic [15:0][3:0]  partner_bank,
   input  logic [15:0][7:0]  row,
   input  logic              write_valid,
   input  logic [11:0]       write_addr,
@@ -33,21 +36,29 @@ module plu_grant (
 
   logic              no_partner;
   logic [15:0]       pending;
-  logic [15:0]       home_grant;
+  logic [15:0]       first;
   logic [15:0]       home_served;
-  logic [15:0]       merge_served;
-  logic [15:0]       partner_busy;
   logic [15:0]       unserved;
-  logic [15:0]       partner_grant;
+  logic [15:0]       merge_missed;
+  logic [15:0]       partner_busy;
+  logic [15:0]       first_unserved;
+  logic [15:0]       second_missed;
+  logic [15:0]       busy_replay;
+  logic [15:0]       busy_first;
+  logic [15:0]       word_below;
+  logic [15:0]       words_below;
+  logic [15:0]       free_first;
   logic [15:0]       partner_served;
   logic [15:0]       replay;
+  logic [15:0]       replay_first;
   logic [15:0]       busy_miss;
   logic [15:0]       free_miss;
-  logic [15:0][3:0]  home_bank;
-  logic [15:0][3:0]  partner_bank;
-  logic [15:0][15:0] bank_take;
-  logic [15:0]       read_enable;
-  logic [15:0][7:0]  read_row;
+  logic [15:0][15:0] home_take;
+  logic [15:0][15:0] partner_take;
+  logic [15:0]       home_read;
+  logic [15:0]       partner_read;
+  logic [15:0][7:0]  home_row;
+  logic [15:0][7:0]  partner_row;
   logic [7:0]        write_row;
   logic [15:0]       write_bank;
   logic [15:0]       partner_lanes;
@@ -55,52 +66,83 @@ module plu_grant (
   assign no_partner = partner_bit == 4'b0000;
 
   // home pass
+  // first is registered beside pending and holds the lowest pending lane of each home bank
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      home_grant[lane] = pending[lane];
-      for (int lower = 0; lower < lane; lower++) begin
-        home_grant[lane] = home_grant[lane] & !(pending[lower] & pair_bank[lower][lane]);
-      end
+      home_served[lane] = pending[lane] & (|(pair_word[lane] & first));
+      unserved[lane] = pending[lane] & (|(pair_diff[lane] & first));
+      merge_missed[lane] = |(cross_diff[lane] & first);
+      partner_busy[lane] = |(cross_bank[lane] & first);
     end
   end
-
-  // the home grants also decide the merge into a busy partner bank
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      home_served[lane] = pending[lane] & (|(pair_word[lane] & home_grant));
-      merge_served[lane] = |(cross_word[lane] & home_grant);
-      partner_busy[lane] = no_partner | (|(cross_bank[lane] & pending));
-    end
-  end
-
-  assign unserved = pending & ~home_served;
 
   // partner pass
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      partner_grant[lane] = unserved[lane] & !partner_busy[lane];
+      first_unserved[lane] = unserved[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        partner_grant[lane] = partner_grant[lane] & !(unserved[lower] & pair_bank[lower][lane]);
+        first_unserved[lane] = first_unserved[lane] & !(unserved[lower] & pair_bank[lower][lane]);
       end
+    end
+  end
+
+  // a lane behind a free partner bank replays unless it wants the word of the first unserved lane
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      second_missed[lane] = |(pair_diff[lane] & first_unserved);
+      if (no_partner) begin
+        replay[lane] = unserved[lane];
+      end else if (partner_busy[lane]) begin
+        replay[lane] = unserved[lane] & merge_missed[lane];
+      end else begin
+        replay[lane] = unserved[lane] & second_missed[lane];
+      end
+    end
+  end
+
+  assign partner_served = unserved & ~replay;
+
+  // home grant of the next cycle, formed beside the replay mask to keep it off the end of the loop.
+  // behind a busy partner bank it is the lowest lane that missed that bank's word. behind a free
+  // one it is the unserved lane whose lower unserved lanes, at least one, all want one other word.
+  assign busy_replay = unserved & merge_missed;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      busy_first[lane] = busy_replay[lane];
+      word_below[lane] = 1'b0;
+      words_below[lane] = 1'b0;
+      for (int lower = 0; lower < lane; lower++) begin
+        busy_first[lane] = busy_first[lane] & !(busy_replay[lower] & pair_bank[lower][lane]);
+        word_below[lane] = word_below[lane] | (unserved[lower] & pair_diff[lower][lane]);
+        for (int lowest = 0; lowest < lower; lowest++) begin
+          words_below[lane] = words_below[lane] | (unserved[lowest] & unserved[lower] & pair_diff[lowest][lower] & pair_bank[lowest][lane]);
+        end
+      end
+      free_first[lane] = unserved[lane] & word_below[lane] & !words_below[lane];
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      partner_served[lane] = unserved[lane] & (merge_served[lane] | (|(pair_word[lane] & partner_grant)));
+      if (no_partner) begin
+        replay_first[lane] = first_unserved[lane];
+      end else if (partner_busy[lane]) begin
+        replay_first[lane] = busy_first[lane];
+      end else begin
+        replay_first[lane] = free_first[lane];
+      end
     end
   end
-
-  assign replay = unserved & ~partner_served;
 
   // ready cannot wait for the partner grant. a free partner bank serves one more word of the
   // home bank, so two unserved lanes of that bank with different words leave a replay.
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      busy_miss[lane] = unserved[lane] & partner_busy[lane] & !merge_served[lane];
+      busy_miss[lane] = unserved[lane] & (no_partner | merge_missed[lane]);
       free_miss[lane] = 1'b0;
       for (int other = lane + 1; other < 16; other++) begin
-        free_miss[lane] = free_miss[lane] | (unserved[other] & pair_bank[lane][other] & !pair_word[lane][other]);
+        free_miss[lane] = free_miss[lane] | (unserved[other] & pair_diff[lane][other]);
       end
       free_miss[lane] = free_miss[lane] & unserved[lane] & !partner_busy[lane];
     end
@@ -108,22 +150,19 @@ module plu_grant (
 
   assign all_served = !(|busy_miss) & !(|free_miss);
 
-  // bank of each grant
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      home_bank[lane] = (4'(lane) & ~position_mask) | position[lane];
-      partner_bank[lane] = home_bank[lane] ^ partner_bit;
-    end
-  end
-
+  // a home read has the bank, so the late partner take only selects the row when it is free
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
-      read_row[bank] = 8'h00;
+      home_row[bank] = 8'h00;
+      partner_row[bank] = 8'h00;
       for (int lane = 0; lane < 16; lane++) begin
-        bank_take[bank][lane] = (home_grant[lane] & (home_bank[lane] == 4'(bank))) | (partner_grant[lane] & (partner_bank[lane] == 4'(bank)));
-        read_row[bank] = read_row[bank] | ({8{bank_take[bank][lane]}} & row[lane]);
+        home_take[bank][lane] = first[lane] & (home_bank[lane] == 4'(bank));
+        partner_take[bank][lane] = first_unserved[lane] & (partner_bank[lane] == 4'(bank));
+        home_row[bank] = home_row[bank] | ({8{home_take[bank][lane]}} & row[lane]);
+        partner_row[bank] = partner_row[bank] | ({8{partner_take[bank][lane]}} & row[lane]);
       end
-      read_enable[bank] = |bank_take[bank];
+      home_read[bank] = |home_take[bank];
+      partner_read[bank] = |partner_take[bank];
     end
   end
 
@@ -141,9 +180,11 @@ module plu_grant (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       pending <= 16'h0000;
+      first <= 16'h0000;
       active <= 1'b0;
     end else begin
       pending <= replay | ({16{accept}} & lookup_mask);
+      first <= replay_first | ({16{accept}} & first_lane);
       active <= accept | (active & !all_served);
     end
   end
@@ -156,19 +197,20 @@ module plu_grant (
       lane_served <= 16'h0000;
       vector_done <= 1'b0;
     end else begin
-      bank_enable <= read_enable | write_bank;
+      bank_enable <= home_read | partner_read | write_bank;
       bank_write <= write_bank;
       lane_served <= pending & ~replay;
       vector_done <= active & all_served;
     end
   end
 
+  // rows load in every cycle, a write only while no lane is pending
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++) begin
-      if (read_enable[bank]) begin
-        bank_row[bank] <= read_row[bank];
-      end else if (write_bank[bank]) begin
-        bank_row[bank] <= write_row;
+      if (home_read[bank]) begin
+        bank_row[bank] <= home_row[bank];
+      end else begin
+        bank_row[bank] <= partner_row[bank] | ({8{write_bank[bank]}} & write_row);
       end
     end
   end
