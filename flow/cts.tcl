@@ -19,7 +19,7 @@ foreach region [$block getRegions] {
 
 # SRAM clock pins come off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked far
-# from their registers. They are hung on the register tree once it stands.
+# from their registers. They get a branch of their own once the tree stands.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
