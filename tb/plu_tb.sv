@@ -67,8 +67,14 @@ module plu_tb;
   string   test_name;
   int      seed;
   realtime clk_period;
+  realtime clk_low;
   realtime hclk_period;
   realtime watchdog;
+
+  // outputs as judged in the middle of the cycle
+  logic [1026:0] clk_outputs;
+  logic          clk_outputs_rst_n;
+  logic [33:0]   hclk_outputs;
 
   // clock-side stimulus
   longint       cycle;
@@ -113,13 +119,12 @@ module plu_tb;
 
   // clocks
   initial begin
-    realtime low;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.943;
-    low = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
+    clk_low = $rtoi(clk_period * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(low * 1ns) clk = 1'b1;
-      #((clk_period - low) * 1ns) clk = 1'b0;
+      #(clk_low * 1ns) clk = 1'b1;
+      #((clk_period - clk_low) * 1ns) clk = 1'b0;
     end
   end
 
@@ -136,6 +141,8 @@ module plu_tb;
   // clock-side checks and drive, in the middle of every cycle
   always @(negedge clk) begin
     cycle++;
+    clk_outputs = {result_valid, lookup_ready, table_ready, result_data};
+    clk_outputs_rst_n = rst_n;
     model.observe(cycle, $realtime, rst_n, lookup_ready, table_ready, result_valid, result_data);
     plan_writes();
     drive_lookup();
@@ -145,6 +152,28 @@ module plu_tb;
                cycle, lookup_ready, table_ready, result_valid, lookup_valid, lookup_mask, table_valid,
                model.phase.name(), model.pending, model.buffer_full, model.cur_served);
     model.advance(lookup_valid, lookup_mask, lookup_index, table_valid, table_addr, table_data);
+  end
+
+  // outputs change only just after a rising edge, so the values judged in the middle of the cycle
+  // must still stand just before the next one. rst_n is asserted asynchronously and skips the check.
+  always @(negedge clk) begin
+    #((clk_low * 1000.0 - 2.0) * 1ps);
+    if (model.armed && rst_n === clk_outputs_rst_n) begin
+      if ({result_valid, lookup_ready, table_ready} !== clk_outputs[1026:1024])
+        model.fail($sformatf("result_valid, lookup_ready, table_ready went from %b to %b before the rising edge",
+                             clk_outputs[1026:1024], {result_valid, lookup_ready, table_ready}));
+      for (int l = 0; l < 16; l++)
+        if (result_data[64*l +: 64] !== clk_outputs[64*l +: 64])
+          model.fail($sformatf("lane %0d result_data went from %h to %h before the rising edge", l,
+                               clk_outputs[64*l +: 64], result_data[64*l +: 64]));
+    end
+  end
+
+  always @(negedge hclk) begin
+    #((hclk_period * 500.0 - 2.0) * 1ps);
+    if (hcycle > 1 && {hreadyout, hresp, hrdata} !== hclk_outputs)
+      model.fail($sformatf("hreadyout, hresp, hrdata went from %b %b %h to %b %b %h before the rising edge of hclk",
+                           hclk_outputs[33], hclk_outputs[32], hclk_outputs[31:0], hreadyout, hresp, hrdata));
   end
 
   function automatic bit may_offer();
@@ -284,6 +313,7 @@ module plu_tb;
     logic        expect_resp;
     bit          read_phase;
     hcycle++;
+    hclk_outputs = {hreadyout, hresp, hrdata};
     expect_ready = 1'b1;
     expect_resp = 1'b0;
     read_phase = 0;
