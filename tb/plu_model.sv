@@ -422,6 +422,12 @@ class plu_model;
           if (lookup_ready !== 1'b1 || table_ready !== 1'b1)
             fail($sformatf("ports open unevenly after rst_n: lookup_ready %b table_ready %b",
                            lookup_ready, table_ready));
+          // rst_n is released in the first half of a cycle. the synchronizer ends the internal reset at
+          // the second edge after it, a mode can be received at the third and applied at the fourth,
+          // so the ports cannot open before the cycle that the fourth edge starts.
+          if (wait_count < 4)
+            fail($sformatf("ports open in the cycle after edge %0d from the release of rst_n, 4 at the earliest",
+                           wait_count));
           if (verbose) $display("cycle %0d: ports open %0d cycles after rst_n rose", n, wait_count);
           open_ports(0);
           predict();
