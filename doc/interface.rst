@@ -241,7 +241,7 @@ Resets
 
 ``rst_n`` alone (``hresetn`` high):
 
-- ``lookup_ready`` and ``table_ready`` are low from the assertion of ``rst_n`` until the internal reset has ended and the first MODE value received after it has been applied;
+- ``lookup_ready`` and ``table_ready`` are low from the assertion of ``rst_n`` until the internal reset has ended and the first MODE value received after it has been applied, and in any case until the fourth rising edge of ``clk`` after ``rst_n`` rises;
 - vectors in the pipeline and a buffered write are lost, and no ``result_valid`` is given for them;
 - the counters clear to 0 and the applied mode is re-acquired from MODE, which keeps its value;
 - a write accepted up to 3 cycles before the assertion of ``rst_n`` may or may not be stored, and every other word of the table keeps its content;
