@@ -88,6 +88,7 @@ module plu_tb;
   bit           workload;
   bit           closed_offers;
   bit           drain_offers;
+  bit           churn;
   longint       vector_accepted_at[int];
   longint       word_accepted_at[int];
   bit           held_valid;
@@ -268,7 +269,8 @@ module plu_tb;
         end
       end
     end
-    if (!offer) begin
+    // while a vector replays, an offer is not taken and may change in every cycle
+    if (!offer || (churn && !model.obs_lookup_ready)) begin
       lookup_mask = 16'($urandom());
       for (int l = 0; l < 16; l++) lookup_index[12*l +: 12] = 12'($urandom());
     end
@@ -690,6 +692,7 @@ module plu_tb;
   task automatic test_modes();
     int order[5] = '{3, 2, 1, 0, 4};
     startup();
+    churn = 1;
     foreach (order[i]) begin
       set_mode(order[i]);
       expect_status_mode(order[i]);
@@ -703,6 +706,7 @@ module plu_tb;
     int words[16];
     int lanes[4] = '{0, 5, 9, 12};
     startup();
+    churn = 1;
 
     // 1-copy mode
     set_mode(0);
@@ -1205,6 +1209,7 @@ module plu_tb;
     load_table();
     for (int step = 0; step < 60; step++) begin
       int choice = $urandom_range(99);
+      churn = $urandom_range(1);
       if (choice < 35) traffic($urandom_range(100, 400), $urandom_range(30, 100), $urandom_range(5) - 1,
                                $urandom_range(30), $urandom_range(10));
       else if (choice < 45) begin
@@ -1600,6 +1605,7 @@ module plu_tb;
     workload = 0;
     closed_offers = 0;
     drain_offers = 0;
+    churn = 0;
     held_valid = 0;
     write_hot = 0;
     hot_words = '{0, 1, 2, 3};
