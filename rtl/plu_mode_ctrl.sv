@@ -17,9 +17,6 @@ module plu_mode_ctrl (
   logic       mode_differs;
   logic [2:0] occupancy;
   logic       idle;
-  logic [2:0] next_shift;
-  logic [3:0] next_position_mask;
-  logic [3:0] next_partner_bit;
 
   assign mode_differs = mode_received_valid & (!applied_valid | (mode_received != mode_applied));
   assign mode_open = mode_received_valid & applied_valid & (mode_received == mode_applied);
@@ -35,50 +32,45 @@ module plu_mode_ctrl (
   end
 
   // drain, then apply
-  // the table split is registered beside the mode, because it fans out to every lane pair
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       applied_valid <= 1'b0;
       mode_applied <= 3'd4;
-      bank_shift <= 3'd0;
-      position_mask <= 4'b0000;
-      partner_bit <= 4'b0001;
     end else if (mode_differs && idle) begin
       applied_valid <= 1'b1;
       mode_applied <= mode_received;
-      bank_shift <= next_shift;
-      position_mask <= next_position_mask;
-      partner_bit <= next_partner_bit;
     end
   end
 
-  // table split of the received mode
+  // table split of the applied mode
+  // it is decoded, not registered, because registered copies would be equal or complementary
+  // bits that synthesis merges
   always_comb begin
-    case (mode_received)
+    case (mode_applied)
       3'd0: begin
-        next_shift = 3'd4;
-        next_position_mask = 4'b1111;
-        next_partner_bit = 4'b0000;
+        bank_shift = 3'd4;
+        position_mask = 4'b1111;
+        partner_bit = 4'b0000;
       end
       3'd1: begin
-        next_shift = 3'd3;
-        next_position_mask = 4'b0111;
-        next_partner_bit = 4'b1000;
+        bank_shift = 3'd3;
+        position_mask = 4'b0111;
+        partner_bit = 4'b1000;
       end
       3'd2: begin
-        next_shift = 3'd2;
-        next_position_mask = 4'b0011;
-        next_partner_bit = 4'b0100;
+        bank_shift = 3'd2;
+        position_mask = 4'b0011;
+        partner_bit = 4'b0100;
       end
       3'd3: begin
-        next_shift = 3'd1;
-        next_position_mask = 4'b0001;
-        next_partner_bit = 4'b0010;
+        bank_shift = 3'd1;
+        position_mask = 4'b0001;
+        partner_bit = 4'b0010;
       end
       default: begin
-        next_shift = 3'd0;
-        next_position_mask = 4'b0000;
-        next_partner_bit = 4'b0001;
+        bank_shift = 3'd0;
+        position_mask = 4'b0000;
+        partner_bit = 4'b0001;
       end
     endcase
   end
