@@ -52,7 +52,8 @@ module plu (
   logic [15:0][7:0]  row;
   logic              write_valid;
   logic              write_issue;
-  logic [11:0]       write_addr;
+  logic [15:0]       write_banks;
+  logic [7:0]        write_row;
   logic [63:0]       write_data;
   logic [15:0]       bank_enable;
   logic [15:0]       bank_write;
@@ -153,8 +154,6 @@ module plu (
   plu_grant u_grant (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
-    .bank_shift          (bank_shift),
-    .position_mask       (position_mask),
     .partner_bit         (partner_bit),
     .accept              (accept),
     .lookup_mask         (lookup_mask),
@@ -168,7 +167,8 @@ module plu (
     .partner_bank        (partner_bank),
     .row                 (row),
     .write_valid         (write_valid),
-    .write_addr          (write_addr),
+    .write_banks         (write_banks),
+    .write_row           (write_row),
     .write_data          (write_data),
     .all_served          (all_served),
     .active              (active),
@@ -187,17 +187,20 @@ module plu (
   );
 
   plu_write_buffer u_wbuf (
-    .clk         (clk),
-    .rst_sync_n  (rst_sync_n),
-    .ports_open  (ports_open),
-    .table_valid (table_valid),
-    .table_addr  (table_addr),
-    .table_data  (table_data),
-    .table_ready (table_ready),
-    .write_issue (write_issue),
-    .write_valid (write_valid),
-    .write_addr  (write_addr),
-    .write_data  (write_data)
+    .clk           (clk),
+    .rst_sync_n    (rst_sync_n),
+    .ports_open    (ports_open),
+    .bank_shift    (bank_shift),
+    .position_mask (position_mask),
+    .table_valid   (table_valid),
+    .table_addr    (table_addr),
+    .table_data    (table_data),
+    .table_ready   (table_ready),
+    .write_issue   (write_issue),
+    .write_valid   (write_valid),
+    .write_banks   (write_banks),
+    .write_row     (write_row),
+    .write_data    (write_data)
   );
 
   plu_bank_array u_banks (

@@ -1,8 +1,6 @@
 module plu_grant (
   input  logic              clk,
   input  logic              rst_sync_n,
-  input  logic [2:0]        bank_shift,
-  input  logic [3:0]        position_mask,
   input  logic [3:0]        partner_bit,
   input  logic              accept,
   input  logic [15:0]       lookup_mask,
@@ -16,7 +14,8 @@ module plu_grant (
   input  logic [15:0][3:0]  partner_bank,
   input  logic [15:0][7:0]  row,
   input  logic              write_valid,
-  input  logic [11:0]       write_addr,
+  input  logic [15:0]       write_banks,
+  input  logic [7:0]        write_row,
   input  logic [63:0]       write_data,
   output logic              all_served,
   output logic              active,
@@ -41,12 +40,14 @@ module plu_grant (
   logic [15:0]       unserved;
   logic [15:0]       merge_missed;
   logic [15:0]       partner_busy;
+  logic [15:0]       other_below;
+  logic [15:0]       others_below;
   logic [15:0]       first_unserved;
   logic [15:0]       second_missed;
   logic [15:0]       busy_replay;
   logic [15:0]       busy_first;
-  logic [15:0]       word_below;
-  logic [15:0]       words_below;
+  logic [15:0]       unserved_below;
+  logic [15:0]       unserved_pairs_below;
   logic [15:0]       free_first;
   logic [15:0]       partner_served;
   logic [15:0]       replay;
@@ -59,7 +60,6 @@ module plu_grant (
   logic [15:0]       partner_read;
   logic [15:0][7:0]  home_row;
   logic [15:0][7:0]  partner_row;
-  logic [7:0]        write_row;
   logic [15:0]       write_bank;
   logic [15:0]       partner_lanes;
 
@@ -77,12 +77,19 @@ module plu_grant (
   end
 
   // partner pass
+  // the first unserved lane of a home bank is taken from pending alone. lower lanes of the bank
+  // are there, and all of them want one word, which is not its own.
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      first_unserved[lane] = unserved[lane];
+      other_below[lane] = 1'b0;
+      others_below[lane] = 1'b0;
       for (int lower = 0; lower < lane; lower++) begin
-        first_unserved[lane] = first_unserved[lane] & !(unserved[lower] & pair_bank[lower][lane]);
+        other_below[lane] = other_below[lane] | (pending[lower] & pair_diff[lower][lane]);
+        for (int lowest = 0; lowest < lower; lowest++) begin
+          others_below[lane] = others_below[lane] | (pending[lowest] & pending[lower] & pair_diff[lowest][lower] & pair_bank[lowest][lane]);
+        end
       end
+      first_unserved[lane] = pending[lane] & other_below[lane] & !others_below[lane];
     end
   end
 
@@ -104,22 +111,22 @@ module plu_grant (
 
   // home grant of the next cycle, formed beside the replay mask to keep it off the end of the loop.
   // behind a busy partner bank it is the lowest lane that missed that bank's word. behind a free
-  // one it is the unserved lane whose lower unserved lanes, at least one, all want one other word.
+  // one it is found among the unserved lanes as the first unserved lane is among the pending ones.
   assign busy_replay = unserved & merge_missed;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       busy_first[lane] = busy_replay[lane];
-      word_below[lane] = 1'b0;
-      words_below[lane] = 1'b0;
+      unserved_below[lane] = 1'b0;
+      unserved_pairs_below[lane] = 1'b0;
       for (int lower = 0; lower < lane; lower++) begin
         busy_first[lane] = busy_first[lane] & !(busy_replay[lower] & pair_bank[lower][lane]);
-        word_below[lane] = word_below[lane] | (unserved[lower] & pair_diff[lower][lane]);
+        unserved_below[lane] = unserved_below[lane] | (unserved[lower] & pair_diff[lower][lane]);
         for (int lowest = 0; lowest < lower; lowest++) begin
-          words_below[lane] = words_below[lane] | (unserved[lowest] & unserved[lower] & pair_diff[lowest][lower] & pair_bank[lowest][lane]);
+          unserved_pairs_below[lane] = unserved_pairs_below[lane] | (unserved[lowest] & unserved[lower] & pair_diff[lowest][lower] & pair_bank[lowest][lane]);
         end
       end
-      free_first[lane] = unserved[lane] & word_below[lane] & !words_below[lane];
+      free_first[lane] = unserved[lane] & unserved_below[lane] & !unserved_pairs_below[lane];
     end
   end
 
@@ -168,13 +175,7 @@ module plu_grant (
 
   // table write between vectors
   assign write_issue = write_valid & (pending == 16'h0000);
-  assign write_row = 8'(write_addr >> bank_shift);
-
-  always_comb begin
-    for (int bank = 0; bank < 16; bank++) begin
-      write_bank[bank] = write_issue & (((4'(bank) ^ write_addr[3:0]) & position_mask) == 4'b0000);
-    end
-  end
+  assign write_bank = {16{write_issue}} & write_banks;
 
   // active stage
   always_ff @(posedge clk) begin
