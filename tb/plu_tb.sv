@@ -206,11 +206,20 @@ module plu_tb;
     int b = size / 256;
     int words[4];
     int position = $urandom_range(15);
+    int positions[2] = '{$urandom_range(b - 1), $urandom_range(b - 1)};
+    int rows[4] = '{$urandom_range(255), $urandom_range(255), $urandom_range(255), $urandom_range(255)};
     foreach (words[i]) words[i] = $urandom_range(size - 1);
     v.grants = 0;
     v.offer_at = 0;
     v.tag = -1;
     v.mask = ($urandom_range(99) < 70) ? 16'hffff : 16'($urandom());
+
+    // a copy left out frees its banks for the partner pass of the other
+    if (style == 5)
+      for (int c = 0; c < 16; c += b) begin
+        int fill = $urandom_range(2);
+        for (int l = c; l < c + b; l++) v.mask[l] = fill == 2 || (fill == 1 && $urandom_range(1));
+      end
     if ($urandom_range(99) < empty_rate) v.mask = '0;
     for (int l = 0; l < 16; l++) begin
       int a;
@@ -219,6 +228,7 @@ module plu_tb;
         2: a = position % b + b * $urandom_range(255);
         3: a = (l < 8) ? words[l % 2] : $urandom_range(size - 1);
         4: a = hot_words[$urandom_range(3)];
+        5: a = positions[$urandom_range(3) / 3] + b * rows[$urandom_range(3)];
         default: a = $urandom_range(size - 1);
       endcase
       v.index[12*l +: 12] = alias_of(a);
@@ -259,7 +269,7 @@ module plu_tb;
         // an offer that was not taken is sometimes changed or withdrawn
         if (held_valid && $urandom_range(3) != 0) offer = 1;
         else if ($urandom_range(99) < lookup_rate) begin
-          held_vector = random_vector(lookup_style < 0 ? $urandom_range(4) : lookup_style);
+          held_vector = random_vector(lookup_style < 0 ? $urandom_range(5) : lookup_style);
           held_valid = 1;
           offer = 1;
         end else held_valid = 0;
@@ -697,9 +707,24 @@ module plu_tb;
       set_mode(order[i]);
       expect_status_mode(order[i]);
       load_table();
+      sweep_lane_sets();
       traffic(400, 80, -1, 5, 5);
       check_counters();
     end
+  endtask
+
+  // every set of three or four lanes at one bank position, each lane on a word of its own
+  task automatic sweep_lane_sets();
+    int b = table_size() / 256;
+    int words[16];
+    for (int mask = 0; mask < 65536; mask++) begin
+      int position;
+      if (!($countones(mask) inside {3, 4})) continue;
+      position = $urandom_range(b - 1);
+      for (int l = 0; l < 16; l++) words[l] = position + b * (l + 16 * $urandom_range(15));
+      push_vector(16'(mask), words);
+    end
+    wait_quiet();
   endtask
 
   task automatic test_conflicts();
@@ -733,6 +758,7 @@ module plu_tb;
     end
     wait_quiet();
     traffic(300, 100, 2, 0);
+    traffic(200, 100, 5, 0);
     traffic(300, 90, -1, 10);
     check_counters();
 
@@ -759,11 +785,28 @@ module plu_tb;
     traffic(300, 100, -1, 5);
     check_counters();
 
-    foreach (words[l]) words[l] = 0;
+    traffic(300, 100, 5, 0);
+
+    // three words on one home bank of a copy, with the partner bank free, then busy with the second word
     for (int m = 2; m >= 1; m--) begin
+      int b = 16 >> m;
+      int rows[8] = '{10, 20, 30, 20, 30, 40, 10, 40};
+      int position = $urandom_range(b - 1);
       set_mode(m);
       load_table();
+      for (int l = 0; l < 16; l++) words[l] = position + b * rows[l % b];
+      push_vector(m == 2 ? 16'h0f0f : 16'h00ff, words, 2);
+      words[b] = position + b * 20;
+      push_vector(m == 2 ? 16'h001f : 16'h01ff, words, 2);
+
+      // a word of its own for every lane of a bank, with every other copy left out in half the vectors
+      for (int i = 0; i < 40; i++) begin
+        for (int l = 0; l < 16; l++) words[l] = position + b * (l + 16 * $urandom_range(15));
+        push_vector(16'($urandom()) & (i % 2 ? 16'hffff : m == 2 ? 16'h0f0f : 16'h00ff), words);
+      end
+      wait_quiet();
       traffic(200, 100, 2, 0);
+      traffic(300, 100, 5, 0);
       traffic(300, 90, -1, 10);
       check_counters();
     end
