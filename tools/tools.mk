@@ -10,6 +10,7 @@ THREADS ?= 4
 -include tools/sim.mk
 -include tools/pnr.mk
 -include tools/scan.mk
+-include tools/own.mk
 
 .PHONY: tools-check
 tools-check:
