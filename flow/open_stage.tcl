@@ -33,7 +33,7 @@ proc open_stage {odb clock_tree_built} {
   source $::platform/setRC.tcl
   set_extraction_rules_file $::platform/rcx_patterns.rules
 
-  # clock wires run on M5 and above, so the platform's clock estimate is far too resistive
+  # the platform prices clock wires at 51 ohm/um, where the M5 they mostly run on has 19
   set_wire_rc -clock -layer M5
 
   # hold repair may use the HB delay cells, which the platform bars only to ease congestion
