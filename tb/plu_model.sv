@@ -115,6 +115,7 @@ class plu_model;
   longint      clear_prev[$];
   longint      clear_cur[$];
   bit          clear_cur_fixed;
+  bit          clear_before_drain;
   longint      hreset_cycle;
   realtime     hreset_release_time;
 
@@ -182,6 +183,7 @@ class plu_model;
     cycle_open.push_back(0);
     clear_cur.push_back(0);
     clear_cur_fixed = 1;
+    clear_before_drain = 0;
     cur_served = '0;
     cur_partner = '0;
     issue_now = 0;
@@ -445,6 +447,13 @@ class plu_model;
           phase = DRAINING;
           drain_start = n;
           drains++;
+
+          // a clear posted ahead of the MODE write crosses in its round or an earlier one
+          if (clear_before_drain) begin
+            while (clear_cur.size() > 1 && clear_cur_last() > n + 1) void'(clear_cur.pop_back());
+            clear_cur_fixed = 1;
+            clear_before_drain = 0;
+          end
           if (verbose) $display("cycle %0d: drain starts %0t after the last MODE write", n, now - mode_write_time);
           predict();
         end else

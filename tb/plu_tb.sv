@@ -902,6 +902,7 @@ module plu_tb;
     int first;
     int second;
     int words[16];
+    int targets[3] = '{2, 1, 3};
     startup();
     load_table();
 
@@ -915,6 +916,28 @@ module plu_tb;
     load_table();
     traffic(300, 90, -1, 10);
     check_counters();
+
+    // a clear posted just ahead of a MODE write acts by the first cycle of the drain, so the replays
+    // that finish the vector in flight are counted. no table word is offered, so table_ready shows
+    // that first cycle.
+    foreach (targets[i]) begin
+      int drains;
+      set_mode(0);
+      load_table();
+      start_traffic(100, 2, 0, 0);
+      clk_cycles(60);
+      drains = model.drains;
+      model.clear_before_drain = 1;
+      first = bus_post(1, CONTROL_ADDR, 1);
+      second = bus_post(1, MODE_ADDR, targets[i]);
+      bus_wait(first, unused, error);
+      bus_wait(second, unused, error);
+      wait_drain(drains);
+      halt_traffic();
+      wait_mode_busy_clear();
+      check_counters();
+    end
+    load_table();
 
     // two MODE writes in consecutive bus cycles: the second is applied
     first = bus_post(1, MODE_ADDR, 1);
