@@ -166,4 +166,4 @@ The router's check leaves 25 markers, which neither the route nor the repair on 
 
 Sign-off's electrical check fails on two counts that come from earlier stages. The top net of the ``scan_en`` tree, which is kept as built, reaches its first buffers with a 0.65 ns edge against a limit of 0.32 ns. Another 189 ports reach logic with no buffer between.
 
-Sign-off's ``lvs`` (7 of 7 items) and ``drc`` (3 of 3, on 72 of the die's 357 windows) passed on the merged GDS. The rule deck judges the M8 and M9 straps as stock blocks break them too. ``make final-eqcheck`` proves the final netlist equal to the placed one, with the SRAMs compared at their pins. Power and IR drop were not run on this database, and ASAP7 has no antenna rules, so the antenna check finds nothing by construction.
+Sign-off's ``lvs`` (7 of 7 items) and ``drc`` (3 of 3, on 72 of the die's 357 windows) passed on the merged GDS. The rule deck judges the M8 and M9 straps as stock blocks break them too. The equivalence check proves the final netlist equal to the placed one, with the SRAMs compared at their pins. Power and IR drop were not run on this database, and ASAP7 has no antenna rules, so the antenna check finds nothing by construction.
