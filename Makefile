@@ -45,3 +45,25 @@ check-floorplan: $(PNR_DIR)/3_place.def
 
 check-floorplan-selftest: $(PNR_DIR)/3_place.def
 	PNR_DIR=$(PNR_DIR) tests/floorplan_check/run.sh
+
+# every stage from a clean build folder to GDS, then the sign-off command and
+# the project's own checks; every step runs, and the tally says which failed
+SIGNOFF_OUT ?= $(BUILD)/signoff/plu
+SIGNOFF_STEPS = signoff-build signoff-run own-checks reset-x scan-shift eqcheck-final
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff:
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+signoff-build:
+	$(MAKE) --no-print-directory gds picture
+
+signoff-run:
+	signoff run signoff/plu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+eqcheck-final:
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/6_final.v
