@@ -23,7 +23,7 @@ ci:
 	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/plu.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	signoff run signoff/plu.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci-place: place
 
@@ -31,7 +31,7 @@ ci-eqcheck: place
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/3_place.v
 
 ci-early: place
-	signoff run signoff/plu.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
+	signoff run signoff/plu.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
