@@ -169,3 +169,5 @@ Verification
 ------------
 
 The reference model and the self-checking testbench are written from the interface page. The testbench runs every mode, conflicts up to the worst case, writes, mode changes, bus errors, each reset alone in mid-traffic with an access in the first cycle after it, and the sustained workload, which prints the measured lookups per cycle and gives the activity for power. Two Murphi models check the grant, replay and write-ordering rules and the port messages (``make model``).
+
+The A1 bench cases are planned but not yet written, because A1 is not built. They are a forced write in a 16-copy burst, checking the count and order of the results and that one acceptance slot is lost, the write-forced status set once per forced write and cleared by writing one, and a reset of each domain alone after an odd number of forced writes, which must set no false event.
