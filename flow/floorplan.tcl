@@ -85,6 +85,10 @@ set die_height [expr {$core_height + 2 * $die_margin}]
 set pair_count [expr {$macro_columns / 2}]
 set field_macro_width [expr {$macro_columns * $macro_width}]
 set channel_width [expr {($core_width - $field_macro_width - $east_column_width) / $pair_count}]
+
+# The channel is cut to whole database units. At 14.2265 um the macros of
+# neighbouring pairs rounded to overlapping edges and placement stopped.
+set channel_width [expr {floor($channel_width * $dbu) / $dbu}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" \
   $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.3f x %.3f um at %.2f utilization, channel %.2f um" \
@@ -106,7 +110,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # each pair is mirrored so that both face their pins into the shared channel.
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set field_width [expr {$pair_count * $pair_width}]
-set field_top [expr {$core_lly + $macro_rows * $macro_height}]
+set row_pitch [expr {$macro_height + $macro_row_gap}]
+set field_top [expr {$core_lly + $macro_rows * $macro_height + ($macro_rows - 1) * $macro_row_gap}]
 set banks [dict create]
 foreach inst $macros {
   set name [$inst getName]
@@ -122,10 +127,21 @@ foreach inst $macros {
   set row [expr {$bank % 2}]
   set pair [expr {$column / 2}]
   set x [expr {$core_llx + $pair * $pair_width + ($column % 2) * ($macro_width + $channel_width)}]
-  set y [expr {$core_lly + $row * $macro_height}]
+  set y [expr {$core_lly + $row * $row_pitch}]
   set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
+}
+
+# the gap between the macro rows takes no cell
+for {set row 1} {$row < $macro_rows} {incr row} {
+  set gap_low [expr {$core_lly + $row * $row_pitch - $macro_row_gap}]
+  set gap_high [expr {$gap_low + $macro_row_gap}]
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set pair_x [expr {$core_llx + $pair * $pair_width}]
+    create_blockage -region [list $pair_x $gap_low [expr {$pair_x + $macro_width}] $gap_high]
+    create_blockage -region [list [expr {$pair_x + $pair_width - $macro_width}] $gap_low [expr {$pair_x + $pair_width}] $gap_high]
+  }
 }
 
 # rows and taps

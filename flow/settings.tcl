@@ -24,6 +24,13 @@ set macro_columns 8
 set macro_halo 1.0
 set channel_min_width 13.0
 
+# The north row stands two M4 pitches above the south row. Abutting, the
+# lowest pin of a north SRAM (rd_out[0], 0.048 um above its edge) lay 0.048 um
+# from the M4 obstruction of the SRAM below, where wide metal needs 0.072 um.
+# One pitch cleared the pins but left the two obstructions 0.048 um apart,
+# and whole pitches keep every pin on its track.
+set macro_row_gap 0.096
+
 # The east column holds the clock trunk and the 35 south pins. 8 um fits the
 # pins at two M5 tracks apart and a trunk buffer with its wires, and leaves the
 # channels 13.7 um wide at the outline of the first synthesis.
