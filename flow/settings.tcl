@@ -52,8 +52,10 @@ set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 3.0}
-set strap_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
-set strap_m9 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
+# Straps of 1.6 um run beside each other for more than 1.8 um, where the
+# technology LEF asks 1.0 um between wires 1.0 um wide or wider.
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
