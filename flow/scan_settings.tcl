@@ -13,3 +13,5 @@ set spare_group {
 # scan enable tree
 set scan_en_buffer BUFx4f
 set scan_en_fanout 24
+set scan_en_top_fanout 3
+set scan_en_repeater_step 80

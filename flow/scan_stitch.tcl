@@ -170,14 +170,22 @@ foreach net $emptied {
 # Each buffer of the scan enable tree drives a run of the Hilbert curve. The
 # tree is dont_touch, because area recovery in timing repair otherwise merged
 # its clusters into chains five buffers deep with up to 52 pins a net.
+# Once the loads fit on one net, they are joined a few at a time, because one
+# net over the whole band reached its buffers with a 0.65 ns edge whatever
+# drove it. A lone buffer passes up to the next level as it is.
 set buffer [$db findMaster ${scan_en_buffer}_ASAP7_75t_L]
 set level 0
 set tree {}
-while {[llength $loads] > $scan_en_fanout} {
+while {[llength $loads] > 1} {
+  set fanout [expr {[llength $loads] > $scan_en_fanout ? $scan_en_fanout : $scan_en_top_fanout}]
   set order [scan_hilbert [lmap iterm $loads {list $iterm {*}[scan_center [$iterm getInst]]}]]
   set drivers {}
-  for {set start 0} {$start < [llength $order]} {incr start $scan_en_fanout} {
-    set cluster [lrange $order $start [expr {$start + $scan_en_fanout - 1}]]
+  for {set start 0} {$start < [llength $order]} {incr start $fanout} {
+    set cluster [lrange $order $start [expr {$start + $fanout - 1}]]
+    if {[llength $cluster] == 1 && $level > 0} {
+      lappend drivers [lindex $cluster 0]
+      continue
+    }
     set name scan_en_${level}_[llength $drivers]
     set net [odb::dbNet_create $block $name]
     set inst [odb::dbInst_create $block $buffer ${name}_buf]
@@ -200,6 +208,41 @@ while {[llength $loads] > $scan_en_fanout} {
   set loads $drivers
   incr level
 }
+
+# repeaters from the pin to the top of the tree
+# The first stands at the pin, and the rest follow the east column up and
+# then the band west, at most scan_en_repeater_step apart.
+set core [$block getCoreArea]
+set top [lindex $loads 0]
+lassign [scan_center [$top getInst]] top_x top_y
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set rise [expr {$top_y - $pin_y}]
+set run [expr {$top_x - $pin_x}]
+set path [expr {abs($rise) + abs($run)}]
+set repeaters [expr {max(1, int(ceil(double($path) / ($scan_en_repeater_step * $dbu))))}]
+set net $scan_en
+for {set k 0} {$k < $repeaters} {incr k} {
+  set along [expr {double($path) * $k / $repeaters}]
+  if {$along <= abs($rise)} {
+    set x $pin_x
+    set y [expr {round($pin_y + ($rise < 0 ? -$along : $along))}]
+  } else {
+    set x [expr {round($pin_x + ($run < 0 ? -1 : 1) * ($along - abs($rise)))}]
+    set y $top_y
+  }
+  set inst [odb::dbInst_create $block $buffer scan_en_root_${k}_buf]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_en_root_$k]
+  [$inst findITerm Y] connect $net
+  lappend tree $inst $net
+}
+$top disconnect
+$top connect $net
+
 foreach object [concat $tree $scan_en] { $object setDoNotTouch 1 }
 global_connect
 
@@ -222,4 +265,4 @@ foreach chain $chains {
   puts [format "scan stitch: chain %2d on %-4s %4d flops, %6.0f um" $index $clock [llength $flops] [expr {double($wire) / $dbu}]]
 }
 close $listing
-puts "scan stitch: scan_en drives $level levels of $scan_en_buffer"
+puts "scan stitch: scan_en drives $level levels of $scan_en_buffer behind $repeaters repeaters"
