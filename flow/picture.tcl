@@ -11,10 +11,17 @@ read_def $::env(PICTURE_DEF)
 # The viewer draws nothing until the console has printed a line.
 puts "picture of $::env(PICTURE_DEF)"
 gui::fit
+
+# signal wires on M5 to M7, where the crossbar crosses the macros
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
+foreach layer {M5 M6 M7} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -resolution 0.2 $::env(PICTURE_PNG)
+# at 0.45 um a pixel the routed picture stays under 300 kB
+save_image -area $area -resolution 0.45 $::env(PICTURE_PNG)
