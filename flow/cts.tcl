@@ -89,6 +89,11 @@ note [format "trunk: %d buffers (%s) over %.1f um, tree root %s" [llength $trunk
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
+
+# Spare flops are kept again once they hang on the tree.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 
 # SRAM clock branch

@@ -48,11 +48,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $port_buffers] port buffers at their pins"
 
+# Spare flops are kept through the repairs of this stage, which resized two
+# of them to x2, and left free at its end for the tree builder, which stops
+# on a kept sink.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend spare_flops $inst }
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# port buffers stay at their pins
+# Spare groups stay where the map puts them, because the metal-only
+# revision is planned on those places, and port buffers stay at their pins.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 foreach inst $port_buffers {
   $inst setPlacementStatus FIRM
 }
@@ -70,6 +85,10 @@ foreach inst [[ord::get_db_block] getInsts] {
       error "place: [$inst getName] has no supply on [[$iterm getMTerm] getName]"
     }
   }
+}
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
 }
 
 estimate_parasitics -placement

@@ -13,11 +13,15 @@ if {[$block findInst spare_grant_flop0] ne "NULL"} {
 }
 
 # group size
+# The flops take one row and the gates and ties the row above.
 set group_area 0.0
+set row_widths {0 0}
 foreach {kind cell} $spare_group {
   set master [$db findMaster $cell$flavor]
   if {$master eq "NULL"} { error "spares: $cell$flavor is not loaded" }
   set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set row [expr {[string match SDF* $cell] ? 0 : 1}]
+  lset row_widths $row [expr {[lindex $row_widths $row] + [$master getWidth]}]
 }
 lassign [scan_cell_area $block] logic_area
 set wanted [expr {max(1, round($spare_area_share * $logic_area / $group_area))}]
@@ -114,6 +118,18 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
   incr index
 }
 
+# A group planned inside a placement region joins it, because the legalizer
+# keeps every other cell out of a region, and took the channel groups up to
+# 74 um away from their places.
+set region_boxes {}
+foreach region [$block getRegions] {
+  set region_group [lindex [$region getGroups] 0]
+  if {$region_group eq ""} continue
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region_group]
+  }
+}
+
 # build the groups
 set clock [[$block findBTerm clk] getNet]
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -121,6 +137,14 @@ set row_height [[$db findMaster SDFHx1$flavor] getHeight]
 set spare_cells {}
 foreach group $groups {
   lassign $group prefix x y
+  # a group on the top row of sites would stand partly above the core
+  set x [expr {min($x, [$core xMax] - [tcl::mathfunc::max {*}$row_widths])}]
+  set y [expr {min($y, [$core yMax] - 2 * $row_height)}]
+  set region_group ""
+  foreach box $region_boxes {
+    lassign $box x0 y0 x1 y1 candidate
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set region_group $candidate }
+  }
   set low_net [odb::dbNet_create $block ${prefix}_lo]
   set high_net [odb::dbNet_create $block ${prefix}_hi]
   set offset {0 0}
@@ -147,6 +171,7 @@ foreach group $groups {
       }
     }
     if {![string match SDF* $cell]} { $inst setDoNotTouch 1 }
+    if {$region_group ne ""} { $region_group addInst $inst }
   }
   $low_net setDoNotTouch 1
   $high_net setDoNotTouch 1
