@@ -42,6 +42,7 @@ foreach blockage [$block getBlockages] {
 
 # Rows of group sites at one pitch, with each row's free stretches split at
 # the same pitch, so that every channel gets a column of groups however narrow.
+# A site is {x y lone}, lone when it is the only one of its stretch.
 proc spare_sites {core obstacles pitch least} {
   set sites {}
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
@@ -62,7 +63,7 @@ proc spare_sites {core obstacles pitch least} {
       if {$b - $a < $least} continue
       set count [expr {max(1, round(($b - $a) / $pitch))}]
       for {set k 0} {$k < $count} {incr k} {
-        lappend sites [list [expr {round($a + ($k + 0.5) * ($b - $a) / $count)}] [expr {round($y)}]]
+        lappend sites [list [expr {round($a + ($k + 0.5) * ($b - $a) / $count)}] [expr {round($y)}] [expr {$count == 1}]]
       }
     }
   }
@@ -78,13 +79,20 @@ for {set step 0} {$step < 40} {incr step} {
 }
 
 # The finer grid holds a few sites too many, because a row adds many at
-# once. Sites are dropped at even steps along it to reach the count exactly.
+# once. Sites are dropped at even steps along it to reach the count exactly,
+# from the wider stretches only. A channel that lost a group left its far end
+# 1.57 pitches from the nearest one.
 set sites [spare_sites $core $obstacles $low $least]
 set extra [expr {[llength $sites] - $wanted}]
 if {$extra > 0} {
-  set step [expr {double([llength $sites]) / $extra}]
-  for {set k [expr {$extra - 1}]} {$k >= 0} {incr k -1} {
-    set drop [expr {int(($k + 0.5) * $step)}]
+  set shared [lsearch -all -exact -index 2 $sites 0]
+  if {[llength $shared] < $extra} { error "spares: [llength $shared] sites outside the channels, $extra to drop" }
+  set step [expr {double([llength $shared]) / $extra}]
+  set dropped {}
+  for {set k 0} {$k < $extra} {incr k} {
+    lappend dropped [lindex $shared [expr {int(($k + 0.5) * $step)}]]
+  }
+  foreach drop [lsort -integer -decreasing $dropped] {
     set sites [lreplace $sites $drop $drop]
   }
 }
