@@ -19,11 +19,11 @@ export CTS_HOLD_MARGIN       ?= 5
 CTS_SETTINGS = $(foreach name,TRUNK_CELL TRUNK_STEP MAX_SKEW ARGS SRAM_ROOT_CELL SRAM_CELL SETUP_MARGIN HOLD_MARGIN,$(name)=$(CTS_$(name)))
 
 # routing
-# The horizontal layers M4 and M6 keep 0.10, because the M5 straps' via
-# stacks already take their tracks. The netlist of the second synthesis
-# overflowed by one track at 5 to 10 gcell edges above the middle of the
-# macro field, each in a column of straps, with 0.15 there.
-export ROUTE_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15
+# The horizontal layers M4 and M6 keep less in reserve, because the M5
+# straps' via stacks already take their tracks. The netlist of the second
+# synthesis overflowed M4 by one track at 5 to 10 gcell edges just above the
+# middle of the macro field with 0.15 there, and at one with 0.10.
+export ROUTE_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.15 M4 0.05 M5 0.15 M6 0.10 M7 0.15
 export ROUTE_SETUP_MARGIN      ?= 5
 export ROUTE_HOLD_MARGIN       ?= 5
 ROUTE_SETTINGS = $(foreach name,LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN,$(name)=$(ROUTE_$(name)))
