@@ -138,7 +138,7 @@ Spare cells
 
 The spare map lists every spare cell with its master and planned place (Chameleon-PLU scan and spare cells, Spare cells). The metal-only revision can use only cells that A0 placed, so a spare that repair removed or resized fails ``spare_cells``. The spare area is the LEF area of the map's cells, over the cell area of ``PLACED_DEF`` without taps, fill and spares, because repair after placement adds cells that the spares were not sized for.
 
-The spread is measured over a grid of points 2 um apart on the rows, leaving out placement blockages. For each point the distance to the nearest group centre is taken, and the largest is divided by the pitch that the same count of groups would have on a square lattice over the sampled rows. Such a lattice gives 0.71. The planned grid of this layout gives 1.2, because groups are dropped from it to reach the exact count and the channels are narrow. The limit of 1.5 fails a patch of four missing groups or a channel without groups. An ``INFO`` line lists the groups that lie more than 10 um from their planned place.
+The spread is measured over a grid of points 2 um apart on the rows, leaving out placement blockages. For each point the distance to the nearest group centre is taken, and the largest is divided by the pitch that the same count of groups would have on a square lattice over the sampled rows. Such a lattice gives 0.71. The planned grid of this layout gives 1.17, because groups are dropped from it to reach the exact count and the channels are narrow. The limit of 1.5 fails a patch of four missing groups or a channel without groups. An ``INFO`` line lists the groups that lie more than 10 um from their planned place.
 
 A spare flop is on a leaf of the tree when its clock pin is on a clock net, driven by a buffer or inverter whose path leads back to the ``clk`` port. It is on its chain when the chain listing holds it on a chain of ``clk``, its ``SI`` is driven (through buffers and inverters only) by the flop or scan input listed before it, and its ``QN`` drives the ``SI`` of the flop listed after it, or the scan output. The values on the tie nets and the hold timing of the spare flops are not checked.
 

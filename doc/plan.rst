@@ -121,9 +121,9 @@ The budgets below are for the SS corner. The flop's clock-to-output and setup at
 Floorplan
 ---------
 
-The core area is the standard-cell area of the scan netlist plus the macro area (16 x 16.72 x 42 um = 11,236 um2), divided by the utilization of 0.46. For a core of area A that is 1.2 times as wide as tall, the width is the square root of 1.2 A. With 6,000 um2 of cells this gives A = 37,470 um2 and a core of about 212 x 177 um. The first synthesis replaces the estimate, and the outline is fixed at RTL freeze.
+The core area is the standard-cell area of the scan netlist plus the macro area (16 x 16.72 x 42 um = 11,236 um2), divided by the utilization of 0.46. For a core of area A that is 1.2 times as wide as tall, the width is the square root of 1.2 A. The plan started from an estimate of 6,000 um2 of cells (A = 37,470 um2, a core of about 212 x 177 um). The synthesis of the frozen RTL gives 25,011 cells, 3,998 flops and 3,576 um2 of cells, about half the planned 48,000 cells, because the bank count fixes the size and the crossbar maps to fewer cells than estimated. The plan's size is corrected to that figure, and nothing was added to reach the estimate. With 291 um2 of growth from the scan swap, A = 32,881 um2, and the frozen outline is a core of 198.666 x 165.510 um inside a die of 202.986 x 169.830 um (a margin of 2.16 um).
 
-The macros sit in two abutting rows of eight along the south edge, flush with the core's south and west edges, so the macro field is 84 um tall. Bank b sits in column b / 2, numbered west to east, so that in 16-copy mode bank L lies under the pins of lane L and every copy's banks lie under its home lanes. Each pair of columns faces its pins (west edge, M4) into a shared vertical channel, with the left macro mirrored and the right one unmirrored. The channel width is the core width less 133.8 um of macros and the east column, over 4, and must be at least 13 um. The floorplan script fails below that. Each channel holds the read registers and hold cells of its four banks. M1 to M4 are blocked over the macros, so the crossbar's vertical wires cross them on M5 to M7.
+The macros sit in two rows of eight along the south edge, flush with the core's south and west edges. The north row stands 0.096 um (two M4 pitches) above the south row, with a placement blockage in the gap, because each north-row SRAM's lowest pin would otherwise lie 0.048 um from the south-row macro, under the 0.072 um that the router needs. The macro field is therefore 84.1 um tall. Bank b sits in column b / 2, numbered west to east, so that in 16-copy mode bank L lies under the pins of lane L and every copy's banks lie under its home lanes. Each pair of columns faces its pins (west edge, M4) into a shared vertical channel, with the left macro mirrored and the right one unmirrored. The channel width is the core width less 133.8 um of macros and the east column, over 4, and must be at least 13 um. The floorplan script fails below that. With an east column of 8 um the frozen outline gives channels of 14.23 um, cut to whole database units so that neighbouring macros do not overlap after rounding. Each channel holds the read registers and hold cells of its four banks. M1 to M4 are blocked over the macros, so the crossbar's vertical wires cross them on M5 to M7.
 
 The north band above the macro field holds the request registers, the grant logic at the centre, the crossbar in lane order and the result registers along the north edge. The table-write buffer and the register slave sit at the west end of the band. A column along the east edge carries the clock trunk.
 

@@ -67,7 +67,7 @@ Within a clock, the flip-flops are ordered along a Hilbert curve over their boun
 
 ``QN`` of each flip-flop drives ``SI`` of the next, so every stage inverts. With ``scan_en`` high, a bit b shifted in from ``scan_in[i]`` is held as b inverted k times in the flip-flop at position k (k = 0 next to ``scan_in``), counting the stored value as the complement of ``QN``. It leaves at ``scan_out[i]`` after L clocks in a chain of length L, inverted L times.
 
-The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It also removes any buffers that timing-driven placement put on ``scan_en``, and then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. The tree, its nets and the ``scan_en`` net are dont_touch. Without that, area recovery in timing repair merged its clusters into chains of up to five buffers with 52 pins a net.
+The stitch removes the tie cells and port buffers that drove ``scan_out`` before. It also removes any buffers that timing-driven placement put on ``scan_en``, and then gives ``scan_en`` a tree of ``BUFx4f`` buffers, each driving at most 24 pins along a run of the same Hilbert order. Above the leaf level, buffers are joined three at a time up to a single top buffer, which is fed from the pin through ``BUFx4f`` repeaters at most 80 um apart, the first at the pin, because 58 fF of wire on the top net alone gave a 0.65 ns edge. The tree, its nets and the ``scan_en`` net are dont_touch. Without that, area recovery in timing repair merged its clusters into chains of up to five buffers with 52 pins a net.
 
 The stitch writes the chain listing that the shift simulation reads, into ``build/scan`` or the folder named by ``SCAN_REPORT_DIR``. The spare map goes to the same folder.
 
@@ -102,9 +102,9 @@ Spare cells take 2% of the logic cell area, which counts every standard cell but
    * - ``TIELOx1``, ``TIEHIx1``
      - drive the inputs of their group
 
-The groups lie on an even grid over the standard-cell area, which is the north band, the channels and the east column above the macro field. Rows of groups are one pitch apart, and each free stretch of a row gets groups at the same pitch, at least one however narrow, so every channel holds a column of groups. The pitch is the largest that still gives the group count that 2% needs, and surplus sites are dropped at even steps to reach that count exactly. The grid point nearest to the centre of the grant logic (instances named ``u_grant``) is moved onto it, and that group is named ``spare_grant``. The others are ``spare_g000`` and up, counted from the south-west.
+The groups lie on an even grid over the standard-cell area, which is the north band, the channels and the east column above the macro field. Rows of groups are one pitch apart, and each free stretch of a row gets groups at the same pitch, at least one however narrow, so every channel holds a column of groups. The pitch is the largest that still gives the group count that 2% needs, and surplus sites are dropped from the wider stretches only, so that every channel keeps its column, to reach that count exactly. A group planned inside a placement region (a channel or the result band) joins that region, and every group is fixed after the first legalization, because the legalizer keeps cells that are not members out of a region. The grid point nearest to the centre of the grant logic (instances named ``u_grant``) is moved onto it, and that group is named ``spare_grant``. The others are ``spare_g000`` and up, counted from the south-west.
 
-The gates, ties and tie nets are marked dont_touch so that repair leaves them. The spare flip-flops are not, because the clock tree builder stops on a dont_touch sink. They are connected to the ``clk`` port and the tree builder puts them on a leaf near by.
+The gates, ties and tie nets are marked dont_touch so that repair leaves them. The spare flip-flops are dont_touch during placement repair and again once the clock tree is built, but free while it is built, because the clock tree builder stops on a dont_touch sink. They are connected to the ``clk`` port and the tree builder puts them on a leaf near by.
 
 Placed design check
 -------------------
