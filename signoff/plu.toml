@@ -50,6 +50,23 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously at the pin and released through the reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_round_hclk.request", "u_ctrl.u_round_clk.acknowledge", "u_ctrl.u_round_clk.mode_received_valid"]
+reason = "request and acknowledge of the register rounds, and the clock side's mode-valid flag for MODE_BUSY, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_round_hclk.held_mode", "u_ctrl.u_round_hclk.held_clear"]
+to = ["u_ctrl.u_round_clk.mode_received", "u_ctrl.u_round_clk.clear_counters"]
+reason = "held copy of MODE and the counter clear, loaded only between rounds and taken by the clock side after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_round_clk.snapshot_*"]
+to = ["u_ctrl.u_round_hclk.applied_mode", "u_ctrl.u_round_hclk.captured_open", "u_ctrl.u_round_hclk.vectors", "u_ctrl.u_round_hclk.replays", "u_ctrl.u_round_hclk.partner", "u_ctrl.u_round_hclk.writes"]
+reason = "status snapshot, loaded before the acknowledge rises and captured by the bus side after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -61,5 +78,5 @@ workload = "test=workload"
 
 [[allow]]
 what = "unread_input"
-names = ["htrans[0]", "hwdata[31:3]"]
+names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "SEQ and NONSEQ are served alike, and no register has bits above 2 that take written data"
