@@ -11,7 +11,7 @@ include tools/tools.mk
 
 # checks of every landing: sign-off's function group, the flow through placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan targets
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = tools-check ci-signoff ci-place ci-eqcheck ci-early ci-floorplan ci-floorplan-selftest
 
 .PHONY: ci $(CI_STEPS)

@@ -171,3 +171,8 @@ Verification
 The reference model and the self-checking testbench are written from the interface page. The testbench runs every mode, conflicts up to the worst case, writes, mode changes, bus errors, each reset alone in mid-traffic with an access in the first cycle after it, and the sustained workload, which prints the measured lookups per cycle and gives the activity for power. Two Murphi models check the grant, replay and write-ordering rules and the port messages (``make model``).
 
 The A1 bench cases are planned but not yet written, because A1 is not built. They are a forced write in a 16-copy burst, checking the count and order of the results and that one acceptance slot is lost, the write-forced status set once per forced write and cleared by writing one, and a reset of each domain alone after an odd number of forced writes, which must set no false event.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that split the table word by mode on entry (``rtl/`` as last changed there), after the first whole sign-off of the routed A0 found no fault that called for an RTL change. The outline is fixed with it: a core of 198.666 x 165.510 um inside a die of 202.986 x 169.830 um, from the 3,576 um2 of cells of that RTL's synthesis at 46% utilization and 1.2:1. From here on, a change to the RTL needs a reason from a report, a review or a failing test, named in its commit, and CI holds the testbench to 90% line and branch coverage.
