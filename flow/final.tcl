@@ -23,6 +23,10 @@ report_clock_insertion clk
 report_clock_insertion hclk
 report_slack "final, extracted"
 report_flavours
+
+source [file join [file dirname [info script]] report.tcl]
+report_named_paths 6_final
+
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $pnr_dir/6_final_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $pnr_dir/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $pnr_dir/6_final_limits.rpt

@@ -71,7 +71,7 @@ $(PNR_DIR)/5_eco.inputs: $(PNR_DIR)/5_route.odb flow/eco.tcl $(STAGE_SCRIPTS) FO
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.inputs
 	$(call pnr_stage,flow/eco.tcl,$(PNR_DIR)/5_eco.log)
 
-$(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_eco.odb flow/final.tcl $(STAGE_SCRIPTS) FORCE
+$(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_eco.odb flow/final.tcl flow/report.tcl $(STAGE_SCRIPTS) FORCE
 	$(call content_stamp,$(PNR_VERSION))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.inputs
 	$(call pnr_stage,flow/final.tcl,$(PNR_DIR)/6_final.log)
