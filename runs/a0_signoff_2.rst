@@ -34,8 +34,11 @@ Named paths at SS on sign-off's extraction and at the end of the flow:
    * - into the grant loop's pending register
      - 54.9
      - flow
-   * - row and write data to the farthest bank (bank 1, at the southwest)
-     - 347.8
+   * - row and write data to bank 0, in the southwest corner, the farthest from the grant registers
+     - 196.4
+     - flow
+   * - row and write data, worst over all banks (bank 14)
+     - 104.9
      - flow
    * - crossbar, read register to result register
      - 51.4
