@@ -4,7 +4,8 @@ handoff_session = timeout $(HANDOFF_TIMEOUT) $(PNR) -threads $(THREADS) -exit $(
   || { tail -20 $(2); exit 1; }
 
 # The placement hook leaves set_signoff_aim in the database, and write_timing_model
-# would then carry its late-data share and crosstalk factors into every arc. The
-# views are timed plainly, as OpenSTA times them at the top.
+# would then carry its late-data share and crosstalk factors into the arcs (at TT,
+# lookup_ready's late clock-to-output 539 ps against 490 ps plain, its early one
+# 292 ps against 347 ps). The views are timed plainly, as OpenSTA times them at the top.
 export HANDOFF_TIMING_COMMANDS = set_signoff_aim -off
 PNR_HANDOFF_HOOKS = tools/pnr_handoff.mk
