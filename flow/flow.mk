@@ -60,3 +60,4 @@ test-floorplan:
 	tests/floorplan_narrow/run.sh
 
 include flow/route.mk
+include flow/handoff.mk
