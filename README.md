@@ -36,6 +36,7 @@ Paths through the SRAM, power and IR drop rest on the macro's typical-only view 
 |---|---|
 | `make ci` | the test command: sign-off's function checks, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow, stage by stage, each rerun only when its inputs' content changes |
+| `make handoff` | the hand-off views of the routed A0 in `build/handoff/` |
 | `make bench`, `make bench-sim` | the testbench runs, in Verilator and in the four-state simulator |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks |
@@ -49,6 +50,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 - `doc/plan.rst`: the plan, with floorplan, clocking and the derived budgets
 - `doc/interface.rst`: ports, registers and behaviour, specified for verification
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them
+- `doc/integration.rst`: what chip integration receives and how to use it
 - `doc/model_checking.rst`, `doc/scan.rst`, `doc/own_checks.rst`
 - `runs/`: the table of runs and a record of each run that decided something
 
@@ -57,7 +59,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 - Revision A1 (write priority and the write-forced status, connected from spare cells by a metal-only change) is specified in `doc/interface.rst` and its spares are placed, but it is not built, proved or signed off. Its bench cases are planned in `doc/plan.rst`.
 - The flow's own timing reads `lookup_ready` 8 ps short of its A1 reserve, while the sign-off command reads 107.8 ps beyond it on the same constraints. The gap is not yet traced.
 - Four control mutants survive that no port can observe (two read-register enables and the snapshot's ports-open bit); the reasons are in `runs/a0_signoff_1.rst`.
-- The hand-off views (LEF, Liberty) are not yet written by the Makefile; the GDS, netlist, SPEF, SDC and spare-cell map are (`build/pnr/6_final.*`, `build/scan/spares.csv`).
+- The hand-off views (`make handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, in `build/handoff/`) pass their own sanity check, but carry no on-chip-variation derate and are not compared against flat timing at a chip; see `doc/integration.rst`.
 - The DRC deck runs on 72 of the die's 357 windows, as the sign-off command samples them.
 
 RTL is frozen (see `doc/plan.rst`, RTL freeze). Nothing stands in `signoff/pending`.
