@@ -77,4 +77,4 @@ The own checks:
      - 16 passed, 0 failed
      -
 
-Left unchecked or estimated: the SRAM has only a typical timing view and a stated 1.5 mW, so the paths through it, the power (95.9 mW at TT, 72.2 mW of it in the SRAMs) and the IR drop (1.54% on VDD) are estimates. The DRC deck ran on 72 of the die's 357 windows. The flow reads ``lookup_ready`` 8 ps short of its A1 reserve where sign-off reads 107.8 ps beyond it, a gap that is not yet traced (see the table of runs).
+Left unchecked or estimated: the SRAM has only a typical timing view and a stated 1.5 mW, so the paths through it, the power (95.9 mW at TT, 72.2 mW of it in the SRAMs) and the IR drop (1.54% on VDD) are estimates. The DRC deck ran on 72 of the die's 357 windows, and a second draw of 72 (``signoff run --only drc --seed 2`` on the same layout) also passed, so 144 or fewer distinct windows have been checked. The flow reads ``lookup_ready`` 8 ps short of its A1 reserve where sign-off reads 107.8 ps beyond it, a gap that is not yet traced (see the table of runs).
