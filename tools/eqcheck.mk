@@ -9,8 +9,8 @@ EQ_LIBS        := $(filter-out %fakeram_256x64.lib,$(SYNTH_LIBS)) \
 
 # the check refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \

@@ -13,8 +13,8 @@ PNR_ROUTE_HOOKS = tools/pnr_route.mk $(POST_DETAIL_ROUTE_TCL) $(POST_ECO_ROUTE_T
 # eqcheck proves the final netlist equal to the placed one, which carries the scan
 # chains and all that synthesis gave; the placed netlist serves as the reference
 FINAL_EQ_DIR ?= $(PNR_DIR)/6_final_eqcheck
-.PHONY: final-eqcheck
-final-eqcheck: $(PNR_DIR)/6_final.odb
+.PHONY: final-equivalence
+final-equivalence: $(PNR_DIR)/6_final.odb
 	rm -rf $(FINAL_EQ_DIR)
 	mkdir -p $(FINAL_EQ_DIR)/in
 	for stage in 3_place 6_final; do \
