@@ -13,7 +13,7 @@ include tools/tools.mk
 # checks of every landing: sign-off's function group, the flow through placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan targets
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS = tools-check ci-signoff ci-place ci-eqcheck ci-early ci-floorplan ci-floorplan-selftest
+CI_STEPS = tools-check ci-signoff ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -28,8 +28,8 @@ ci-signoff:
 
 ci-place: place
 
-ci-eqcheck: place
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/3_place.v
+ci-equivalence: place
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v
 
 ci-early: place
 	signoff run signoff/plu.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
@@ -50,7 +50,7 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def
 # every stage from a clean build folder to GDS, then the sign-off command and
 # the project's own checks; every step runs, and the tally says which failed
 SIGNOFF_OUT ?= $(BUILD)/signoff/plu
-SIGNOFF_STEPS = signoff-build signoff-run own-checks reset-x scan-shift eqcheck-final
+SIGNOFF_STEPS = signoff-build signoff-run own-checks reset-x scan-shift equivalence-final
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -66,5 +66,5 @@ signoff-build:
 signoff-run:
 	signoff run signoff/plu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-eqcheck-final:
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/6_final.v
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_final.v
