@@ -169,7 +169,7 @@ end;
 
 procedure decode();
 begin
-  ready := !forcing() & (!holds_lanes() | finishes());
+  ready := (!forcing() | !holds_lanes()) & (!holds_lanes() | finishes());
   tready := !wvalid | !holds_lanes();
 end;
 
