@@ -38,6 +38,7 @@ Paths through the SRAM, power and IR drop rest on the macro's typical-only view 
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the flow, stage by stage, each rerun only when its inputs' content changes |
 | `make handoff` | the hand-off views of the routed A0 in `build/handoff/` |
 | `make bench`, `make bench-sim` | the testbench runs, in Verilator and in the four-state simulator |
+| `make a1-rtl`, `make a1-bench` | the A1 RTL and bench patches applied to a copy in `build/a1/`, and its bench runs |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
@@ -56,7 +57,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-- Revision A1 (write priority and the write-forced status, connected from spare cells by a metal-only change) is specified in `doc/interface.rst` and its spares are placed, but it is not built, proved or signed off. Its bench cases are planned in `doc/plan.rst`.
+- Revision A1 (write priority and the write-forced status, connected from spare cells by a metal-only change) has its RTL and bench changes as patches in `eco/` (`make a1-rtl a1-bench`, every A1 run passing, gate counts 18 and 29 against 30; see `doc/a1.rst`), but the metal-only layout change, its equivalence proof, the base-layer comparison and its sign-off configuration are not done. So the block is not signed off for both revisions.
 - The flow's own timing reads `lookup_ready` 8 ps short of its A1 reserve, while the sign-off command reads 107.8 ps beyond it on the same constraints. The gap is not yet traced.
 - Four control mutants survive that no port can observe (two read-register enables and the snapshot's ports-open bit); the reasons are in `runs/a0_signoff_1.rst`.
 - The hand-off views (`make handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, in `build/handoff/`) pass their own sanity check, but carry no on-chip-variation derate and are not compared against flat timing at a chip; see `doc/integration.rst`.
