@@ -95,7 +95,7 @@
      clear_prev.delete();
      clear_cur.delete();
      for (longint q = hreset_cycle; q <= cycle + clear_bound; q++) clear_cur.push_back(q);
-@@ -729,14 +768,42 @@
+@@ -729,14 +768,43 @@
      longint first = cycle_at(t - snapshot_hclk * hclk_period * 1ns);
      bit [5:0] allowed = '0;
      if (value == 32'h1 && after_hreset(t)) return;
@@ -118,9 +118,10 @@
 +    status_clear_time = t;
 +  endfunction
 +
-+  // the read data was registered half a bus cycle before t. a forced write's level rises half a
-+  // clock cycle after it is recorded and sets the bit within three bus edges. it may still set the
-+  // bit up to three bus edges after it falls.
++  // the read data was registered half a bus cycle before t, from the bit as it stood one bus edge
++  // earlier. a forced write's level rises half a clock cycle after it is recorded, and every bus edge
++  // that samples it high sets the bit two edges later, so the bit is set within three bus edges of the
++  // rise and no later than two after the fall. a tenth of a bus cycle is allowed for rounding.
 +  function void check_write_forced(logic seen, realtime t);
 +    realtime sampled = t - hclk_period * 0.5ns;
 +    realtime cleared = status_clear_time + hclk_period * 0.5ns;
@@ -129,7 +130,7 @@
 +    foreach (forced_at[i]) begin
 +      realtime rise = forced_at[i] + clk_period * 0.5ns;
 +      realtime fall = rise + 4 * clk_period * 1ns;
-+      if (rise < sampled && fall + 3 * hclk_period * 1ns > cleared) may = 1;
++      if (rise + 2.9 * hclk_period * 1ns < sampled && fall + 2.1 * hclk_period * 1ns > cleared) may = 1;
 +      if (!forced_cut[i] && rise > cleared && rise + 3 * hclk_period * 1ns < sampled) must = 1;
 +    end
 +    if (seen !== 1'b1 && must) fail("STATUS.WRITE_FORCED reads 0 after a forced write");
@@ -203,21 +204,24 @@
        case_vector_t v = vectors[0];
        vectors.delete();
        for (int i = 0; i <= 8; i++) begin
-@@ -1626,6 +1646,104 @@
+@@ -1626,6 +1646,244 @@
      check_counters();
    endtask
  
-+  // revision A1: a burst of 16 vectors in 16-copy mode with one table write, which is forced
-+  task automatic forced_burst();
++  // revision A1: a burst of vectors in 16-copy mode, every fourth lane on the word that each table write
++  // of the burst replaces. every write is forced and costs one acceptance slot
++  task automatic forced_burst(int vectors = 16, int writes = 1, int spacing = 0, bit timed_clears = 0);
 +    int words[16];
 +    int a = $urandom_range(4095);
 +    longint forced = model.forced_writes;
-+    longint first;
-+    longint last;
++    longint start = cycle;
++    bit taken[longint];
 +    foreach (words[l]) words[l] = (l % 4 == 0) ? a : $urandom_range(4095);
 +    vector_accepted_at.delete();
++    word_accepted_at.delete();
 +    model.tag_result.delete();
-+    for (int i = 0; i < 16; i++) begin
++    model.write_issue.delete();
++    for (int i = 0; i < vectors; i++) begin
 +      vector_t v;
 +      v.mask = 16'hffff;
 +      v.grants = 1;
@@ -226,24 +230,141 @@
 +      for (int l = 0; l < 16; l++) v.index[12*l +: 12] = alias_of(words[l]);
 +      vector_queue.push_back(v);
 +    end
-+    push_word(a, {$urandom(), $urandom()});
++    for (int w = 0; w < writes; w++) begin
++      word_t word;
++      word.addr = alias_of(a);
++      word.data = {$urandom(), $urandom()};
++      word.offer_at = start + 4 + w * spacing;
++      word.tag = w;
++      write_queue.push_back(word);
++    end
++    if (timed_clears) begin
++      racing_clear(forced + 1);
++      late_clear(forced + writes);
++    end
 +    wait_quiet();
 +
-+    // count and order of results, and the one slot lost
-+    for (int i = 0; i < 16; i++) begin
++    // count and order of results
++    for (int i = 0; i < vectors; i++) begin
 +      if (!vector_accepted_at.exists(i) || !model.tag_result.exists(i)) begin
 +        model.fail($sformatf("burst vector %0d was not accepted or returned", i));
 +        return;
 +      end
++      taken[vector_accepted_at[i]] = 1;
 +      if (i > 0 && model.tag_result[i] <= model.tag_result[i - 1])
 +        model.fail($sformatf("burst vector %0d returned at edge %0d, before vector %0d", i, model.tag_result[i], i - 1));
 +    end
-+    first = vector_accepted_at[0];
-+    last = vector_accepted_at[15];
-+    if (last - first != 16)
-+      model.fail($sformatf("16 burst vectors accepted over %0d edges, expected 17 with one forced write", last - first + 1));
-+    if (model.forced_writes != forced + 1)
-+      model.fail($sformatf("%0d forced writes in the burst, expected 1", model.forced_writes - forced));
++    if (vector_accepted_at[vectors - 1] - vector_accepted_at[0] != vectors - 1 + writes)
++      model.fail($sformatf("%0d burst vectors accepted over %0d edges, expected %0d with %0d forced writes", vectors,
++                           vector_accepted_at[vectors - 1] - vector_accepted_at[0] + 1, vectors + writes, writes));
++    if (model.forced_writes != forced + writes)
++      model.fail($sformatf("%0d forced writes in the burst, expected %0d", model.forced_writes - forced, writes));
++
++    // the flag sets at the fourth edge after acceptance and the write issues two edges later. the only
++    // slot lost is the edge before the issue edge, so the vector just ahead sees the old word
++    for (int w = 0; w < writes; w++) begin
++      longint issued;
++      if (!word_accepted_at.exists(w) || !model.write_issue.exists(w)) begin
++        model.fail($sformatf("burst write %0d was not accepted or issued", w));
++        continue;
++      end
++      issued = model.write_issue[w];
++      if (issued - word_accepted_at[w] != 6)
++        model.fail($sformatf("burst write accepted at edge %0d issued at edge %0d, expected 6 edges later",
++                             word_accepted_at[w], issued));
++      if (!taken.exists(issued - 2) || taken.exists(issued - 1) || !taken.exists(issued))
++        model.fail($sformatf("vectors at edges %0d to %0d around the write issued at edge %0d: %b%b%b, expected 101",
++                             issued - 2, issued, issued, taken.exists(issued - 2), taken.exists(issued - 1),
++                             taken.exists(issued)));
++    end
++  endtask
++
++  task automatic wait_forced(longint n);
++    int waited = 0;
++    while (model.forced_writes < n) begin
++      @(posedge clk);
++      waited++;
++      if (waited > 2000) begin
++        model.fail($sformatf("forced write %0d never came", n));
++        return;
++      end
++    end
++  endtask
++
++  // a clear written at once after the force may be overridden by the level, so the model takes either
++  // value. a second clear after the level has passed must hold
++  task automatic racing_clear(longint n);
++    logic [31:0] status;
++    wait_forced(n);
++    @(posedge hclk);
++    bus_write(STATUS_ADDR, 32'h0000_0002);
++    bus_read(STATUS_ADDR, status);
++    bus_write(STATUS_ADDR, 32'h0000_0002);
++    bus_read(STATUS_ADDR, status);
++    if (status[1] !== 1'b0) model.fail($sformatf("STATUS reads %h after a clear behind a forced write", status));
++  endtask
++
++  // the level lasts four clock cycles and sets the bit at most two bus edges after it falls, so a clear
++  // whose data phase starts at the first bus edge after the fall must hold
++  task automatic late_clear(longint n);
++    logic [31:0] status;
++    realtime fall;
++    wait_forced(n);
++    fall = model.forced_at[n - 1] + (4.5 * clk_period + 0.1 * hclk_period) * 1ns;
++    while ($realtime < fall) @(posedge hclk);
++    bus_write(STATUS_ADDR, 32'h0000_0002);
++    bus_read(STATUS_ADDR, status);
++    if (status[1] !== 1'b0)
++      model.fail($sformatf("STATUS reads %h after a clear written once the level of a forced write had fallen", status));
++  endtask
++
++  // a write accepted during a vector of 16 grant cycles in 1-copy mode waits until the vector's last
++  // grant cycle. it is forced when it waits four cycles, and a single-lane vector that follows at the
++  // edge that ends the long one then loses the next slot
++  task automatic force_boundary(int offset, bit follow);
++    int words[16];
++    longint start;
++    longint forced = model.forced_writes;
++    bit expect_forced = offset <= 12;
++    longint expect_issue = follow ? 18 : 17;
++    word_t word;
++    foreach (words[l]) words[l] = 5 + 16 * l;
++    bus_write(STATUS_ADDR, 32'h0000_0002);
++    vector_accepted_at.delete();
++    word_accepted_at.delete();
++    model.write_issue.delete();
++    start = cycle + 4;
++    push_vector(16'hffff, words, 16);
++    vector_queue[vector_queue.size() - 1].offer_at = start;
++    vector_queue[vector_queue.size() - 1].tag = 0;
++    if (follow)
++      for (int i = 1; i <= 2; i++) begin
++        push_vector(16'h0001, words, 1);
++        vector_queue[vector_queue.size() - 1].offer_at = start + 15 + i;
++        vector_queue[vector_queue.size() - 1].tag = i;
++      end
++    word.addr = alias_of($urandom_range(4095));
++    word.data = {$urandom(), $urandom()};
++    word.offer_at = start + offset;
++    word.tag = 0;
++    write_queue.push_back(word);
++    wait_quiet();
++
++    if (vector_accepted_at[0] != start || word_accepted_at[0] != start + offset) begin
++      model.fail($sformatf("boundary case: vector accepted at edge %0d and write at %0d, planned %0d and %0d",
++                           vector_accepted_at[0], word_accepted_at[0], start, start + offset));
++      return;
++    end
++    if (model.write_issue[0] != start + expect_issue)
++      model.fail($sformatf("write accepted %0d edges into a 16-cycle vector issued at edge %0d, expected %0d",
++                           offset, model.write_issue[0] - start, expect_issue));
++    if (follow && (vector_accepted_at[1] != start + 16 || vector_accepted_at[2] != start + 18))
++      model.fail($sformatf("vectors behind the forced write accepted at edges %0d and %0d, expected 16 and 18",
++                           vector_accepted_at[1] - start, vector_accepted_at[2] - start));
++    if (model.forced_writes != forced + expect_forced)
++      model.fail($sformatf("model counts %0d forced writes for a wait of %0d cycles", model.forced_writes - forced,
++                           16 - offset));
++    expect_write_forced(expect_forced);
 +  endtask
 +
 +  task automatic expect_write_forced(bit value);
@@ -264,14 +385,27 @@
 +
 +    // set once per forced write, kept until a one is written to it
 +    repeat (3) begin
++      logic [31:0] unused;
++      bit error;
 +      forced_burst();
 +      expect_write_forced(1);
 +      expect_write_forced(1);
 +      bus_write(STATUS_ADDR, 32'hffff_fffd);
 +      expect_write_forced(1);
++
++      // a one in bit 1 written elsewhere, or in a halfword transfer, clears nothing
++      bus_write(CONTROL_ADDR, 32'h0000_0002);
++      bus_write(VECTORS_ADDR, 32'h0000_0002);
++      bus_wait(bus_post(1, STATUS_ADDR, 32'h0000_0002, 3'd1), unused, error);
++      if (!error) model.fail("halfword write to STATUS got no ERROR response");
++      expect_write_forced(1);
 +      bus_write(STATUS_ADDR, 32'h0000_0002);
 +      expect_write_forced(0);
 +    end
++
++    // two forced writes 64 cycles apart in one burst, each cleared behind its level
++    forced_burst(96, 2, 64, 1);
++    expect_write_forced(0);
 +
 +    // rst_n alone after an odd number of forced writes
 +    assert_rst_n();
@@ -301,6 +435,13 @@
 +    expect_write_forced(0);
 +    forced_burst();
 +    expect_write_forced(1);
++
++    // waits of four and three cycles in 1-copy mode
++    set_mode(0);
++    load_table();
++    force_boundary(12, 0);
++    force_boundary(13, 0);
++    force_boundary(12, 1);
 +    traffic(300, 100, -1, 20);
 +    check_counters();
 +  endtask
@@ -308,7 +449,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1639,6 +1757,7 @@
+@@ -1639,6 +1897,7 @@
        "random": test_random();
        "cases": test_cases();
        "case_rounds": test_case_rounds();
@@ -316,7 +457,7 @@
        default: model.fail({"unknown test ", name});
      endcase
    endtask
-@@ -1695,6 +1814,7 @@
+@@ -1695,6 +1954,7 @@
      model.verbose = $test$plusargs("verbose");
      if (!$value$plusargs("trace=%d", trace_from)) trace_from = 0;
      if (!$value$plusargs("hclk_period_ns=%f", model.hclk_period)) model.hclk_period = 2.5;
