@@ -10,6 +10,10 @@ set spare_group {
   tielo TIELOx1 tiehi TIEHIx1
 }
 
+# spare groups on hclk, nearest the register slave
+set spare_hclk_groups 2
+set spare_hclk_logic {u_ctrl.u_slave.* u_ctrl.u_round_hclk.*}
+
 # scan enable tree
 set scan_en_buffer BUFx4f
 set scan_en_fanout 24

@@ -126,6 +126,36 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
   incr index
 }
 
+# The groups nearest the centre of the hclk register logic clock their flops
+# from hclk, so that A1 finds flops of that domain beside the slave.
+set slave_x 0.0
+set slave_y 0.0
+set slave_count 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach pattern $spare_hclk_logic {
+    if {[string match $pattern $name]} { set matched 1 }
+  }
+  if {!$matched} continue
+  lassign [$inst getLocation] x y
+  set slave_x [expr {$slave_x + $x}]
+  set slave_y [expr {$slave_y + $y}]
+  incr slave_count
+}
+if {$slave_count == 0} { error "spares: no instance of $spare_hclk_logic to place hclk groups beside" }
+set slave [list [expr {round($slave_x / $slave_count)}] [expr {round($slave_y / $slave_count)}]]
+set ranked {}
+foreach group [lrange $groups 1 end] {
+  lassign $group prefix x y
+  lappend ranked [list $prefix [expr {abs($x - [lindex $slave 0]) + abs($y - [lindex $slave 1])}]]
+}
+set group_clock [dict create]
+foreach group $groups { dict set group_clock [lindex $group 0] clk }
+foreach entry [lrange [lsort -integer -index 1 $ranked] 0 [expr {$spare_hclk_groups - 1}]] {
+  dict set group_clock [lindex $entry 0] hclk
+}
+
 # A group planned inside a placement region joins it, because the legalizer
 # keeps every other cell out of a region, and took the channel groups up to
 # 74 um away from their places.
@@ -139,7 +169,7 @@ foreach region [$block getRegions] {
 }
 
 # build the groups
-set clock [[$block findBTerm clk] getNet]
+set clock_nets [dict create clk [[$block findBTerm clk] getNet] hclk [[$block findBTerm hclk] getNet]]
 set scan_en [[$block findBTerm scan_en] getNet]
 set row_height [[$db findMaster SDFHx1$flavor] getHeight]
 set spare_cells {}
@@ -169,7 +199,7 @@ foreach group $groups {
       TIEHI* { [$inst findITerm H] connect $high_net }
       SDF* {
         [$inst findITerm D] connect $low_net
-        [$inst findITerm CLK] connect $clock
+        [$inst findITerm CLK] connect [dict get $clock_nets [dict get $group_clock $prefix]]
         [$inst findITerm SE] connect $scan_en
       }
       default {
@@ -193,9 +223,13 @@ puts [format "spares: %d groups of %d cells, %.1f um2, %.2f%% of %.1f um2 of log
 # spare map, before legalization moves each cell by a few sites
 file mkdir $scan_report_dir
 set map [open [file join $scan_report_dir spares.csv] w]
-puts $map "name,master,x,y"
+puts $map "name,master,x,y,clock"
 foreach inst $spare_cells {
   lassign [$inst getLocation] x y
-  puts $map [format "%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set clock [dict get $group_clock [regsub {_[^_]+$} [$inst getName] {}]]
+  puts $map [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock]
 }
 close $map
+dict for {prefix clock} $group_clock {
+  if {$clock eq "hclk"} { puts [format "spares: %s on hclk, %.1f um from the slave" $prefix [expr {[lindex [lsearch -inline -index 0 $ranked $prefix] 1] / double($dbu)}]] }
+}
