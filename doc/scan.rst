@@ -81,7 +81,7 @@ The stitch writes the chain listing that the shift simulation reads, into ``buil
    * - ``build/scan/chainNN.txt``
      - the flip-flops of chain NN in shift order, from ``scan_in`` to ``scan_out``
    * - ``build/scan/spares.csv``
-     - name, master and planned place in um of every spare cell
+     - name, master, planned place in um and clock of the group (``clk`` or ``hclk``) of every spare cell
 
 Spare cells
 -----------
@@ -94,7 +94,7 @@ Spare cells take 2% of the logic cell area, which counts every standard cell but
    * - cells
      - inputs
    * - 2 ``SDFHx1``
-     - ``D`` low, ``CLK`` on ``clk``, ``SE`` on ``scan_en``, ``SI`` and ``QN`` on a chain
+     - ``D`` low, ``CLK`` on the group's clock, ``SE`` on ``scan_en``, ``SI`` and ``QN`` on a chain of that clock
    * - 2 ``NAND2x1``, ``AOI21x1``, ``AOI22x1``, ``XOR2x1``
      - low
    * - 2 ``NOR2x1``, 2 ``INVx1``, ``OAI21x1``, ``OAI22x1``
@@ -104,7 +104,9 @@ Spare cells take 2% of the logic cell area, which counts every standard cell but
 
 The groups lie on an even grid over the standard-cell area, which is the north band, the channels and the east column above the macro field. Rows of groups are one pitch apart, and each free stretch of a row gets groups at the same pitch, at least one however narrow, so every channel holds a column of groups. The pitch is the largest that still gives the group count that 2% needs, and surplus sites are dropped from the wider stretches only, so that every channel keeps its column, to reach that count exactly. A group planned inside a placement region (a channel or the result band) joins that region, and every group is fixed after the first legalization, because the legalizer keeps cells that are not members out of a region. The grid point nearest to the centre of the grant logic (instances named ``u_grant``) is moved onto it, and that group is named ``spare_grant``. The others are ``spare_g000`` and up, counted from the south-west.
 
-The gates, ties and tie nets are marked dont_touch so that repair leaves them. The spare flip-flops are dont_touch during placement repair and again once the clock tree is built, but free while it is built, because the clock tree builder stops on a dont_touch sink. They are connected to the ``clk`` port and the tree builder puts them on a leaf near by.
+Every group is clocked by ``clk`` except the two nearest the register slave, which are clocked by ``hclk``, so that revision A1 finds ``hclk`` flip-flops beside the slave for its write-forced status bit. The slave is the centre of the instances under ``u_ctrl.u_slave`` and ``u_ctrl.u_round_hclk``, and the distance is taken from the planned place of each group along the axes. ``spare_grant`` is never moved to ``hclk``, because the grant logic is in the ``clk`` domain. The count and the instance patterns are ``spare_hclk_groups`` and ``spare_hclk_logic`` in ``flow/scan_settings.tcl``. The spare map gives the clock of each group, and the placement log names the ``hclk`` groups.
+
+The gates, ties and tie nets are marked dont_touch so that repair leaves them. The spare flip-flops are dont_touch during placement repair and again once the clock tree is built, but free while it is built, because the clock tree builder stops on a dont_touch sink. They are connected to the port of their clock, and the tree builder puts them on a leaf of that clock near by. The stitch traces their clocks like those of every other scan flip-flop, so the ``hclk`` spares join the ``hclk`` chain.
 
 Placed design check
 -------------------
