@@ -26,19 +26,22 @@ proc chain_source {net} {
 }
 
 set spread_limit 1.5
+set hclk_flops_least 2
 set sample_step 2.0
 
 attempt load {
   set map_file [input SPARE_MAP $scan_report_dir/spares.csv]
   set channel [open $map_file]
   set header [gets $channel]
-  if {$header ne "name,master,x,y"} { error "$map_file starts with '$header'" }
+  if {$header ne "name,master,x,y,clock"} { error "$map_file starts with '$header'" }
   set spares [dict create]
+  set map_clock [dict create]
   while {[gets $channel line] >= 0} {
-    if {![regexp {^(spare_\w+),(\w+),(-?[0-9.]+),(-?[0-9.]+)$} $line -> name master x y]} {
+    if {![regexp {^(spare_\w+),(\w+),(-?[0-9.]+),(-?[0-9.]+),(clk|hclk)$} $line -> name master x y clock]} {
       error "$map_file: cannot read '$line'"
     }
     dict set spares $name [list $master $x $y]
+    dict set map_clock $name $clock
   }
   close $channel
   if {[dict size $spares] == 0} { error "$map_file lists no spare cell" }
@@ -164,30 +167,35 @@ attempt spare_spread {
     [format "(%.1f um at (%.1f, %.1f) um, pitch %.1f um for %d groups over %d points)" $farthest {*}$where $pitch [llength $centres] $points]
 }
 
-# After the tree each spare flop hangs on a leaf of clk: a clock net driven by
-# a buffer or inverter whose path goes back to the clk port.
+# After the tree each spare flop hangs on a leaf of the clock that the map
+# gives its group: a clock net driven by a buffer or inverter whose path goes
+# back to that port.
 attempt spare_clock {
   set bad {}
+  set hclk_flops 0
   foreach inst $flops {
     set pin [$inst findITerm CLK]
     set net [$pin getNet]
     set name [plain [$inst getName]]
+    set wanted [dict get $map_clock $name]
+    if {$wanted eq "hclk"} { incr hclk_flops }
     if {$net eq "NULL"} { lappend bad "$name unclocked"; continue }
     set source [scan_clock_source $pin]
     set driver [scan_driver $net]
-    if {$source ne "clk"} {
-      lappend bad "$name clocked from '$source'"
+    if {$source ne $wanted} {
+      lappend bad "$name clocked from '$source', mapped to $wanted"
     } elseif {[$net getSigType] ne "CLOCK"} {
       lappend bad "$name on [plain [$net getName]], not a clock net"
     } elseif {$driver eq "" || [llength [scan_signal_inputs [$driver getInst]]] != 1 || [[$driver getInst] findITerm GCLK] ne "NULL"} {
       lappend bad "$name on [plain [$net getName]], not driven by a tree buffer"
     }
   }
-  item spare_clock [expr {$bad eq {} && $flops ne {}}] "[expr {[llength $flops] - [llength $bad]}] of [llength $flops] flops on clk leaves" \
-    "every spare flop" [expr {$bad eq {} ? "" : "([join [lrange $bad 0 3] {; }])"}]
+  if {$hclk_flops < $hclk_flops_least} { lappend bad "$hclk_flops flops mapped to hclk, $hclk_flops_least needed" }
+  item spare_clock [expr {$bad eq {} && $flops ne {}}] "[expr {[llength $flops] - [llength $bad]}] of [llength $flops] flops on leaves of their clock" \
+    "every spare flop" "($hclk_flops on hclk[expr {$bad eq {} ? "" : "; [join [lrange $bad 0 3] {; }]"}])"
 }
 
-# Each spare flop is in the chain listing, on a chain of clk, and the layout
+# Each spare flop is in the chain listing, on a chain of its mapped clock, and the layout
 # joins it to the flops listed on either side.
 attempt spare_chain {
   set listing_file [input CHAIN_LISTING $scan_report_dir/chains.txt]
@@ -215,7 +223,7 @@ attempt spare_chain {
     set name [plain [$inst getName]]
     if {![dict exists $position $name]} { lappend bad "$name on no chain"; continue }
     lassign [dict get $position $name] clock before after
-    if {$clock ne "clk"} { lappend bad "$name on a chain of $clock" }
+    if {$clock ne [dict get $map_clock $name]} { lappend bad "$name on a chain of $clock, mapped to [dict get $map_clock $name]" }
     set source [chain_source [[$inst findITerm SI] getNet]]
     if {$source ne $before} { lappend bad "$name shifts from '$source', listed after $before" }
     if {[string match scan_out* $after]} {

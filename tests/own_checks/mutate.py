@@ -89,11 +89,24 @@ def spare_on_port(text, pin="( spare_g000_flop0 CLK )"):
     return text[: port.end()] + " " + pin + text[port.end():]
 
 
+# the first spare flop of hclk and the first of clk trade clock leaves
+def spare_wrong_clock(text, map_path):
+    rows = spare_map(map_path)
+    flops = [row for row in rows if row["master"].startswith("SDF")]
+    picked = [next(row["name"] for row in flops if row["clock"] == clock) for clock in ("hclk", "clk")]
+    pins = [f"( {name} CLK )" for name in picked]
+    nets = text.index("\nNETS ")
+    first, second = sorted((text.index(pin, nets), pin) for pin in pins)
+    other = {pins[0]: pins[1], pins[1]: pins[0]}
+    return (text[: first[0]] + other[first[1]] + text[first[0] + len(first[1]): second[0]]
+            + other[second[1]] + text[second[0] + len(second[1]):])
+
+
 def drop_spare_groups(map_path, groups=10):
     rows = spare_map(map_path)
     gone = {f"spare_g{index:03d}_" for index in range(groups)}
-    lines = ["name,master,x,y"]
-    lines += [",".join(row[key] for key in ("name", "master", "x", "y"))
+    lines = ["name,master,x,y,clock"]
+    lines += [",".join(row[key] for key in ("name", "master", "x", "y", "clock"))
               for row in rows if not any(row["name"].startswith(prefix) for prefix in gone)]
     return "\n".join(lines) + "\n"
 
@@ -141,7 +154,7 @@ DEF_FAULTS = {
     "rename_spare": rename_spare,
     "spare_on_port": spare_on_port,
 }
-MAP_FAULTS = {"spares_planned": spares_planned, "spares_crowded": spares_crowded}
+MAP_FAULTS = {"spares_planned": spares_planned, "spares_crowded": spares_crowded, "spare_wrong_clock": spare_wrong_clock}
 
 if __name__ == "__main__":
     fault, *paths = sys.argv[1:]

@@ -49,6 +49,7 @@ mutate spares_planned "$FINAL_DEF" "$SPARE_MAP" "$work/planned.def"
 mutate spares_crowded "$FINAL_DEF" "$SPARE_MAP" "$work/crowded.def"
 mutate rename_spare "$work/planned.def" "$work/renamed.def"
 mutate spare_on_port "$work/planned.def" "$work/on_port.def"
+mutate spare_wrong_clock "$work/planned.def" "$SPARE_MAP" "$work/wrong_clock.def"
 mutate drop_spare_groups "$SPARE_MAP" "$work/short_map.csv"
 mutate unchain_spare "$CHAIN_LISTING" "$work/chains"
 mutate all_slvt "$FINAL_DEF" "$work/all_slvt.def"
@@ -68,6 +69,7 @@ check spares renamed FINAL_DEF="$work/renamed.def"
 check spares short_map FINAL_DEF="$work/planned.def" SPARE_MAP="$work/short_map.csv"
 check spares crowded FINAL_DEF="$work/crowded.def"
 check spares on_port FINAL_DEF="$work/on_port.def"
+check spares wrong_clock FINAL_DEF="$work/wrong_clock.def"
 check spares unchained FINAL_DEF="$work/planned.def" CHAIN_LISTING="$work/chains/chains.txt"
 wait
 
@@ -100,6 +102,7 @@ spare_cells planned renamed
 spare_area planned short_map
 spare_spread planned crowded
 spare_clock planned on_port
+spare_clock planned wrong_clock
 spare_chain planned unchained
 CASES
 echo "$passed passed, $failed failed"
