@@ -102,10 +102,10 @@ Checks
      - no point of the rows lies more than 1.5 pitches from a spare group
      - ``spares.tcl``
    * - ``spare_clock``
-     - every spare flop is clocked by a leaf of the ``clk`` tree
+     - every spare flop is clocked by a leaf of the tree of its clock in the spare map, and at least two are on ``hclk``
      - ``spares.tcl``
    * - ``spare_chain``
-     - every spare flop is on a scan chain of ``clk``, joined as the chain listing gives
+     - every spare flop is on a scan chain of its clock in the spare map, joined as the chain listing gives
      - ``spares.tcl``
    * - ``PHASE.OUTPUT``
      - the control output is never X or Z in that phase of the reset simulation
@@ -140,7 +140,7 @@ The spare map lists every spare cell with its master and planned place (Chameleo
 
 The spread is measured over a grid of points 2 um apart on the rows, leaving out placement blockages. For each point the distance to the nearest group centre is taken, and the largest is divided by the pitch that the same count of groups would have on a square lattice over the sampled rows. Such a lattice gives 0.71. The planned grid of this layout gives 1.17, because groups are dropped from it to reach the exact count and the channels are narrow. The limit of 1.5 fails a patch of four missing groups or a channel without groups. An ``INFO`` line lists the groups that lie more than 10 um from their planned place.
 
-A spare flop is on a leaf of the tree when its clock pin is on a clock net, driven by a buffer or inverter whose path leads back to the ``clk`` port. It is on its chain when the chain listing holds it on a chain of ``clk``, its ``SI`` is driven (through buffers and inverters only) by the flop or scan input listed before it, and its ``QN`` drives the ``SI`` of the flop listed after it, or the scan output. The values on the tie nets and the hold timing of the spare flops are not checked.
+The spare map gives each group its clock, ``clk`` or ``hclk`` (Chameleon-PLU scan and spare cells, Spare cells). A spare flop is on a leaf of the tree when its clock pin is on a clock net, driven by a buffer or inverter whose path leads back to the port of that clock. A flop on the other clock fails ``spare_clock``, and so does a map with fewer than two flops on ``hclk``, which revision A1 needs beside the register slave. A flop is on its chain when the chain listing holds it on a chain of its clock, its ``SI`` is driven (through buffers and inverters only) by the flop or scan input listed before it, and its ``QN`` drives the ``SI`` of the flop listed after it, or the scan output. The values on the tie nets and the hold timing of the spare flops are not checked.
 
 Reset simulation
 ~~~~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ Self-test
    * - ``spare_spread``
      - every spare cell at the place of the group beside the grant logic
    * - ``spare_clock``
-     - one spare flop moved onto the net of the ``clk`` port
+     - one spare flop moved onto the net of the ``clk`` port, and separately the first ``hclk`` and the first ``clk`` spare flop swapped between their clock leaves
    * - ``spare_chain``
      - one spare flop struck from the chain listing
    * - reset simulation
