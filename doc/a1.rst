@@ -122,6 +122,6 @@ The three copies not run with the reviewed bench still need that run. The bench 
 Not done yet
 ------------
 
-Every spare flop of A0 is clocked by ``clk``, while the status change needs two ``hclk`` flops beside the slave. The layout change must move the clock pins of one spare group onto an ``hclk`` leaf and time it, or the bit cannot be built from spares. The layout change, the timing of ``lookup_ready`` with the new pin B at SS, the equivalence proof of the changed netlist against the A1 RTL and the base-layer comparison against A0 are not done. The function group of the sign-off has not been run on the A1 configuration beyond the design and bench checks.
+The status change needs two ``hclk`` flops beside the slave. A0 clocks the flops of the two spare groups nearest the register slave (``spare_g029`` and ``spare_g022``, four flops) from ``hclk``, on the ``hclk`` tree and scan chain, and the spare map gives each cell's clock. The layout change, the timing of ``lookup_ready`` with the new pin B at SS, the equivalence proof of the changed netlist against the A1 RTL and the base-layer comparison against A0 are not done. The function group of the sign-off has not been run on the A1 configuration beyond the design and bench checks.
 
 The bench patch was first written together with the RTL patch. It has since been reviewed against the interface page by an engineer who wrote neither patch, and the checks that the review found missing were added (see Bench). Of the broken copies of the A1 RTL used to show that the new checks can fail, three have not yet been run against the final bench: a force flag after 5 cycles, a ready term that ignores pending lanes, and a sticky bit that writing one does not clear.

@@ -26,7 +26,7 @@ Views
    * - ``plu_func.sdc``, ``plu_shift.sdc``
      - the block's constraints in the functional and the scan shift mode
    * - ``plu_spares.csv``
-     - spare cells by name, master and lower left corner (um)
+     - spare cells by name, master, lower left corner (um) and clock
    * - ``plu_clocks.rpt``
      - clock arrivals at the register clock pins at each corner
    * - ``check.log``
@@ -209,7 +209,7 @@ Constraints
 Spare cells
 -----------
 
-``plu_spares.csv`` lists the 660 spare cells with their masters, at their positions in the routed A0. A1 takes its gates from these cells.
+``plu_spares.csv`` lists the 660 spare cells with their masters and clocks, at their positions in the routed A0. A1 takes its gates from these cells. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g022``) are clocked by ``hclk`` and all other spare flops by ``clk``.
 
 Revision A1
 -----------

@@ -18,15 +18,18 @@ set source [open $::env(SPARE_MAP)]
 set rows [lrange [split [string trim [read $source]] "\n"] 1 end]
 close $source
 set map [open $handoff_dir/plu_spares.csv w]
-puts $map "name,master,x,y"
+puts $map "name,master,x,y,clock"
 foreach row $rows {
-  set name [lindex [split $row ,] 0]
+  lassign [split $row ,] name - - - clock
+  if {$clock eq ""} {
+    error "spare cell $name has no clock in the spare map"
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "spare cell $name is not in the routed database"
   }
   lassign [$inst getLocation] x y
-  puts $map [format "%s,%s,%.3f,%.3f" $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts $map [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock]
 }
 close $map
 
