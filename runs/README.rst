@@ -66,5 +66,15 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,649
      - ``a0_signoff_2.rst``
+   * - S3
+     - frozen RTL, two spare groups on ``hclk``
+     - whole sign-off with the lock: PASS; own checks pass
+     - 92.0 (flow 9.8)
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 16,685
+     - ``a0_signoff_3.rst``
 
 The flow's own reading of R2 misses setup by 8 ps on ``lookup_ready``, whose output delay holds the 60 ps kept for A1, while the sign-off command reads 107.8 ps of slack on the same pin against the same constraints. In the flow's report the launching register's clock arrives at 280 ps and the reference pin that the port budget counts from at 236 ps, so 44 ps of the gap lie in the clock arrivals and the rest in the two extractions. The gap has not been traced further, and the sign-off figure is the one of record.
