@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A gate of A1 in the grant loop or on a queue load enable costs 40 to 60 ps at SS, and A1 may not resize. A gated queue enable lost a vector. The force flag can last less than one ``hclk`` period, so a level synchronizer missed it. A constant STATUS bit has no read mux after synthesis.
      - medium
      - No queue, so A1 gates only ``lookup_ready``, whose output path keeps 60 ps of slack in A0. Kept two-input gates with a tied input sit on ``lookup_ready`` and on STATUS bit 1, and a spare synchronizer and a spare group are placed in A0. The write-forced event crosses as a stretched level (see S4).
-     - A0 sign-off of the routed layout: ``lookup_ready`` has 107.8 ps of slack at SS beyond the 60 ps kept for A1 (runs record ``a0_signoff_2.rst``); the A1 run, its gate count, equivalence proof and base-layer comparison are not yet done
+     - A0 sign-off of the routed layout: ``lookup_ready`` has 115.7 ps of slack at SS beyond the 60 ps kept for A1 (runs record ``a0_signoff_3.rst``); the A1 run, its gate count, equivalence proof and base-layer comparison are not yet done
    * - DR6
      - With no traffic during reset, a counter's clock-gate enable stayed low, so the counter never took its synchronous reset.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The grant budget of 820 ps used typical flop figures. At SS the flop takes about 115 ps, leaving 755 ps, and the grant logic plus 80 to 115 ps of wire to a row register in the far southwest channel does not fit.
      - high
      - The row, enable and bank-select registers sit beside the grant logic, and the next cycle carries them to the macros.
-     - routed timing at SS: 54.9 ps of slack into the grant loop's pending register, and 196.4 ps on the row and write-data path to bank 0 in the far southwest (``a0_signoff_2.rst``; placed figures in ``first_placement.rst``)
+     - routed timing at SS: 76.7 ps of slack into the grant loop's pending register, and 195.1 ps on the row and write-data path to bank 0 in the far southwest (``a0_signoff_3.rst``; placed figures in ``first_placement.rst``)
    * - DR8
      - With 4,500 um2 of cells instead of 6,000 the 46% outline is 202.6 um wide, and the macro rows with 18 um channels need 205.8 um.
      - medium
@@ -56,12 +56,12 @@ The plan was reviewed against the requirements before design work, by working co
      - Risk without a shown failure: insertion from the southeast corner was estimated at 280 to 360 ps at SS against the 350 ps limit.
      - medium
      - The trunk branches at the middle of the macro field's north boundary, with SLVT buffers on M5 to M7, and insertion is measured from the first placement on.
-     - own clock check on the routed A0: 286.7 ps of insertion and 19.9 ps of skew at SS, 222.2 and 20.3 at TT, 187.3 and 20.8 at FF (``a0_signoff_2.rst``)
+     - own clock check on the routed A0: 286.3 ps of insertion and 19.6 ps of skew at SS, 217.1 and 13.8 at TT, 183.6 and 15.4 at FF (``a0_signoff_3.rst``)
    * - S1
      - 8-copy mode, every vector enables lanes 0 and 1 with indexes 0 and 2. The partner pass finishes each vector in one grant cycle, but a ready decoded from home conflicts alone stayed low, so one vector was taken every second cycle.
      - medium
      - ``lookup_ready`` is decoded from an all-served signal that covers both passes, and the path to the pin is budgeted with the 60 ps for A1.
-     - bench ``test=conflicts`` (one acceptance per cycle in this case); pipeline model in ``make model``; routed timing of the ``lookup_ready`` path (107.8 ps beyond the A1 reserve)
+     - bench ``test=conflicts`` (one acceptance per cycle in this case); pipeline model in ``make model``; routed timing of the ``lookup_ready`` path (115.7 ps beyond the A1 reserve)
    * - S2
      - After a MODE write the new value waits for the current round, and ``table_ready`` stays high in the old mode. A table word accepted then is written with the old bank map and lost when the mode changes.
      - medium
