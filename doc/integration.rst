@@ -79,7 +79,7 @@ Supplies
 
 The straps are 1.6 um wide. The M9 straps run the full height of the die. The M8 straps run its full width but are pins only in 0.04 um stubs at the east and west edges, where the chip's M8 straps can abut them. The chip can also lay its own M9 straps over the block's.
 
-The block's static IR drop is at most 3% of the supply per rail (21 mV at TT, 0.7 V), fed ideally at its M9 pins and counting 1.5 mW for each SRAM. A0 drops 1.54% (10.8 mV) on VDD and 1.41% (9.9 mV) on VSS on the sustained workload, which draws 95.9 mW at TT, 72.2 mW of it in the SRAMs. The chip's own drop up to the M9 pins comes on top of these figures.
+The block's static IR drop is at most 3% of the supply per rail (21 mV at TT, 0.7 V), fed ideally at its M9 pins and counting 1.5 mW for each SRAM. A0 drops 1.46% (10.2 mV) on VDD and 1.44% (10.1 mV) on VSS on the sustained workload, which draws 96.2 mW at TT, 72.2 mW of it in the SRAMs. The chip's own drop up to the M9 pins comes on top of these figures.
 
 Clocks
 ------
@@ -96,36 +96,36 @@ Clocks
      - latest (ps)
    * - ``clk``
      - SS
-     - 229.0
-     - 256.9
-     - 286.6
+     - 230.3
+     - 256.0
+     - 286.1
    * - ``clk``
      - TT
-     - 176.3
-     - 197.5
-     - 222.2
+     - 175.9
+     - 196.1
+     - 217.1
    * - ``clk``
      - FF
-     - 145.5
-     - 165.3
-     - 187.3
+     - 145.4
+     - 163.7
+     - 183.7
    * - ``hclk``
      - SS
-     - 125.1
-     - 136.2
-     - 147.4
+     - 123.6
+     - 134.1
+     - 144.7
    * - ``hclk``
      - TT
-     - 92.2
-     - 100.5
-     - 109.2
+     - 91.4
+     - 101.4
+     - 109.9
    * - ``hclk``
      - FF
-     - 73.6
-     - 80.2
-     - 88.2
+     - 72.4
+     - 82.8
+     - 90.0
 
-Sign-off's own extraction places the mean about 3 ps later at every corner (259.9, 200.4 and 168.1 ps for ``clk``). The port budgets below count from the mean arrival at the block's registers, so the chip's registers that exchange data with the block must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than its own registers by the block's mean arrival. The timing models carry the tree as minimum and maximum clock tree arcs, tabulated by the slew at the pin.
+Sign-off's own extraction places the mean of ``clk`` at 257.7, 197.9 and 165.5 ps. The port budgets below count from the mean arrival at the block's registers, so the chip's registers that exchange data with the block must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than its own registers by the block's mean arrival. The timing models carry the tree as minimum and maximum clock tree arcs, tabulated by the slew at the pin.
 
 Resets
 ------
@@ -192,7 +192,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
      - in, out
      - a fifth of the period
 
-``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds. Sign-off finds every budget met, with ``lookup_ready`` 107.8 ps beyond its reserve. In the scan shift mode (``plu_shift.sdc``) both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
+``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds. Sign-off finds every budget met, with ``lookup_ready`` 115.7 ps beyond its reserve. In the scan shift mode (``plu_shift.sdc``) both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
 Timing models
 -------------
