@@ -68,7 +68,7 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - ``a0_signoff_2.rst``
    * - S3
      - frozen RTL, two spare groups on ``hclk``
-     - whole sign-off with the lock: PASS; own checks pass
+     - whole sign-off with the lock and the record: PASS, also from a clean checkout; own checks pass
      - 92.0 (flow 9.8)
      - 0
      - 11.9

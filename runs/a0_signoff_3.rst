@@ -68,3 +68,11 @@ The own checks passed 85 of 85, the scan shift 16 of 16 chains, and the final ne
      - 40,206, 5,309
 
 The gains in setup and in the flow's reading of ``lookup_ready`` are not traced to the change. The clock of four flops moved, so they are most likely the spread between two placements. The SRAM paths, power and IR drop remain estimates on the macro's typical-only view, and the DRC deck ran on 72 of 357 windows.
+
+``make signoff THREADS=8 SIGNOFF_ARGS="-j 10"`` then ran in a fresh clone of commit 84468f7, beside the locked limits, with an empty build folder. It rebuilt the same layout to the last digit and ended ``signoff: 6 passed, 0 failed``, with the lock and the record checks passing too::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own-checks: 85 passed, 0 failed
+   reset-x: 63 passed, 0 failed

@@ -6,7 +6,7 @@ Chameleon-PLU is the 16-lane table-lookup unit of a baseband and vision vector D
 
 ## Targets and results
 
-Measured on the A0 layout of run S3 (`runs/README.rst`, record `runs/a0_signoff_3.rst`). The sign-off command gives **SIGNOFF PASS** for A0. A1 is not built, so the block as a whole (both revisions) is not yet signed off.
+Measured on the A0 layout of run S3 (`runs/README.rst`, record `runs/a0_signoff_3.rst`), which `make signoff` rebuilt from a clean checkout of commit 84468f7 with the same figures. The sign-off command gives **SIGNOFF PASS** for A0. A1 is not built, so the block as a whole (both revisions) is not yet signed off.
 
 | target (the specification's) | result | source |
 |---|---|---|
