@@ -66,3 +66,8 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 15.0
+
+# outline fixed at RTL freeze: die 202.986 x 169.830 um, from 46% utilization at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 34474
