@@ -9,6 +9,8 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 -include eco/a1.mk
+-include flow/a1_layout.mk
+-include flow/pictures.mk
 
 # checks of every landing: sign-off's function group, the flow through placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan targets
