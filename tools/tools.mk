@@ -11,6 +11,8 @@ THREADS ?= 4
 -include tools/pnr.mk
 -include tools/scan.mk
 -include tools/own.mk
+-include tools/pnr_a1.mk
+-include tools/a1_checks.mk
 
 .PHONY: tools-check
 tools-check:
