@@ -2,9 +2,7 @@ source [file join [file dirname [info script]] open_stage.tcl]
 set report_file $pnr_dir/5_eco.rpt
 close [open $report_file w]
 open_stage $pnr_dir/5_route.odb 1
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $pnr_dir/5_route.spef
-}
+read_stage_parasitics $pnr_dir/5_route.spef
 report_slack "routed"
 
 set block [ord::get_db_block]

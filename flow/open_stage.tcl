@@ -10,9 +10,11 @@ foreach flavour $vt_flavours {
 }
 read_lef $platform/lef/$macro_master.lef
 
-# slow, typical and fast corners
-define_corners ss tt ff
-foreach {corner tag} {ss SS tt TT ff FF} {
+# slow, typical and fast corners, or the one that a timing session names
+set stage_corners [expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : {ss tt ff}}]
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
+  set tag [string toupper $corner]
   foreach flavour $vt_flavours {
     foreach group $liberty_groups {
       read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*]] 0]
@@ -40,6 +42,15 @@ proc open_stage {odb clock_tree_built} {
   set_dont_use $::dont_use_cells
   unset_dont_use {HB*}
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The constraints pick each port's reference register from the clock arrivals
+# on the parasitics loaded at the time, so they are read again after the SPEF.
+proc read_stage_parasitics {spef} {
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::func_sdc
 }
 
 proc clock_sinks {clock} {
@@ -71,7 +82,7 @@ proc report_clock_insertion {clock} {
   set sinks [clock_sinks $clock]
   note "clock $clock at [llength $sinks] register clock pins (ps)"
   note [format "%-6s %10s %10s %10s" corner earliest insertion skew]
-  foreach corner {ss tt ff} {
+  foreach corner $::stage_corners {
     set earliest 1e9
     set latest -1e9
     set middles {}
@@ -158,7 +169,5 @@ proc save_stage {name} {
 proc extract_stage {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::pnr_dir/$name.spef
-  foreach corner {ss tt ff} {
-    read_spef -corner $corner $::pnr_dir/$name.spef
-  }
+  read_stage_parasitics $::pnr_dir/$name.spef
 }

@@ -65,19 +65,19 @@ proc worst_path_line {name paths} {
 }
 
 # paths named in the timing budget, at the worst end of each group
-proc report_named_paths {stage} {
+proc report_named_paths {stage {side max}} {
   set file $::env(PNR_DIR)/reports/$stage.paths
   set lines {}
 
   set pending [get_cells u_grant.pending*]
-  lappend lines [worst_path_line "grant loop" [find_timing_paths -to $pending -path_delay max]]
-  report_checks -path_delay max -to $pending -format full_clock_expanded -digits 1 > $file
+  lappend lines [worst_path_line "grant loop" [find_timing_paths -to $pending -path_delay $side]]
+  report_checks -path_delay $side -to $pending -format full_clock_expanded -digits 1 > $file
 
   # The output delay of lookup_ready already holds the 60 ps kept for the
   # metal-only revision, so the slack here is what is left beyond it.
   set ready [get_ports lookup_ready]
-  lappend lines [worst_path_line "lookup_ready beyond its reserve" [find_timing_paths -to $ready -path_delay max]]
-  report_checks -path_delay max -to $ready -format full_clock_expanded -digits 1 >> $file
+  lappend lines [worst_path_line "lookup_ready beyond its reserve" [find_timing_paths -to $ready -path_delay $side]]
+  report_checks -path_delay $side -to $ready -format full_clock_expanded -digits 1 >> $file
 
   set row_registers [get_cells {u_grant.bank_row* u_grant.bank_enable* u_grant.bank_write*}]
   set banks [dict create]
@@ -93,15 +93,19 @@ proc report_named_paths {stage} {
   }
   foreach bank [lsort -integer [dict keys $banks]] {
     lappend lines [worst_path_line "row path to bank $bank" \
-      [find_timing_paths -from $row_registers -to [dict get $banks $bank] -path_delay max]]
+      [find_timing_paths -from $row_registers -to [dict get $banks $bank] -path_delay $side]]
   }
-  report_checks -path_delay max -from $row_registers -format full_clock_expanded -digits 1 >> $file
+  report_checks -path_delay $side -from $row_registers -format full_clock_expanded -digits 1 >> $file
 
   set read_registers [get_cells u_banks.g_bank*.read_q*]
   set result_registers [get_cells u_xbar.g_lane*.result_q*]
   lappend lines [worst_path_line "crossbar" \
-    [find_timing_paths -from $read_registers -to $result_registers -path_delay max]]
-  report_checks -path_delay max -from $read_registers -to $result_registers -format full_clock_expanded -digits 1 >> $file
+    [find_timing_paths -from $read_registers -to $result_registers -path_delay $side]]
+  report_checks -path_delay $side -from $read_registers -to $result_registers -format full_clock_expanded -digits 1 >> $file
+
+  set table_inputs [get_ports {table_valid table_addr[*] table_data[*]}]
+  lappend lines [worst_path_line "table write" [find_timing_paths -from $table_inputs -path_delay $side]]
+  report_checks -path_delay $side -from $table_inputs -format full_clock_expanded -digits 1 >> $file
 
   set summary [open $::env(PNR_DIR)/reports/$stage.named w]
   puts $summary [join $lines \n]

@@ -75,7 +75,23 @@ $(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_eco.odb flow/final.tcl flow/report.tcl $
 	$(call content_stamp,$(PNR_VERSION))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.inputs
 	$(call pnr_stage,flow/final.tcl,$(PNR_DIR)/6_final.log)
-$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+
+# Timing of the final layout at each corner in a session of its own, as sign-off
+# times it. OpenROAD's timer runs it, because the router's timer counts an output
+# delay from the reference register's early clock arrival with reconvergence
+# credit, and read lookup_ready 26 ps worse than sign-off does.
+FINAL_TIMING_CORNERS ?= ss tt ff
+.PHONY: final-timing
+final-timing: $(FINAL_TIMING_CORNERS:%=$(PNR_DIR)/6_final_%.rpt)
+
+$(PNR_DIR)/6_final_timing.inputs: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef flow/final_timing.tcl flow/report.tcl \
+                                  flow/open_stage.tcl flow/settings.tcl $(FUNC_SDC) constraints/plu_common.sdc FORCE
+	$(call content_stamp,)
+$(PNR_DIR)/6_final_%.rpt: $(PNR_DIR)/6_final_timing.inputs
+	STAGE_CORNER=$* timeout 1800 openroad -no_splash -threads $(THREADS) -exit flow/final_timing.tcl \
+	  > $(PNR_DIR)/6_final_$*_timing.log 2>&1 || { tail -20 $(PNR_DIR)/6_final_$*_timing.log; exit 1; }
+	cat $@ $(PNR_DIR)/reports/6_final_$*.named
 
 # GDS merge
 $(PNR_DIR)/6_final_gds.inputs: $(PNR_DIR)/6_final.def flow/gds.py $(STAGE_LEFS) $(CELL_GDS) FORCE
