@@ -18,6 +18,10 @@ set include_options {}
 foreach folder $include_dirs { lappend include_options -include $folder }
 read_rtl -top $top {*}$include_options {*}$rtl_files
 
+# The lane count of the partner events stays a word of its own. Merged into the
+# counter's adder, it left three counter bits beyond the sign-off's proof effort.
+set_dont_touch [get_nets event_partner_lanes*]
+
 # constraints
 foreach sdc $sdc_files { read_sdc -read_dir /opt/signoff $sdc }
 # port budgets count from the registers' mean clock arrival, so no tree latency is estimated here
