@@ -63,7 +63,7 @@ signoff:
 	done; echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 signoff-build:
-	$(MAKE) --no-print-directory gds picture
+	$(MAKE) --no-print-directory gds picture floorplan-picture final-timing
 
 signoff-run:
 	signoff run signoff/plu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)

@@ -1,5 +1,5 @@
-Chameleon-PLU sign-off checks of our own
-========================================
+Chameleon-PLU own sign-off checks
+=================================
 
 The sign-off command does not measure every target of ``plu``. The clock tree limits, the SLVT share, the outline and the spare cells of the implementation plan (Chameleon-PLU implementation plan, Targets) are measured by the scripts in ``signoff/own`` on the final layout, and a four-state simulation shows that the control outputs are never unknown once their reset has acted. ``plu`` is one flat level, so flat timing across a hierarchy (parasitics of inner blocks read by their instance path) does not apply, and every figure is taken on the whole block.
 
