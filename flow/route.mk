@@ -108,3 +108,21 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final_png.inputs
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(PNR_DIR)/6_final_png.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/6_final_png.log; exit 1; }
+
+# the flow's named budget paths beside sign-off's reading of the same layout
+.PHONY: compare-signoff compare-signoff-selftest
+compare-signoff:
+	$(PYTHON_EXE) flow/compare_named.py --flow $(PNR_DIR) --signoff $(SIGNOFF_OUT)
+
+# a flow report that reads lookup_ready 50 ps better than it is must fail the comparison
+COMPARE_BROKEN = $(BUILD)/compare-selftest
+compare-signoff-selftest:
+	rm -rf $(COMPARE_BROKEN)
+	mkdir -p $(COMPARE_BROKEN)/reports
+	cp $(PNR_DIR)/reports/6_final_ss.named $(PNR_DIR)/reports/6_final_ff.named $(COMPARE_BROKEN)/reports/
+	perl -pi -e 's/^(lookup_ready beyond its reserve\s+)(-?\d+\.\d)/$$1 . sprintf("%.1f", $$2 + 50)/e' \
+	  $(COMPARE_BROKEN)/reports/6_final_ss.named
+	if $(PYTHON_EXE) flow/compare_named.py --flow $(COMPARE_BROKEN) --signoff $(SIGNOFF_OUT) \
+	  > $(COMPARE_BROKEN)/compare.log 2>&1; then \
+	  echo "the comparison passed a report 50 ps off"; exit 1; fi
+	grep 'lookup_ready.*over' $(COMPARE_BROKEN)/compare.log
