@@ -1,3 +1,4 @@
+generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --label b/tb/$f tb/$f build/a1/tb/$f; done
 --- a/tb/plu_model.sv
 +++ b/tb/plu_model.sv
 @@ -85,6 +85,8 @@
@@ -204,7 +205,7 @@
        case_vector_t v = vectors[0];
        vectors.delete();
        for (int i = 0; i <= 8; i++) begin
-@@ -1626,6 +1646,244 @@
+@@ -1641,6 +1661,244 @@
      check_counters();
    endtask
  
@@ -449,7 +450,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1639,6 +1897,7 @@
+@@ -1654,6 +1912,7 @@
        "random": test_random();
        "cases": test_cases();
        "case_rounds": test_case_rounds();
@@ -457,7 +458,7 @@
        default: model.fail({"unknown test ", name});
      endcase
    endtask
-@@ -1695,6 +1954,7 @@
+@@ -1710,6 +1969,7 @@
      model.verbose = $test$plusargs("verbose");
      if (!$value$plusargs("trace=%d", trace_from)) trace_from = 0;
      if (!$value$plusargs("hclk_period_ns=%f", model.hclk_period)) model.hclk_period = 2.5;

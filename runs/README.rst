@@ -76,5 +76,15 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,685
      - ``a0_signoff_3.rst``
+   * - S4
+     - frozen RTL, partner lane count kept by synthesis, 25,075 cells
+     - whole sign-off: PASS but the record (figures moved from S3); own checks pass
+     - 47.2 (flow 41.1)
+     - 0
+     - 7.3 (flow 7.7)
+     - 0
+     - 0
+     - 15,963
+     - ``a0_signoff_4.rst``
 
-The flow's own reading of R2 misses setup by 8 ps on ``lookup_ready``, whose output delay holds the 60 ps kept for A1, while the sign-off command reads 107.8 ps of slack on the same pin against the same constraints. In the flow's report the launching register's clock arrives at 280 ps and the reference pin that the port budget counts from at 236 ps, so 44 ps of the gap lie in the clock arrivals and the rest in the two extractions. The gap has not been traced further, and the sign-off figure is the one of record.
+The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.

@@ -1624,6 +1624,21 @@ module plu_tb;
     end
     expect_status_mode(3);
     check_counters();
+
+    // rst_n at each phase of a round with MODE at 4, the reset value of the applied mode, and STATUS read
+    // in every bus cycle through the reset and the rounds after it
+    set_mode(4);
+    for (int offset = 0; offset <= 12; offset++) begin
+      repeat (offset) @(posedge hclk);
+      assert_rst_n();
+      repeat (60) void'(bus_post(0, STATUS_ADDR));
+      clk_cycles(16 + 3 * offset);
+      release_rst_n();
+      wait_open();
+      wait_mode_busy_clear();
+    end
+    expect_status_mode(4);
+    check_counters();
   endtask
 
   task automatic run_test(string name);
