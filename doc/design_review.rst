@@ -77,3 +77,38 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - The event crosses as a level that resets to 0 and is high for four ``clk`` cycles per forced write, and it sets the sticky bit directly. Its flops and synchronizer are reserved as spares in A0.
      - rule in the interface page (Revision A1); the A1 bench case is not yet written, because A1 is not built
+
+Review of the signed-off layout
+-------------------------------
+
+The landed layout of run S3, its records, constraints and flow were read against the requirements a second time, without running anything. Four of the findings concern the design data and are kept here with the run or test that now covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The flow's final timing read setup WNS 9.8 ps at SS and ``lookup_ready`` 9.8 ps beyond its A1 reserve on S3, where sign-off read 92.0 ps and 115.7 ps. The repair on the routed database worked against the flow's figure, and A1's ready path would have been judged on it.
+     - high
+     - The placer and every repair aim at sign-off's plain table reading, without a late-data share or crosstalk allowance. The final timing is taken in OpenROAD, one corner a session, with the parasitics read before the constraints. The flow's extraction stays 13% above sign-off's in net capacitance, which leaves it 3 to 23 ps pessimistic.
+     - ``make compare-signoff`` (named budget paths within 25 ps in setup at SS and 10 ps in hold at FF, with a self-test 50 ps off); run S4, largest gap 22.9 ps on the crossbar (``a0_signoff_4.rst``)
+   * - L2
+     - Four control mutants survived: bank 4's and bank 14's read-register load enables and the load and capture of the snapshot's ports-open bit. None changes a port, sign-off's testbench may not reach inside the design, and sign-off reads the RTL without assertions.
+     - low
+     - The interface page states when a bank's read register may load (which the power figures rely on) and what the ports-open bit decides after a reset of one domain. The testbench resets the core at each phase of a round with MODE at 4 and reads STATUS in every bus cycle. An own rule check binds assertions of both rules into the design's modules and runs the reset and mode runs of the testbench with them.
+     - ``make rules`` and its self-test, in which each of the four mutants fails an assertion; sign-off's mutant score on S4 stays 30 of 30 and 16 of 20 (bar 14)
+   * - L3
+     - The hand-off SDC inlined the common constraints, which source the sign-off installation's helper for the port references, so chip integration could not read it. The Liberty models carry no OCV derate and were not compared with the block's own timing.
+     - medium
+     - The hand-off SDC of each mode is written self-contained, with the references resolved on the layout as the helper resolves them. Each model's port arcs at each corner are compared with the block's own timing of the same paths on its SPEF, and the integration page gives the differences and the derate to apply.
+     - ``make handoff`` and its check, which reads each SDC in OpenSTA without the sign-off installation; the comparison in the integration page (Timing models)
+   * - L4
+     - Cells grew from 25,011 after synthesis to 40,206 placed (61%): 6,385 hold buffers and 6,158 setup-repair cells answered misses that only the flow's aim at a late-data share and crosstalk made (see L1).
+     - medium
+     - Fixed with L1. The final database is broken down by the step that added each cell, and the hold buffers by the register that ends their chain. No hold buffer sits on an SRAM input, since the SRAM clock pins hang on the register tree as planned.
+     - run S4: 32,085 cells, 721 hold buffers (483 of them on scan links), 3,892 from setup repair, SLVT share 8.4% (``a0_signoff_4.rst``)

@@ -147,6 +147,8 @@ Example in 8-copy mode (B = 2): lanes 0, 1 and 2 want words 0, 12 and 12, which 
 
 Example in 1-copy mode (B = 16): lanes 0, 5, 9 and 12 want words 3, 19, 35 and 51 (bank 3, rows 0 to 3). One lane is served per grant cycle, in lane order, and the vector returns ``result_valid`` at edge 7.
 
+Each bank has a read register behind its SRAM, which holds the word of its last read for the result fields. A bank that reads for a lane in the grant cycle that ends at edge g reads its SRAM at edge g + 1 and loads its read register at edge g + 2. The read register is loaded at the edge after each SRAM read that its bank makes outside the ``clk``-side reset, and at no other edge. A write, an idle cycle or a read at an edge at which the ``clk``-side reset is asserted leaves it unchanged. No port shows this, but the power estimates rely on it.
+
 Lookup ready
 ------------
 
@@ -220,6 +222,8 @@ A MODE write with a value above 4 in bits 2 to 0 is ignored and leaves MODE and 
 
 STATUS.MODE_BUSY is set by every accepted MODE write and is 1 after ``hresetn``. It clears when a snapshot returns that was taken after the written value reached the ``clk`` side, with that value applied and the lookup and table ports open again. Software polls it after writing MODE and before it loads the table or sends lookups. APPLIED_MODE is the mode in use in the ``clk`` domain at the snapshot.
 
+Each snapshot also carries a ports-open bit, taken in the same ``clk`` cycle as its counters and APPLIED_MODE, and the ``hclk`` side captures the bit together with them. The bit is set when the ``clk`` side has applied the mode it received last, so that no drain is pending. It is clear in every snapshot taken after the first ``clk`` edge at which ``rst_n`` is low, until the first mode received after that reset has been applied. MODE_BUSY clears only on a snapshot with the bit set, because APPLIED_MODE alone cannot tell an applied mode 4 from the value 4 that the applied mode takes in reset. In A0 no port shows the bit under the reset rules below, since MODE_BUSY is also held at 1 while the ``clk`` side is in reset and only a round sent after it has received a mode can clear MODE_BUSY.
+
 Bus protocol
 ------------
 
@@ -245,13 +249,14 @@ Resets
 - vectors in the pipeline and a buffered write are lost, and no ``result_valid`` is given for them;
 - the counters clear to 0 and the applied mode is re-acquired from MODE, which keeps its value;
 - a write accepted up to 3 cycles before the assertion of ``rst_n`` may or may not be stored, and every other word of the table keeps its content;
-- the register slave keeps working, and MODE_BUSY reads 1 from at most 4 ``hclk`` cycles after ``rst_n`` falls until the mode has been applied again.
+- the register slave keeps working, and MODE_BUSY reads 1 from at most 4 ``hclk`` cycles after ``rst_n`` falls until the mode has been applied again, also when MODE is 4 (see the ports-open bit under Registers).
 
 ``hresetn`` alone (``rst_n`` high):
 
 - MODE and CONTROL return to their reset values, and the first round after the reset brings MODE = 4 (16 copies) across, so the unit drains and changes mode if needed;
 - the first round after the reset clears the counters, and until its snapshot arrives (at most 32 ``hclk`` cycles) STATUS.APPLIED_MODE and the counters read 0;
-- lookups and table writes continue until such a mode change drains the unit.
+- lookups and table writes continue until such a mode change drains the unit;
+- the ``clk`` side keeps its ports-open bit, which is clear only during that drain, while APPLIED_MODE still shows the old mode, so MODE_BUSY clears when the first snapshot that shows mode 4 applied returns.
 
 No port accepts a transfer while the logic behind it is in reset.
 

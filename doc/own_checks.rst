@@ -6,7 +6,7 @@ The sign-off command does not measure every target of ``plu``. The clock tree li
 Running the checks
 ------------------
 
-The targets are defined in ``tools/own.mk``, which the top makefile does not include yet, so they are run as ``make -f Makefile -f tools/own.mk TARGET``.
+The targets are defined in ``tools/own.mk`` and ``tests/rules/rules.mk``, which the top makefile includes.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,10 @@ The targets are defined in ``tools/own.mk``, which the top makefile does not inc
      - the reset simulation of the RTL, the synthesized netlist and the final netlist
    * - ``reset-x-selftest``
      - the reset simulation of a copy of the RTL with one reset removed, which must fail
+   * - ``rules``
+     - every testbench run with the internal rule checker bound into the RTL
+   * - ``rules-selftest``
+     - the same runs on five copies of the RTL with one rule broken, each of which must fail
 
 Each script prints one line per item, with ``PASS`` or ``FAIL``, the item, the figure, the limit in parentheses and the details. Lines that begin with ``INFO`` give figures without a limit. The last line is ``N passed, N failed``, and the script exits with 1 if any item failed or none was measured. A missing input, or a line of it that cannot be read, fails the item that needs it. ``own-checks`` ends with the tally of all runs, and a run that ends without its own tally counts as a failure.
 
@@ -162,6 +166,20 @@ Reset simulation
 ``lookup_ready``, ``table_ready`` and ``result_valid`` are sampled at every falling edge of ``clk``, and ``hreadyout``, ``hresp`` and ``hrdata`` at every falling edge of ``hclk``, from the second rising edge of that clock after its reset is first asserted and to the end of the run. The first rising edge is left for the synchronous resets behind the reset synchronizer. After each release the bench polls STATUS until MODE_BUSY clears, sends eight vectors in 16-copy mode with table writes between them, and reads MODE back. That part is the ``recovered`` item, so that a unit stuck in reset cannot pass.
 
 The netlists are simulated with the kit's cell models and without their timing. Tap, fill and decap cells are removed, and every flavour is mapped to the kit's RVT models, whose functions are the same. ``result_data`` and ``scan_out`` are data and are not checked. The tallies of ``reset-x`` and ``own-checks`` put the run before each item (``rtl``, ``plu`` for the synthesized netlist, ``6_final``), and a netlist that is missing fails.
+
+Internal rules
+~~~~~~~~~~~~~~
+
+Two rules of the interface page (Chameleon-PLU interface, Lookups and Registers) cannot be seen at any port: when a bank's read register may load, and what the snapshot's ports-open bit holds. Sign-off's testbench may not reach inside the design, and sign-off reads the RTL without assertions, so its mutant check cannot catch a fault in either. ``tests/rules/plu_rules.sv`` holds three checkers, bound into ``plu_bank_array``, ``plu_round_clk`` and ``plu_round_hclk``, that assert the rules as the interface page states them:
+
+- a bank's read register loads at the edge after each SRAM read of its bank (enabled and not written), at no other edge, and not after a read at an edge with the ``clk``-side reset asserted;
+- a snapshot equals the state of one ``clk`` cycle of its round, counters, applied mode and ports-open bit together;
+- the bit is clear in a snapshot taken after a ``clk``-side reset until the first mode received after it has been applied;
+- the ``hclk`` side captures the bit and the applied mode with the snapshot.
+
+``make rules`` builds the testbench in Verilator with assertions, with the RTL and the checkers, and runs all twelve runs of the sign-off configuration. A run fails on a checker message, BENCH FAIL, an error, a non-zero exit, a time-out of 120 s or a last line other than BENCH PASS. The check assumes ``scan_en`` low, and where the counters do not change a snapshot can match several cycles, which weakens the reset rule. It runs only in Verilator.
+
+``make rules-selftest`` applies each of the patches in ``tests/rules`` to a copy of the RTL: the four control mutants that survive sign-off's mutant check (90 and 104 on the read-register enables of banks 14 and 4, 92 and 97 on the capture and load of the ports-open bit), and the bit set during the ``clk``-side reset. Each copy must fail a run. On run S4's RTL every copy failed, the four mutants in all twelve runs and the reset case in four.
 
 Self-test
 ---------
