@@ -1,29 +1,46 @@
 import argparse
 import csv
+import filecmp
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
+import handoff_sta
+from handoff_sta import number, tcl_list
+
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "hclk")
+MODES = {"func": (943.0, 2500.0), "shift": (10000.0, 10000.0)}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 BLOCKED = [f"M{number}" for number in range(1, 8)]
-SRAM = "fakeram_256x64"
+SRAM = handoff_sta.SRAM
 SRAM_COUNT = 16
+LAYOUT = ("odb", "def", "v", "spef", "gds")
+# ports that no delay times: the clocks, scan_en held by case analysis, and rst_n without a hold check
+UNTIMED = {"max": {"clk", "hclk", "scan_en"}, "min": {"clk", "hclk", "scan_en", "rst_n"}}
+# the reference register's arrival against the mean of its clock's registers
+REFERENCE_TOLERANCE = 2.0
+LOOKUP_READY_BUDGET = 330.0
+HELPER = re.compile(r"^\s*source\b|/opt/signoff|at_mean_arrival|mean_clock_arrival", re.M)
 # cells with a layout and no timing view
 PHYSICAL_ONLY = re.compile(r"module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_\w+ not found")
 
 parser = argparse.ArgumentParser(description="Sanity checks of the hand-off views against the routed layout.")
 parser.add_argument("views", type=Path, help="folder with the views")
-parser.add_argument("--def", dest="def_file", type=Path, required=True, help="routed DEF")
-parser.add_argument("--spares", type=Path, required=True, help="spare map from placement")
+parser.add_argument("--layout", type=Path, required=True, help="folder of the routed layout (6_final.*)")
+parser.add_argument("--spares", type=Path, required=True, help="spare list of the revision")
+parser.add_argument("--revision", required=True)
+parser.add_argument("--reserve", type=float, required=True, help="lookup_ready reserve of the revision (ps)")
+parser.add_argument("--layer-list", choices=("gds", "comparison"), required=True,
+                    help="the GDS's own layers, or the base-layer comparison")
 parser.add_argument("--platform", type=Path, required=True)
 parser.add_argument("--work", type=Path, required=True, help="folder for the OpenSTA scripts and logs")
 parser.add_argument("--threads", default="4")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each OpenSTA session")
+parser.add_argument("--hide", type=Path, nargs="*",
+                    help="folders that the constraints' sessions must not see (default: the sign-off installation)")
 args = parser.parse_args()
 
 failures = []
@@ -96,27 +113,13 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-def run_sta(name, script):
-    tcl = args.work / f"{name}.tcl"
-    log = args.work / f"{name}.log"
-    tcl.write_text(script)
-    command = ["sta", "-no_init", "-no_splash", "-threads", args.threads, "-exit", str(tcl)]
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=args.timeout)
-        output = result.stdout
-        check(result.returncode == 0, f"OpenSTA session {name} ends normally (exit {result.returncode})")
-    except subprocess.TimeoutExpired as expired:
-        output = expired.stdout or ""
-        if isinstance(output, bytes):
-            output = output.decode(errors="replace")
+def run_sta(name, script, hide=()):
+    status, lines = handoff_sta.run(name, script, args.work, args.threads, args.timeout, hide)
+    if status is None:
         check(False, f"OpenSTA session {name} ends within {args.timeout} s")
-    log.write_text(output)
-    return output.splitlines()
-
-
-def tcl_list(items):
-    return " ".join("{" + str(item) + "}" for item in items)
+    else:
+        check(status == 0, f"OpenSTA session {name} ends normally (exit {status})")
+    return lines
 
 
 def reported(lines, tag):
@@ -125,18 +128,31 @@ def reported(lines, tag):
 
 args.work.mkdir(parents=True, exist_ok=True)
 views = args.views
-die, def_ports = read_def(args.def_file)
+if args.hide is None:
+    try:
+        args.hide = [handoff_sta.installation("signoff")]
+    except FileNotFoundError as error:
+        check(False, f"the sign-off installation is found, to be hidden from the constraints ({error})")
+        sys.exit(1)
+print(f"hand-off of {args.revision.upper()} from {args.layout}")
+
+# files
+names = [f"plu.{kind}" for kind in LAYOUT] + ["plu.lef", "plu_spares.csv", "plu_layers.txt"]
+names += [f"plu_{mode}.sdc" for mode in MODES] + [f"plu_{corner}.lib" for corner in CORNERS]
+missing = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
+if not check(not missing, f"every view is there and not empty{': missing ' + some(missing) if missing else ''}"):
+    sys.exit(1)
+changed = [f"plu.{kind}" for kind in LAYOUT
+           if not (args.layout / f"6_final.{kind}").is_file()
+           or not filecmp.cmp(views / f"plu.{kind}", args.layout / f"6_final.{kind}", shallow=False)]
+check(not changed, f"the database, DEF, netlist, SPEF and GDS equal the layout's"
+      + (f": not {some(changed)}" if changed else ""))
+
+die, def_ports = read_def(views / "plu.def")
 signals = {name: direction for name, (direction, use) in def_ports.items() if use not in SUPPLIES.values()}
 buses = {name.split("[")[0] for name in signals if "[" in name}
 width, height = die[2] - die[0], die[3] - die[1]
 print(f"routed layout: die {width:.3f} x {height:.3f} um, {len(signals)} signal ports")
-
-# files
-names = ["plu.gds", "plu.lef", "plu.v", "plu.spef", "plu_func.sdc", "plu_shift.sdc", "plu_spares.csv"]
-names += [f"plu_{corner}.lib" for corner in CORNERS]
-missing = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
-if not check(not missing, f"every view is there and not empty{': missing ' + some(missing) if missing else ''}"):
-    sys.exit(1)
 
 # abstract
 size, pins, obstructions = read_lef(views / "plu.lef")
@@ -209,22 +225,17 @@ check(ordered, "clk insertion of the models falls from SS to TT to FF ("
       + ", ".join(f"{corner} {insertion[corner]} ps" for corner in CORNERS) + ")")
 
 # netlist, parasitics and constraints, as OpenSTA reads them at TT
-nldm = args.platform / "lib" / "NLDM"
-libraries = ""
-for flavour in ("LVT", "SLVT"):
-    for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
-        libraries += f"read_liberty [lindex [lsort [glob {nldm}/asap7sc7p5t_{group}_{flavour}_TT_nldm_*]] 0]\n"
-libraries += f"read_liberty {nldm / (SRAM + '.lib')}\n"
+libraries = handoff_sta.libraries(args.platform, "TT", args.work)
 netlist = f"""{libraries}
 read_verilog {views / 'plu.v'}
 link_design plu
-set ::clock_tree_built 1
+read_spef {views / 'plu.spef'}
 """
 with open(views / "plu_spares.csv") as source:
     spares = list(csv.DictReader(source))
 with open(args.spares) as source:
-    placed_spares = [row["name"] for row in csv.DictReader(source)]
-script = netlist + f"""
+    listed_spares = {row["name"]: row for row in csv.DictReader(source)}
+netlist_queries = f"""
 foreach port [get_ports *] {{
   puts "port [get_name $port] [get_property $port direction]"
 }}
@@ -233,7 +244,6 @@ foreach name [list {tcl_list(row['name'] for row in spares)}] {{
   set cell [get_cells -quiet $name]
   puts "spare $name [expr {{[llength $cell] ? [get_property $cell ref_name] : "none"}}]"
 }}
-read_spef {views / 'plu.spef'}
 with_output_to_variable annotation {{ report_parasitic_annotation -report_unannotated }}
 foreach line [split $annotation "\\n"] {{
   if {{[regexp {{^\\s+(\\S+/\\S+)$}} $line -> name]}} {{
@@ -241,58 +251,164 @@ foreach line [split $annotation "\\n"] {{
     puts "unannotated $name [llength $loads]"
   }}
 }}
-if {{[catch {{read_sdc {views / 'plu_func.sdc'}}} message]}} {{ puts "error $message" }}
+"""
+
+# Each mode's constraints must stand alone: read with the sign-off installation
+# hidden, every object known, every endpoint and port timed, and the port delays
+# counted from a register at the mean clock arrival.
+for mode, periods in MODES.items():
+    sdc = views / f"plu_{mode}.sdc"
+    text = sdc.read_text()
+    helper = sorted({match.strip() for match in HELPER.findall(text)})
+    check(not helper, f"plu_{mode}.sdc stands alone{': it holds ' + some(helper) if helper else ''}")
+    references = dict((clock, pin) for clock, pin in re.findall(
+        r"-clock (\w+) -reference_pin \[get_pins \{([^}]*)\}\]", text))
+    check(sorted(references) == sorted(CLOCKS),
+          f"plu_{mode}.sdc names a reference register for {' and '.join(CLOCKS)} (found {some(references)})")
+    script = netlist + (netlist_queries if mode == "func" else "") + f"""
+foreach folder [list {tcl_list(args.hide)}] {{
+  puts "hidden $folder [llength [glob -nocomplain -directory $folder *]]"
+}}
+puts "sdc begin"
+if {{[catch {{read_sdc {sdc}}} message]}} {{ puts "error $message" }}
+puts "sdc end"
 puts "clocks [lsort [lmap clock [all_clocks] {{get_name $clock}}]]"
+puts "periods [lmap name {{{' '.join(CLOCKS)}}} {{get_property [get_clocks $name] period}}]"
+foreach port [get_ports *] {{
+  puts "timed [get_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+}}
+foreach clock {{{' '.join(CLOCKS)}}} {{
+  set sum 0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {{
+    set cell [get_cells -of_objects $pin]
+    if {{[get_property $cell is_macro] || [get_property $cell is_memory]}} continue
+    set sum [expr {{$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}}]
+    incr count
+  }}
+  puts "mean $clock $count [expr {{$count ? $sum / $count : "none"}}]"
+}}
+foreach {{clock name}} [list {tcl_list(word for pair in sorted(references.items()) for word in pair)}] {{
+  set pin [get_pins -quiet $name]
+  if {{[llength $pin] == 1}} {{
+    puts "reference $clock [expr {{([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}}]"
+  }} else {{
+    puts "reference $clock none"
+  }}
+}}
+sta::redirect_string_begin
+report_checks -to [get_ports lookup_ready] -path_delay max -digits 2
+set report [sta::redirect_string_end]
+if {{[regexp {{(-?[0-9.]+)\\s+\\S+\\s+output external delay}} $report -> delay]}} {{
+  puts "lookup_ready $delay"
+}}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {{
+  if {{[string trim $line] ne ""}} {{ puts "setup_check $line" }}
+}}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 """
-lines = run_sta("netlist", script)
-errors = [line for line in lines if line.startswith("Error") or line.startswith("error ")]
-warnings = [line for line in lines if line.startswith("Warning") and ("plu." in line or "plu_" in line)
-            and not PHYSICAL_ONLY.search(line)]
-check(not errors, f"OpenSTA links plu.v and reads plu.spef and plu_func.sdc without error{': ' + errors[0] if errors else ''}")
-check(not warnings, f"nor with a warning on them{': ' + warnings[0] if warnings else ''}")
-netlist_ports = {words[0]: words[1] for words in reported(lines, "port")}
-absent = set(signals) - set(netlist_ports)
-extra = set(netlist_ports) - set(signals)
-turned = [name for name in set(signals) & set(netlist_ports) if netlist_ports[name] != signals[name].lower()]
-check(not absent, f"every port is a port of plu.v{': not ' + some(absent) if absent else ''}")
-check(not extra, f"plu.v has no other port{': ' + some(extra) if extra else ''}")
-check(not turned, f"port directions of plu.v match the layout{': not ' + some(turned) if turned else ''}")
-srams = reported(lines, "srams")
-check(srams == [[str(SRAM_COUNT)]], f"plu.v holds {SRAM_COUNT} {SRAM} (found {srams[0][0] if srams else 'none'})")
-loaded = [words[0] for words in reported(lines, "unannotated") if words[1] != "0"]
-idle = len(reported(lines, "unannotated")) - len(loaded)
-check(not loaded, f"plu.spef annotates every driver with a load ({idle} drivers without a load have no wire)"
-      + (f": not {some(loaded)}" if loaded else ""))
-clocks = reported(lines, "clocks")
-clocks = clocks[0] if clocks else []
-check(clocks == sorted(CLOCKS), f"plu_func.sdc defines the clocks {', '.join(CLOCKS)} (found {some(clocks)})")
-slack = {words[1]: words[2] for words in reported(lines, "worst") if len(words) == 3}
-print(f"note  worst slack at TT with plu_func.sdc: setup {slack.get('max')} ps, hold {slack.get('min')} ps")
+    lines = run_sta(mode, script, args.hide)
+    begin, end = (lines.index(marker) if marker in lines else len(lines) for marker in ("sdc begin", "sdc end"))
+    errors = [line for line in lines if line.startswith("Error") or line.startswith("error ")]
+    warnings = [line for line in lines[:begin] if line.startswith("Warning") and ("plu." in line or "plu_" in line)
+                and not PHYSICAL_ONLY.search(line)]
+    warnings += [line for line in lines[begin:end] if line.startswith("Warning")]
+    seen = {words[0]: words[1] for words in reported(lines, "hidden") if len(words) == 2}
+    check(len(seen) == len(args.hide) and set(seen.values()) == {"0"},
+          f"the session of plu_{mode}.sdc sees nothing of {some(map(str, args.hide))}"
+          f" (entries: {some(f'{name} {count}' for name, count in seen.items()) or 'none reported'})")
+    check(begin < end < len(lines), f"OpenSTA reaches the end of plu_{mode}.sdc")
+    check(not errors, f"OpenSTA links plu.v and reads plu.spef and plu_{mode}.sdc without error"
+          + (f": {errors[0]}" if errors else ""))
+    check(not warnings, f"nor with a warning on plu_{mode}.sdc or the netlist" + (f": {warnings[0]}" if warnings else ""))
+    problems = [line[len("setup_check "):] for line in lines if line.startswith("setup_check ")]
+    headlines = [line.strip() for line in problems if line.startswith("Warning") or line.startswith("Error")]
+    check(not problems, f"OpenSTA's check_setup finds no unconstrained endpoint, unclocked register, clock on clock"
+          f" or loop with plu_{mode}.sdc" + (f": {'; '.join(headlines) or problems[0]}" if problems else ""))
+    clocks = (reported(lines, "clocks") or [[]])[0]
+    found = [number(value) for value in (reported(lines, "periods") or [[]])[0]]
+    check(clocks == sorted(CLOCKS) and found == list(periods),
+          f"plu_{mode}.sdc clocks {' and '.join(CLOCKS)} at {' and '.join(f'{value:g}' for value in periods)} ps"
+          f" (found {', '.join(clocks)} at {', '.join(f'{value:g}' for value in found if value is not None)})")
+    timed = {words[0]: words[1:] for words in reported(lines, "timed") if len(words) == 3}
+    for side, column in (("max", 0), ("min", 1)):
+        untimed = [name for name in signals if name not in UNTIMED[side]
+                   and number(timed.get(name, ["INF", "INF"])[column]) is None]
+        check(not untimed, f"plu_{mode}.sdc times every port for {'setup' if side == 'max' else 'hold'}"
+              + (f": not {some(untimed)}" if untimed else ""))
+    means = {words[0]: number(words[2]) for words in reported(lines, "mean") if len(words) == 3}
+    own = {words[0]: number(words[1]) for words in reported(lines, "reference") if len(words) == 2}
+    for clock in CLOCKS:
+        mean, arrival = means.get(clock), own.get(clock)
+        close = mean is not None and arrival is not None and abs(arrival - mean) <= REFERENCE_TOLERANCE
+        figures = "none" if mean is None or arrival is None else f"register {arrival:.1f} ps, mean {mean:.1f} ps"
+        check(close, f"the {clock} reference register of plu_{mode}.sdc is within {REFERENCE_TOLERANCE:g} ps of the mean"
+              f" arrival at TT ({figures})")
+    if mode == "func":
+        delay = [number(words[0]) for words in reported(lines, "lookup_ready")]
+        expected = LOOKUP_READY_BUDGET + args.reserve
+        check(delay == [-expected], f"plu_func.sdc times lookup_ready with {expected:g} ps outside the block, "
+              f"the reserve of {args.reserve:g} ps included (found {some(map(str, delay))})")
+    slack = {words[1]: words[2] for words in reported(lines, "worst") if len(words) == 3}
+    print(f"note  worst slack at TT with plu_{mode}.sdc: setup {slack.get('max')} ps, hold {slack.get('min')} ps")
+    if mode != "func":
+        continue
+
+    netlist_ports = {words[0]: words[1] for words in reported(lines, "port")}
+    absent = set(signals) - set(netlist_ports)
+    extra = set(netlist_ports) - set(signals)
+    turned = [name for name in set(signals) & set(netlist_ports) if netlist_ports[name] != signals[name].lower()]
+    check(not absent, f"every port is a port of plu.v{': not ' + some(absent) if absent else ''}")
+    check(not extra, f"plu.v has no other port{': ' + some(extra) if extra else ''}")
+    check(not turned, f"port directions of plu.v match the layout{': not ' + some(turned) if turned else ''}")
+    srams = reported(lines, "srams")
+    check(srams == [[str(SRAM_COUNT)]], f"plu.v holds {SRAM_COUNT} {SRAM} (found {srams[0][0] if srams else 'none'})")
+    loaded = [words[0] for words in reported(lines, "unannotated") if words[1] != "0"]
+    idle = len(reported(lines, "unannotated")) - len(loaded)
+    check(not loaded, f"plu.spef annotates every driver with a load ({idle} drivers without a load have no wire)"
+          + (f": not {some(loaded)}" if loaded else ""))
+    masters = {words[0]: words[1] for words in reported(lines, "spare")}
+
+# functional timing at the slow and the fast corner, for the record
+for corner in ("SS", "FF"):
+    script = handoff_sta.libraries(args.platform, corner, args.work / corner) + f"""
+read_verilog {views / 'plu.v'}
+link_design plu
+read_spef {views / 'plu.spef'}
+if {{[catch {{read_sdc {views / 'plu_func.sdc'}}} message]}} {{ puts "error $message" }}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "lookup_ready [format %.1f [get_property [get_ports lookup_ready] slack_max]]"
+"""
+    lines = run_sta(f"func_{corner}", script, args.hide)
+    errors = [line for line in lines if line.startswith("Error") or line.startswith("error ")]
+    check(not errors, f"OpenSTA reads plu_func.sdc at {corner} without error" + (f": {errors[0]}" if errors else ""))
+    slack = {words[1]: words[2] for words in reported(lines, "worst") if len(words) == 3}
+    ready = (reported(lines, "lookup_ready") or [["none"]])[0][0]
+    print(f"note  worst slack at {corner} with plu_func.sdc: setup {slack.get('max')} ps, hold {slack.get('min')} ps,"
+          f" lookup_ready {ready} ps")
 
 # spare map
-masters = {words[0]: words[1] for words in reported(lines, "spare")}
-lost = set(placed_spares) ^ {row["name"] for row in spares}
-check(len(spares) == len(placed_spares) and not lost,
-      f"the spare map lists the {len(placed_spares)} spare cells of placement{': not ' + some(lost) if lost else ''}")
+lost = set(listed_spares) ^ {row["name"] for row in spares}
+check(len(spares) == len(listed_spares) and not lost,
+      f"the spare map lists the {len(listed_spares)} spare cells of {args.spares.name}{': not ' + some(lost) if lost else ''}")
 wrong = [row["name"] for row in spares if masters.get(row["name"]) != row["master"]]
 check(not wrong, f"every spare cell is in plu.v with its master{': not ' + some(wrong) if wrong else ''}")
 outside = [row["name"] for row in spares
-           if not (0 <= float(row["x"]) <= width and 0 <= float(row["y"]) <= height)]
+           if number(row["x"]) is None or number(row["y"]) is None
+           or not (0 <= float(row["x"]) <= width and 0 <= float(row["y"]) <= height)]
 check(not outside, f"every spare cell lies inside the die{': not ' + some(outside) if outside else ''}")
-
-# shift constraints
-lines = run_sta("shift", netlist + f"""
-if {{[catch {{read_sdc {views / 'plu_shift.sdc'}}} message]}} {{ puts "error $message" }}
-puts "periods [lmap clock [all_clocks] {{get_property $clock period}}]"
-""")
-errors = [line for line in lines if line.startswith("Error") or line.startswith("error ")]
-warnings = [line for line in lines if line.startswith("Warning") and "plu_shift" in line]
-check(not errors and not warnings, "OpenSTA reads plu_shift.sdc without error or warning"
-      + (f": {(errors + warnings)[0]}" if errors or warnings else ""))
-periods = [float(period) for period in (reported(lines, "periods") or [[]])[0]]
-check(periods == [10000.0, 10000.0], f"plu_shift.sdc clocks clk and hclk at 10 ns (found {some(map(str, periods))} ps)")
+differ = [row["name"] for row in spares if row["name"] in listed_spares
+          and (row["clock"], row["change"]) != (listed_spares[row["name"]]["clock"],
+                                                listed_spares[row["name"]].get("change", "unused"))]
+check(not differ, f"every spare cell has the clock and change of {args.spares.name}"
+      + (f": not {some(differ)}" if differ else ""))
+used = sorted({row["change"] for row in spares} - {"unused"})
+print(f"note  {sum(row['change'] != 'unused' for row in spares)} spare cells used" + (f", by {some(used)}" if used else ""))
 
 # merged layout
 layout = db.Layout()
@@ -308,6 +424,33 @@ placed = len(list(sram.each_parent_inst())) if sram else 0
 check(placed == SRAM_COUNT, f"the GDS places {SRAM_COUNT} {SRAM} (found {placed})")
 if sram and sram.is_empty():
     print(f"note  {SRAM} is an empty cell in the GDS, to be filled with the SRAM's own layout")
+
+# layer list
+rows = [line.split() for line in (views / "plu_layers.txt").read_text().splitlines()
+        if line.strip() and not line.startswith("#")]
+if args.layer_list == "gds":
+    header, rows = (rows[0] if rows else []), rows[1:]
+    listed = {(int(row[0]), int(row[1])): int(row[3]) for row in rows if len(row) == 4 and all(
+        word.isdigit() for word in (row[0], row[1], row[3]))}
+    check(header == ["layer", "datatype", "name", "shapes"] and len(listed) == len(rows),
+          f"every line of plu_layers.txt reads as layer, datatype, name and shapes")
+    drawn = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = sum(cell.shapes(index).size() for cell in layout.each_cell())
+        if shapes:
+            drawn[(info.layer, info.datatype)] = shapes
+    differ = [f"{layer}/{datatype}" for layer, datatype in set(drawn) | set(listed)
+              if drawn.get((layer, datatype)) != listed.get((layer, datatype))]
+    check(not differ, f"plu_layers.txt lists the {len(drawn)} layers of the GDS with their shapes"
+          + (f": not {some(differ)}" if differ else ""))
+else:
+    odd = [" ".join(row) for row in rows if len(row) != 7 or row[3] not in ("base", "free")]
+    base = [row[0] for row in rows if len(row) == 7 and row[3] == "base"]
+    check(not odd, "every line of plu_layers.txt reads as a layer of the base-layer comparison"
+          + (f": not {odd[0]}" if odd else ""))
+    check(not base, f"plu_layers.txt lists {len(rows)} layers that differ from A0, none of them a base layer"
+          + (f": {some(base)} differ" if base else ""))
 
 print(f"{len(failures)} failed" if failures else "every check passed")
 sys.exit(1 if failures else 0)

@@ -1,10 +1,10 @@
 source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
-set handoff_dir $::env(HANDOFF_DIR)
-set scratch_dir $::env(HANDOFF_SCRATCH)
-set report_file $handoff_dir/plu_clocks.rpt
+set views $::env(HANDOFF_VIEWS)
+set work_dir $::env(HANDOFF_WORK)
+set report_file $views/plu_clocks.rpt
 close [open $report_file w]
 
-read_db $pnr_dir/6_final.odb
+read_db $views/plu.odb
 if {[info exists ::env(HANDOFF_TIMING_COMMANDS)]} {
   uplevel #0 $::env(HANDOFF_TIMING_COMMANDS)
 }
@@ -12,24 +12,45 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # spare map at the routed positions
-# The map from placement holds the positions before legalization, so the names
-# are taken from it and the masters and positions from the routed database.
-set source [open $::env(SPARE_MAP)]
-set rows [lrange [split [string trim [read $source]] "\n"] 1 end]
+# The placement list of A0 holds the positions before legalization and the
+# usage list of A1 none, so the positions come from the routed database.
+set source [open $::env(HANDOFF_SPARES)]
+set rows [split [string trim [read $source]] "\n"]
 close $source
-set map [open $handoff_dir/plu_spares.csv w]
-puts $map "name,master,x,y,clock"
-foreach row $rows {
-  lassign [split $row ,] name - - - clock
-  if {$clock eq ""} {
-    error "spare cell $name has no clock in the spare map"
+set columns [split [lindex $rows 0] ,]
+foreach column {name master clock} {
+  if {$column ni $columns} {
+    error "the spare list $::env(HANDOFF_SPARES) has no column $column"
   }
-  set inst [$block findInst $name]
+}
+set map [open $views/plu_spares.csv w]
+puts $map "name,master,x,y,clock,change"
+foreach row [lrange $rows 1 end] {
+  set fields [split $row ,]
+  if {[llength $fields] != [llength $columns]} {
+    error "spare list line '$row' has [llength $fields] fields for [llength $columns] columns"
+  }
+  foreach column $columns value $fields {
+    set spare($column) $value
+  }
+  if {![info exists spare(change)]} {
+    set spare(change) unused
+  }
+  if {$spare(clock) eq "" || $spare(change) eq ""} {
+    error "spare cell $spare(name) has no clock or change in the spare list"
+  }
+  set inst [$block findInst $spare(name)]
   if {$inst eq "NULL"} {
-    error "spare cell $name is not in the routed database"
+    error "spare cell $spare(name) is not in the routed database"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne $spare(master)} {
+    error "spare cell $spare(name) is $master in the routed database and $spare(master) in the spare list"
   }
   lassign [$inst getLocation] x y
-  puts $map [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock]
+  puts $map [format "%s,%s,%.3f,%.3f,%s,%s" $spare(name) $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    $spare(clock) $spare(change)]
+  array unset spare
 }
 close $map
 
@@ -37,7 +58,7 @@ close $map
 foreach name {clk hclk} {
   [$block findBTerm $name] setSigType CLOCK
 }
-write_abstract_lef -bloat_occupied_layers $scratch_dir/plu_occupied.lef
+write_abstract_lef -bloat_occupied_layers $work_dir/plu_occupied.lef
 
 # M8 and M9 hold only the supply straps. The M9 straps are pins over their
 # whole length, while the M8 straps reach the die edge only as short pin
@@ -68,7 +89,7 @@ foreach net [$block getNets] {
   }
 }
 
-set channel [open $scratch_dir/plu_occupied.lef]
+set channel [open $work_dir/plu_occupied.lef]
 set lines [split [read $channel] "\n"]
 close $channel
 set abstract {}
@@ -92,13 +113,13 @@ foreach line $lines {
     lappend abstract $line
   }
 }
-set channel [open $handoff_dir/plu.lef w]
+set channel [open $views/plu.lef w]
 puts -nonewline $channel [join $abstract "\n"]
 close $channel
 
 # clock arrivals with extracted wires at every corner
 foreach corner {ss tt ff} {
-  read_spef -corner $corner $pnr_dir/6_final.spef
+  read_spef -corner $corner $views/plu.spef
 }
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
-set pnr_dir $::env(PNR_DIR)
+set views $::env(HANDOFF_VIEWS)
 set corner $::env(HANDOFF_CORNER)
 
 # One corner a session, because with several corners loaded the fast model
@@ -12,16 +12,15 @@ foreach flavour $vt_flavours {
 read_liberty $platform_dir/lib/NLDM/$macro_master.lib
 source $platform_dir/liberty_suppressions.tcl
 
-read_db $pnr_dir/6_final.odb
+read_db $views/plu.odb
 if {[info exists ::env(HANDOFF_TIMING_COMMANDS)]} {
   uplevel #0 $::env(HANDOFF_TIMING_COMMANDS)
 }
-read_spef $pnr_dir/6_final.spef
+read_spef $views/plu.spef
 
 # The constraints come without set_driving_cell, since a driver on the clock
-# port would add its delay (about 25 ps) to every arc of the model.
-set ::clock_tree_built 1
+# port would add its delay (about 25 ps) to every arc of the model, and without
+# set_timing_derate, since the integration applies its own derate to the model.
 read_sdc $::env(HANDOFF_MODEL_SDC)
-set_propagated_clock [all_clocks]
 
-write_timing_model -library_name plu_$corner $::env(HANDOFF_DIR)/plu_$corner.lib
+write_timing_model -library_name plu_$corner $views/plu_$corner.lib

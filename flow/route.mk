@@ -97,9 +97,12 @@ $(PNR_DIR)/6_final_%.rpt: $(PNR_DIR)/6_final_timing.inputs
 $(PNR_DIR)/6_final_gds.inputs: $(PNR_DIR)/6_final.def flow/gds.py $(STAGE_LEFS) $(CELL_GDS) FORCE
 	$(call content_stamp,)
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.inputs
-	$(PYTHON_EXE) flow/gds.py $(PNR_DIR)/6_final.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(STAGE_LEFS) --cells $(CELL_GDS) --black-box fakeram_256x64 > $(PNR_DIR)/6_final_gds.log 2>&1 \
-	  || { cat $(PNR_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	$(call gds_merge,$(PNR_DIR))
+
+# layout folder
+gds_merge = $(PYTHON_EXE) flow/gds.py $(1)/6_final.def $(1)/6_final.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(STAGE_LEFS) --cells $(CELL_GDS) --black-box fakeram_256x64 > $(1)/6_final_gds.log 2>&1 \
+  || { cat $(1)/6_final_gds.log; rm -f $(1)/6_final.gds; exit 1; }
 
 # picture of the final layout
 $(PNR_DIR)/6_final_png.inputs: $(PNR_DIR)/6_final.def flow/picture.tcl FORCE

@@ -150,6 +150,30 @@ foreach group [lrange $groups 1 end] {
   lassign $group prefix x y
   lappend ranked [list $prefix [expr {abs($x - [lindex $slave 0]) + abs($y - [lindex $slave 1])}]]
 }
+
+# The spare synchronizer has a tied input and no load, so the placer leaves it
+# wherever its scan neighbours are. A1 joins it to the slave, so it goes to
+# the slave's centre with the tie and inverter beside it.
+set sync_cells {}
+foreach inst [$block getInsts] {
+  if {![string match u_ctrl.u_spare_sync.* [string map {\\ {}} [$inst getName]]]} continue
+  lappend sync_cells $inst
+  foreach {pin kinds} {D TIE Q {INV|BUF} QN {INV|BUF}} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal] == ($pin eq "D")} continue
+      if {![regexp "^($kinds)" [[[$other getInst] getMaster] getName]]} continue
+      lappend sync_cells [$other getInst]
+    }
+  }
+}
+if {[llength $sync_cells] == 0} { error "spares: no instance of u_ctrl.u_spare_sync" }
+foreach inst [lsort -unique $sync_cells] {
+  $inst setLocation {*}$slave
+  puts "spares: [$inst getName] moved beside the slave"
+}
+
 set group_clock [dict create]
 foreach group $groups { dict set group_clock [lindex $group 0] clk }
 foreach entry [lrange [lsort -integer -index 1 $ranked] 0 [expr {$spare_hclk_groups - 1}]] {

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+views=$(cd "${HANDOFF_VIEWS:-$root/build/handoff/a0}" && pwd)
+work=${HANDOFF_WORK:-$root/build/handoff-scratch/selftest}
+layout=${HANDOFF_LAYOUT:-$root/build/pnr}
+spares=${HANDOFF_SPARES:-$root/build/scan/spares.csv}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+python=${PYTHON_EXE:-python3}
+threads=${THREADS:-4}
+
+if [[ ! -s $views/check.log ]]; then
+  echo "no checked views at $views"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+rm -rf "$work"
+mkdir -p "$work"
+
+# copy: the views as links, but for the files named
+copy() {
+  local folder=$work/$1
+  shift
+  mkdir -p "$folder"
+  for view in "$views"/plu*; do
+    local name=${view##*/}
+    [[ " $* " == *" $name "* ]] || ln -s "$view" "$folder/$name"
+  done
+}
+
+check() {
+  timeout 3600 "$python" "$root/flow/check_handoff.py" --platform "$platform" --threads "$threads" --layout "$layout" \
+    --spares "$spares" --revision a0 --reserve 60 --layer-list gds --work "$work/$1/check" "$work/$1" > "$work/$1/check.log" 2>&1
+}
+
+compare() {
+  timeout 3600 "$python" "$root/flow/handoff_arcs.py" --platform "$platform" --threads "$threads" \
+    --work "$work/$1/arcs" --csv "$work/$1/arcs.csv" "$work/$1" > "$work/$1/arcs.log" 2>&1
+}
+
+passed=0
+failed=0
+# expect: the copy's run fails, with a line that matches the pattern
+expect() {
+  local name=$1 status=$2 log=$3 pattern=$4
+  if [[ $status -ne 0 ]] && grep -q -- "$pattern" "$log"; then
+    echo "ok   $name: $(grep -m1 -- "$pattern" "$log")"
+    passed=$((passed + 1))
+  else
+    echo "MISS $name: exit $status, no line matching '$pattern' in $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# a LEF without lookup_valid
+copy missing_pin plu.lef
+awk '$0 == "  PIN lookup_valid" { skip = 1 } !skip { print } $0 == "  END lookup_valid" { skip = 0 }' \
+  "$views/plu.lef" > "$work/missing_pin/plu.lef"
+check missing_pin
+expect missing_pin $? "$work/missing_pin/check.log" '^FAIL .*lookup_valid'
+
+# a reference register that the netlist does not hold
+copy unknown_pin plu_func.sdc
+sed 's|^\(set core .*-reference_pin \[get_pins {\)[^}]*|\1u_missing/CLK|' "$views/plu_func.sdc" > "$work/unknown_pin/plu_func.sdc"
+check unknown_pin
+expect unknown_pin $? "$work/unknown_pin/check.log" '^FAIL .*plu_func.sdc.*u_missing/CLK'
+
+# The helper is sourced as the block's own constraints do, and the session that
+# reads the copy must fail to find it.
+copy helper plu_shift.sdc
+sed '1a source /opt/signoff/sdc.tcl' "$views/plu_shift.sdc" > "$work/helper/plu_shift.sdc"
+check helper
+expect helper $? "$work/helper/check.log" "^FAIL .*couldn't read file \"/opt/signoff/sdc.tcl\""
+
+# the result ports left without an output delay
+copy unconstrained plu_func.sdc
+sed '/^set_output_delay .*\$core_outputs$/d' "$views/plu_func.sdc" > "$work/unconstrained/plu_func.sdc"
+check unconstrained
+expect unconstrained $? "$work/unconstrained/check.log" '^FAIL .*unconstrained endpoints'
+
+# a typical model without the clock-to-output arcs of lookup_ready
+copy no_arcs plu_TT.lib
+sed '/pin("lookup_ready")/,/pin("lookup_valid")/ s/timing_type : rising_edge/timing_type : falling_edge/' \
+  "$views/plu_TT.lib" > "$work/no_arcs/plu_TT.lib"
+compare no_arcs
+expect no_arcs $? "$work/no_arcs/arcs.log" 'arcs at lookup_ready'
+
+# a slow model with every delay and constraint 5% larger, as a derate would leave it
+copy derated plu_SS.lib
+"$python" "$here/scale_liberty.py" "$views/plu_SS.lib" "$work/derated/plu_SS.lib" 1.05
+compare derated
+expect derated $? "$work/derated/arcs.log" 'plu_SS.lib carries a derate'
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
