@@ -11,11 +11,13 @@ include tools/tools.mk
 -include eco/a1.mk
 -include flow/a1_layout.mk
 -include flow/pictures.mk
+-include tests/rules/rules.mk
 
 # checks of every landing: sign-off's function group, the flow through placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan targets
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS = tools-check ci-signoff ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-selftest
+CI_STEPS = tools-check ci-signoff ci-a1-signoff ci-rules ci-place ci-equivalence ci-early ci-floorplan \
+  ci-floorplan-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -27,6 +29,12 @@ ci:
 
 ci-signoff:
 	signoff run signoff/plu.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
+
+ci-a1-signoff:
+	signoff run signoff/plu_a1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-a1
+
+ci-rules:
+	$(MAKE) --no-print-directory rules
 
 ci-place: place
 
@@ -49,10 +57,14 @@ check-floorplan: $(PNR_DIR)/3_place.def
 check-floorplan-selftest: $(PNR_DIR)/3_place.def
 	PNR_DIR=$(PNR_DIR) tests/floorplan_check/run.sh
 
-# every stage from a clean build folder to GDS, then the sign-off command and
-# the project's own checks; every step runs, and the tally says which failed
-SIGNOFF_OUT ?= $(BUILD)/signoff/plu
-SIGNOFF_STEPS = signoff-build signoff-run own-checks reset-x scan-shift equivalence-final
+# every stage from a clean build folder to GDS for A0, then A1's metal-only
+# change on it, each followed by the sign-off command and the project's own
+# checks; every step runs, and the tally says which failed
+SIGNOFF_OUT    ?= $(BUILD)/signoff/plu
+A1_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_a1
+A0_STEPS = signoff-build signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff rules-selftest
+A1_STEPS = a1-build a1-signoff-run a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-compare-signoff
+SIGNOFF_STEPS = $(A0_STEPS) $(A1_STEPS)
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -70,3 +82,9 @@ signoff-run:
 
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_final.v
+
+a1-build:
+	$(MAKE) --no-print-directory a1-layout a1-final-timing a1-synth
+
+a1-signoff-run:
+	signoff run signoff/plu_a1.toml --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
