@@ -30,7 +30,7 @@ ci:
 ci-signoff:
 	signoff run signoff/plu.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
 
-ci-a1-signoff:
+ci-a1-signoff: a1-rtl
 	signoff run signoff/plu_a1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-a1
 
 ci-rules:
@@ -88,3 +88,12 @@ a1-build:
 
 a1-signoff-run:
 	signoff run signoff/plu_a1.toml --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# the release bars on both revisions, after make signoff has built them and
+# its record is committed; sign-off refuses --record together with --release
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/plu.toml --release --out $(BUILD)/signoff/release-a0 $(RELEASE_ARGS) || status=1; \
+	signoff run signoff/plu_a1.toml --release --out $(BUILD)/signoff/release-a1 $(RELEASE_ARGS) || status=1; \
+	exit $$status
