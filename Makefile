@@ -84,7 +84,7 @@ equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_final.v
 
 a1-build:
-	$(MAKE) --no-print-directory a1-layout a1-final-timing a1-synth
+	$(MAKE) --no-print-directory a1-layout a1-picture a1-final-timing a1-synth
 
 a1-signoff-run:
 	signoff run signoff/plu_a1.toml --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)

@@ -14,7 +14,7 @@ A1_FUNC_SDC = $(A1_PNR_DIR)/plu_func_a1.sdc
 A1_ENV = PNR_DIR=$(A1_PNR_DIR) FUNC_SDC=$(A1_FUNC_SDC) A0_PNR_DIR=$(A0_PNR_DIR) SPARE_MAP=$(SPARE_MAP) \
   A1_FORCE_DELTA=$(A1_FORCE_DELTA) A1_STATUS_DELTA=$(A1_STATUS_DELTA)
 
-.PHONY: a1-layout a1-final-timing a1-count a1-count-selftest
+.PHONY: a1-layout a1-final-timing a1-count a1-count-selftest a1-picture
 a1-layout: $(A1_PNR_DIR)/6_final.gds
 
 $(A1_FUNC_SDC): $(FUNC_SDC)
@@ -75,3 +75,10 @@ A1_SIGNOFF_OUT ?= $(BUILD)/signoff/a1-slack
 .PHONY: a1-compare-signoff
 a1-compare-signoff:
 	$(PYTHON_EXE) flow/compare_named.py --flow $(A1_PNR_DIR) --signoff $(A1_SIGNOFF_OUT)
+
+# the nets that the change routed again, over the macro field
+a1-picture: $(A1_PNR_DIR)/6_final.png
+$(A1_PNR_DIR)/6_final.png: $(A1_PNR_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(A1_PNR_DIR)/6_final.def PICTURE_NETS=$(A1_PNR_DIR)/6_final_rerouted.txt PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit flow/picture.tcl > $(A1_PNR_DIR)/6_final_png.log 2>&1 \
+	  || { tail -20 $(A1_PNR_DIR)/6_final_png.log; exit 1; }

@@ -20,6 +20,18 @@ foreach layer {M5 M6 M7} {
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# a metal-only change: only the nets that it routed again, on every layer
+if {[info exists ::env(PICTURE_NETS)]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  set listing [open $::env(PICTURE_NETS)]
+  foreach line [split [string trim [read $listing]] "\n"] {
+    select -type Net -name [lindex $line 0] -highlight 0
+  }
+  close $listing
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
