@@ -2,16 +2,32 @@ name,figure,value
 plu,bench_lookups_per_cycle,15.5
 plu,bench_workload_from_ns,508.7
 plu,bench_workload_to_ns,3526.3
-plu,cell_area_um2,5309.41
+plu,cell_area_um2,4606.58
 plu,core_area_um2,32881.2
 plu,die_area_um2,34473.1
 plu,excepted_endpoints,564
 plu,exceptions,8
-plu,hold_slack_ns,0.011856
+plu,hold_slack_ns,0.006487
 plu,max_delays_ns,0.943
 plu,period_ns,0.943
-plu,power_mw,96.1567
-plu,setup_slack_ns,0.091954
-plu,synth_cells,25011
+plu,power_mw,94.1782
+plu,setup_slack_ns,0.035549
+plu,synth_cells,25075
 plu,timed_endpoints,20768
-plu,wire_length_um,585575
+plu,wire_length_um,546531
+plu_a1,bench_lookups_per_cycle,15.5
+plu_a1,bench_workload_from_ns,508.7
+plu_a1,bench_workload_to_ns,3526.3
+plu_a1,cell_area_um2,4606.58
+plu_a1,core_area_um2,32881.2
+plu_a1,die_area_um2,34473.1
+plu_a1,excepted_endpoints,568
+plu_a1,exceptions,8
+plu_a1,hold_slack_ns,0.006487
+plu_a1,max_delays_ns,0.943
+plu_a1,period_ns,0.943
+plu_a1,power_mw,94.1454
+plu_a1,setup_slack_ns,0.035218
+plu_a1,synth_cells,24945
+plu_a1,timed_endpoints,20786
+plu_a1,wire_length_um,547125
