@@ -75,6 +75,7 @@ a1-broken: $(addprefix a1-broken-,$(A1_BROKEN))
 
 # a copy that differs only in a comment must be reported as passing
 a1-broken-selftest:
+	mkdir -p $(A1_BROKEN_DIR)
 	$(MAKE) --no-print-directory a1-broken A1_BROKEN_PATCHES=tests/a1_broken/selftest \
 	  A1_BROKEN_DIR=$(A1_BROKEN_DIR)/selftest > $(A1_BROKEN_DIR)/selftest.log 2>&1; \
 	  status=$$?; tail -3 $(A1_BROKEN_DIR)/selftest.log; \
