@@ -26,37 +26,6 @@ The kept gates ``u_eco_ready`` and ``u_ctrl.u_slave.u_eco_status`` keep their in
 
 The force flag implies a buffered write, so ``write_issue`` is low exactly when the active stage holds a pending lane while the flag is set. The ready term therefore needs no pending-lane signal of its own.
 
-Gate count
-----------
-
-Each change was mapped onto the kinds of a spare group (NAND2, NOR2, INV, AOI21, AOI22, OAI21, OAI22, XOR2 and the scan flop), with the synchronous resets turned into gates. The counts below are from that mapping of the new logic alone, without the kept gates and the spare synchronizer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - flops
-     - gates
-     - total (limit 30)
-   * - write priority
-     - 3
-     - 15 (4 NAND2, 4 NOR2, 5 INV, 1 AOI21, 1 XOR2)
-     - 18
-   * - write-forced status, ``clk`` side
-     - 3
-     - 7 (1 NAND2, 1 NOR2, 2 INV, 2 AOI21, 1 OAI21)
-     - 10
-   * - write-forced status, ``hclk`` side
-     - 2
-     - 17 (5 NAND2, 6 NOR2, 5 INV, 1 AOI21)
-     - 19
-   * - write-forced status
-     - 5
-     - 24
-     - 29
-
-The ``clk`` side of the status takes the force-set term from the write priority logic. Most of the ``hclk`` gates decode the STATUS address, which the read term and the write phase share.
-
 Bench
 -----
 
@@ -88,40 +57,355 @@ The A1 runs are the A0 runs with the plusarg, less ``random +seed=2`` to stay wi
 
 In A1 the workload keeps offering vectors while a table write waits and must serve between 15.49 and 15.51 lookups per cycle. ``test=writes`` expects both writes to issue under sustained lookups. ``tests/cases/model_a1_forced_write.txt`` still gives the earlier outcome with two lost slots, so ``test=cases`` replays it with one lost slot (vectors accepted at edges 0 to 4 and 6 to 9, the write issued at edge 6).
 
-The bench was reviewed against the interface page separately from the RTL patch. The first version checked the flag timing, the ready term and the write order through the model's prediction, the lost slot of one burst, the clear and the resets. It did not check a write that waits exactly three cycles, a forced write whose ready term has no pending lane to hold back, two forced writes in one burst, a clear written during or just after the level, or a one in bit 1 written to another register. It also accepted the bit as set up to three edges after the level fell and at any time after the rise, which let a level of up to five cycles pass. Those checks were added and the window was narrowed.
+The bench was checked against the interface page (Revision A1) rule by rule, independently of the RTL patch. Checks were then added for a write that waits exactly three cycles, a forced write whose ready term has no pending lane to hold back, two forced writes in one burst, a clear written during or just after the level, and a one in bit 1 written to another register. The window in which the bit may be seen set was narrowed, because it had let a level of up to five cycles pass.
 
-Every A1 run passes on the A1 RTL, and the workload measures 15.500 lookups per cycle. The twelve A0 runs pass with the patched bench on the A0 RTL, and ``test=forced +revision=a1`` fails there at the first forced write, where ``lookup_ready`` stays high. The bench was also run on altered copies of the A1 RTL, which were not kept:
+Spare cells
+-----------
+
+``make a1-layout`` maps the new logic onto spare cells placed in A0, rewires the three kept cells and routes the changed nets again. ``make a1-count`` counts the cells of each change from the A0 and A1 netlists, starting from the kept pins and walking back through changed cells. ``build/a1/pnr/a1_spares.csv`` marks each spare cell with the change that uses it, or ``unused``.
 
 .. list-table::
    :header-rows: 1
 
-   * - alteration
-     - first bench
-     - reviewed bench
-   * - force flag after 3 cycles
-     - fails in all twelve runs, at the first forced write
-     - not run
-   * - force flag after 5 cycles
-     - not run
-     - not run
-   * - ready term without the write issue (low for the whole flag)
-     - not run
-     - not run
-   * - sticky bit not cleared by writing 1
-     - not run
-     - not run
-   * - level held for 8 cycles
-     - not run
-     - ``test=forced`` fails at the read after the late clear, the other runs pass
-   * - clear decoded from any register write
-     - not run
-     - ``test=forced`` and six other runs fail at a read of 0 after a forced write
+   * - change
+     - flops
+     - gates
+     - total (limit 30)
+   * - write priority
+     - 3
+     - 14 (6 NOR2, 4 INV, 2 NAND2, 1 AOI21, 1 OAI21)
+     - 17
+   * - write-forced status
+     - 5
+     - 17 (7 INV, 3 NAND2, 3 NOR2, 3 AOI21, 1 OAI21)
+     - 22
 
-The three copies not run with the reviewed bench still need that run. The bench does not check a reset that cuts a level short, the number of synchronizer stages beyond the three-edge window, or metastability of the level at the ``hclk`` edge. A level of five cycles is caught only when the clock phase puts the late clear inside its extra cycle.
+The kept gates ``u_eco_ready.u_gate`` and ``u_ctrl.u_slave.u_eco_status.u_gate`` and the synchronizer flop ``u_ctrl.u_spare_sync.stage1`` are rewired and not counted. Of the 660 spare cells, 39 are used and 621 stay unused. The write priority logic lies in ``spare_g017`` and ``spare_grant``, the group beside the grant logic, with one NOR2 each from ``spare_g023`` and ``spare_g024``. The ``clk`` side of the status uses cells of ``spare_g023`` and ``spare_g017``. Its ``hclk`` side uses nine cells of ``spare_g029``, an inverter of ``spare_g022`` and the two inverters of the other ``hclk`` group ``spare_g030``, which delay ``hresetn`` into the two new ``hclk`` flops for hold. In A0 (run S5) the spare synchronizer ``u_ctrl.u_spare_sync`` is placed beside the register slave, next to ``spare_g029``.
 
-Not done yet
-------------
+The flops of the eight new registers are as follows:
 
-The status change needs two ``hclk`` flops beside the slave. A0 clocks the flops of the two spare groups nearest the register slave (``spare_g029`` and ``spare_g022``, four flops) from ``hclk``, on the ``hclk`` tree and scan chain, and the spare map gives each cell's clock. The layout change, the timing of ``lookup_ready`` with the new pin B at SS, the equivalence proof of the changed netlist against the A1 RTL and the base-layer comparison against A0 are not done. The function group of the sign-off has not been run on the A1 configuration beyond the design and bench checks.
+.. list-table::
+   :header-rows: 1
 
-The bench patch was first written together with the RTL patch. It has since been reviewed against the interface page by an engineer who wrote neither patch, and the checks that the review found missing were added (see Bench). Of the broken copies of the A1 RTL used to show that the new checks can fail, three have not yet been run against the final bench: a force flag after 5 cycles, a ready term that ignores pending lanes, and a sticky bit that writing one does not clear.
+   * - register
+     - spare flop
+     - clock
+   * - ``u_force.eco_write_wait[0]``, ``[1]``
+     - ``spare_grant_flop0``, ``spare_grant_flop1``
+     - ``clk``
+   * - ``u_force.eco_write_force``
+     - ``spare_g017_flop0``
+     - ``clk``
+   * - ``u_force.eco_forced_level``
+     - ``spare_g023_flop0``
+     - ``clk``
+   * - ``u_force.eco_forced_hold[0]``, ``[1]``
+     - ``spare_g023_flop1``, ``spare_g017_flop1``
+     - ``clk``
+   * - ``u_ctrl.u_slave.eco_status_write``
+     - ``spare_g029_flop0``
+     - ``hclk``
+   * - ``u_ctrl.u_slave.eco_write_forced``
+     - ``spare_g029_flop1``
+     - ``hclk``
+
+The change edits 62 nets, and the router draws those again and no other. Its check reports no violation and no antenna violation (``build/a1/pnr/6_final.rpt``).
+
+Altered copies
+--------------
+
+Three altered copies of the A1 RTL are kept as patches in ``tests/a1_broken/``. ``make a1-broken`` applies each to a copy in ``build/a1-broken/``, builds it with the A1 bench as ``make a1-bench`` does, runs the twelve A1 runs and writes ``build/a1-broken/summary.txt``. It fails if a copy passes every run or does not complete them. ``make a1-broken-selftest`` runs it on a copy that differs only in a comment (``tests/a1_broken/selftest``), which must make it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - runs that fail
+     - first failure in ``test=forced``
+   * - ``force_after_five``: force flag after 5 cycles of waiting
+     - 12 of 12
+     - cycle 508, ``lookup_ready`` 1 where 0 is expected with all lanes pending
+   * - ``ready_without_pending``: ready term without the write issue, low for the whole flag
+     - 12 of 12
+     - cycle 509, ``lookup_ready`` 0 where 1 is expected with no lane pending
+   * - ``sticky_without_clear``: sticky bit not cleared by writing 1
+     - 2 of 12 (``test=forced``, ``test=ahb``)
+     - cycle 684, STATUS.WRITE_FORCED reads 1 with no forced write since the last clear
+   * - ``comment_only`` (self-test)
+     - 0 of 12
+     - none, so ``make a1-broken`` fails with "a broken copy passes every run"
+
+Every kept copy fails at least one run. The bench does not check a reset that cuts a level short, the number of synchronizer stages beyond the three-edge window, or metastability of the level at the ``hclk`` edge. A level of five cycles is caught only when the clock phase puts the late clear inside its extra cycle.
+
+Function checks
+---------------
+
+The function checks of A1's recorded sign-off (run E2) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - pass
+   * - design
+     - pass, 14 of 14 items
+   * - bench
+     - pass, 16 of 16 items, 15.5 lookups per cycle
+   * - coverage
+     - pass, 364 of 364 lines and 120 of 120 branches
+   * - mutants
+     - pass, 29 of 30 caught with 1 more proved equivalent (96.7 %, at least 85 %), and 16 of 20 in control logic (80 %, at least 70 %)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - draw
+     - mutation
+   * - 13
+     - all
+     - bit 1 of ``u_force.eco_forced_hold`` inverted at the flop output
+   * - 90
+     - control
+     - read-register enable of bank 14 stuck at 1
+   * - 93
+     - control
+     - ``capture`` of the ``hclk`` round stuck at 0, in the logic of ``captured_open``
+   * - 99
+     - control
+     - ``snapshot_load`` of the ``clk`` round stuck at 0, in the logic of ``snapshot_open``
+   * - 107
+     - control
+     - ``bank_write[4]`` stuck at 0 in the read enable of bank 4
+
+The four control survivors are the same mutations that survive the mutants check on A0. Survivor 13 cannot be seen at the ports. With bit 1 inverted the hold count runs 2, 1, 0, 3 from its reset value, where the RTL runs 0, 1, 2, 3, so the level still falls after four cycles and then returns to the same start. The mutants check lists it as survived, not as proved equivalent, and the score above counts it as a miss.
+
+Sign-off configuration
+----------------------
+
+``signoff/plu_a1.toml`` judges A1. It includes the same locked limits as A0 and differs from ``signoff/plu.toml`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - A1
+   * - design
+     - ``design.json``
+     - ``designs/plu_a1.json`` (RTL and bench in ``build/a1`` from ``make a1-rtl``)
+   * - synthesized netlist
+     - ``build/syn/plu.v``
+     - ``build/syn-a1/plu.v`` from ``make a1-synth``
+   * - layout
+     - ``build/pnr/6_final.def`` and ``.gds``
+     - ``build/a1/pnr/6_final.def`` and ``.gds``
+   * - ``lookup_ready`` in mode ``func``
+     - 390 ps output delay, the 330 ps of the specification and the 60 ps kept for A1
+     - 330 ps (``lookup_ready_reserve = 0``)
+   * - spare synchronizer ``u_ctrl.u_spare_sync``
+     - input tied low, no crossing
+     - synchronizer crossing from the spare flop that holds the write-forced level (any ``spare_g*_flop*``) into ``stage1``
+   * - frozen layout
+     - none
+     - compared with A0's ``build/pnr/6_final.def``
+   * - goals
+     - lookups per cycle and die area
+     - also ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at most 0
+
+The modes, macro, port budgets, other crossings, inserted scan ports and the allowed unread inputs are A0's. A1 reads ``hwdata[1]`` as A0 does, so that list is unchanged.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The frozen check keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. Each layer named under ``layers`` becomes an item of its own that fails on any changed wire or via of that layer, so the list holds the layers that A1 must leave alone: V0, V7, M8, V8, M9 and V9. Signal routing on M1 to M7 may change, and the supply grid that shares those layers is left to the grid, IR and LVS checks.
+
+The same check with the signal layers listed instead (M1 to M7 and V1 to V6, ``build/signoff/a1-reading/run``) fails on the A1 layout of run E1 with 13 of 20 items failed, one for each listed layer, for example "fail layer/M2: 66 changes: _05930_ (VIA12 new at 35.829 101.871) ...", and compares nothing above M7. That reading would judge the legal change as a failure and a change of the upper grid as a pass, so it is not used.
+
+The frozen check of run E2 passes 13 of 13 items on the A1 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure or item
+     - A1
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0 each
+   * - ``nets_rerouted``
+     - 62
+   * - ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline``
+     - 0 changes each
+   * - ``layer/V0``, ``layer/V7``, ``layer/M8``, ``layer/V8``, ``layer/M9``, ``layer/V9``
+     - 0 changes each
+
+Synthesis and equivalence
+-------------------------
+
+``make a1-synth`` runs the A0 synthesis on the A1 RTL into ``build/syn-a1``. The netlist has 24,945 cells, 4,006 of them flops, against 25,075 and 3,998 for A0 (``build/syn/plu.cells.txt``), which matches the eight new registers. The targets below run the equivalence checker against a reference read from the A1 RTL, with ``scan_en`` held at 0 and the scan outputs left out. Each exits 0 only on a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist
+     - result
+   * - ``make a1-equivalence-synth``
+     - ``build/syn-a1/plu.v``
+     - proved equivalent
+   * - ``make a1-equivalence``
+     - ``build/a1/pnr/6_final.v``
+     - proved equivalent
+   * - ``make a1-equivalence-selftest``
+     - A0's ``build/pnr/6_final.v``
+     - not equivalent (exit 1), as required, on the A0 netlist of run S4
+
+The checker pairs registers by name before it pairs them by behaviour. On run E1's A1 netlist as written, where the eight new registers are spare flops named ``spare_*``, it found no pairing and gave no answer (exit 2). ``make a1-equivalence`` therefore proves a copy in which each spare flop that holds a new register takes that register's name from ``build/syn-a1/plu.v``, following the mapping in ``build/a1/pnr/6_final.rpt``. Names only guide the search, and the proof leaves registers free. The self-test applies the same names to A0's netlist, which still fails.
+
+The sign-off's logic checks agree. Run E2 passes both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares the A1 layout's netlist with
+     - result
+   * - equiv
+     - ``build/syn-a1/plu.v``
+     - pass, 6 of 6 items: 1,061 outputs, 4,057 next states, 4,006 clocks and resets and 1,200 macro inputs proved equal
+   * - rtl
+     - the A1 RTL
+     - pass, 6 of 6 items, with the same counts
+
+Both compare with ``scan_en`` at 0 and leave the 16 scan outputs out.
+
+Layer comparison
+----------------
+
+``flow/compare_layers.py`` compares two GDS files layer by layer. It reads both into one hierarchical shape store and XORs every layer and datatype present in either, so cells placed alike in both cancel without being flattened. Texts are compared by string and position. Layers are named from the kit's KLayout layer properties (``asap7.lyp``).
+
+M1 to M7 and V1 to V6, with all their datatypes, are free. Every other layer is a base layer: well, fin, gate, gate cut, active, the select and threshold implants, the local interconnect (LIG, LISD), V0, the grid above M7, boundary and text, and layers that the map does not name. The script lists the layers that differ, with mask name, purpose, polygon count and area of the XOR, and exits 1 when a base layer differs.
+
+``make a1-layers`` compares A0's ``build/pnr/6_final.gds`` with A1's and writes ``build/a1-layers/layers.txt``. Of 45 layers, 12 differ and none of them is a base layer, so the respin cuts the masks below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - mask
+     - XOR polygons
+     - XOR area (um2)
+   * - 20/0
+     - M2
+     - 655
+     - 1.991
+   * - 21/0
+     - V1
+     - 185
+     - 0.060
+   * - 25/0
+     - V2
+     - 230
+     - 0.075
+   * - 30/0
+     - M3
+     - 526
+     - 3.560
+   * - 35/0
+     - V3
+     - 135
+     - 0.058
+   * - 40/0
+     - M4
+     - 325
+     - 5.865
+   * - 45/0
+     - V4
+     - 78
+     - 0.045
+   * - 50/0
+     - M5
+     - 212
+     - 5.297
+   * - 55/0
+     - V5
+     - 38
+     - 0.029
+   * - 60/0
+     - M6
+     - 102
+     - 4.495
+   * - 65/0
+     - V6
+     - 30
+     - 0.031
+   * - 70/0
+     - M7
+     - 45
+     - 1.812
+
+M1 does not differ, since the new wires join the cell pins through V1. ``make a1-layers-selftest`` compares the A1 GDS with a copy that has a 0.2 x 0.5 um box on the gate layer (7/0), which must exit 1 and list 7/0 as a base layer, and with a copy that has a box on M3, which must exit 0 and list 30/0 alone as free. Both held on the A1 GDS of run E1 (``build/a1-layers/selftest``).
+
+Timing of lookup_ready
+----------------------
+
+A1 adds two spare gates (``spare_g017_nor1`` and ``spare_g017_inv0``) before the kept gate on the ``lookup_ready`` path and times the port to the full 330 ps output delay. ``make a1-final-timing`` times the A1 layout at each corner in a session of its own, with its parasitics (``build/a1/pnr/6_final_{ss,tt,ff}.rpt``, and the named paths in ``build/a1/pnr/reports/6_final_{ss,tt,ff}.named``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - ``lookup_ready`` slack
+     - worst path
+   * - SS
+     - setup
+     - 37.6 ps
+     - ``u_grant.pending[13]`` to ``lookup_ready``
+   * - TT
+     - setup
+     - 203.3 ps
+     - ``u_grant.pending[13]`` to ``lookup_ready``
+   * - FF
+     - hold
+     - 102.7 ps
+     - ``u_rst_sync.rst_sync_n`` to ``lookup_ready``
+
+The path runs through the write issue logic of the grant (up to ``_26952_``), which ``ready_allow`` takes, and then through the two spare gates. In A0 (run S5) the worst ``lookup_ready`` path has 50.8 ps at SS against 390 ps, which is 110.8 ps against 330 ps (``build/pnr/reports/6_final_ss.named``), so the A1 logic takes about 73 ps of it. Setup at FF and hold at SS and TT were not reported for this port. Over all paths the same runs give setup slack of 30.0, 186.9 and 264.0 ps and hold slack of 16.2, 10.9 and 6.5 ps at SS, TT and FF.
+
+The sign-off's slack check on A1 (run E2) gives ``lookup_ready`` 49.3 ps at SS against the full 330 ps, where A0 (run S5) has 56.4 ps beyond its 60 ps reserve, so by the sign-off's reading the A1 logic takes about 67 ps. Over all paths run E2 has 35.2 ps of setup slack at SS and 6.5 ps of hold slack at FF, and its slack, clocks and electrical checks pass.
+
+Own checks
+----------
+
+``make a1-own`` runs the project's own checks on the A1 layout into ``build/own-a1`` and fails if any of its three steps fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work
+     - result
+   * - ``a1-own-checks``
+     - ``own-checks`` on ``build/a1/pnr/6_final.{def,spef,v}``, with A0's floorplan, placement, spare map and chain listing, and the four-state reset simulations of the A1 RTL, ``build/syn-a1/plu.v`` and the A1 layout's netlist
+     - 85 passed, 0 failed
+   * - ``a1-own-scan``
+     - ``scan-shift`` on the A1 layout's netlist with A0's chain listing
+     - 16 of 16 chains shift with no wrong bit
+   * - ``a1-own-spare-map``
+     - the A1 map against A0's (same cells, masters and clocks), and its count of each change against ``make a1-count``
+     - 17 for write priority and 22 for write-forced status, equal to the netlist count
+
+The cells are A0's, so the spare check reads A0's map, whose columns it requires, and A0's placement. All 660 spare cells are present with their masters, all 88 spare flops hang on a leaf of their clock (4 on ``hclk``) and sit on their chains, the spare area is 1.96 % and the spread 1.17 pitch. The clock tree of ``clk`` has an insertion delay of 271.3 ps and a skew of 18.1 ps at SS, and the SLVT share is 7.7 %. The reset simulations find no unknown output after reset in any of the three designs. ``make a1-own-selftest`` marks one unused spare as used in a copy of the map, which ``a1-own-spare-map`` must fail. The other steps are A0's targets, whose self-tests are ``own-checks-selftest`` and ``scan-shift-selftest``.
+
+Open items
+----------
+
+The recorded sign-off of A1 (run E2, ``signoff/plu_a1.toml`` with the lock and ``--record``, into ``build/signoff/rec-a1``) passes, with 29 checks passed and antenna, rebuilt, levels, faults and record not applicable. It gives setup slack of 35.2 ps at SS, hold slack of 6.5 ps at FF, 94.15 mW on the A1 workload at TT and a static IR drop of 1.46 % on VDD and 1.25 % on VSS. The release run follows in the runs table.
+
+``make a1-equivalence-selftest`` (not equivalent, exit 1), ``make a1-layers-selftest``, ``make a1-count-selftest`` (10 of 10 cases) and ``make a1-broken-selftest`` were repeated on the layouts of runs S5 and E2 and fail their bad inputs as they must.
+
+The naming step of ``make a1-equivalence`` reads the register of each spare flop from the text of the layout change's report. A report without those lines stops the step, and the spare map does not yet carry the register names.
+
+Mutant 13 survives and is counted as a miss, although no port can tell it apart from the RTL. The gaps of the bench listed under Altered copies remain.

@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A gate of A1 in the grant loop or on a queue load enable costs 40 to 60 ps at SS, and A1 may not resize. A gated queue enable lost a vector. The force flag can last less than one ``hclk`` period, so a level synchronizer missed it. A constant STATUS bit has no read mux after synthesis.
      - medium
      - No queue, so A1 gates only ``lookup_ready``, whose output path keeps 60 ps of slack in A0. Kept two-input gates with a tied input sit on ``lookup_ready`` and on STATUS bit 1, and a spare synchronizer and a spare group are placed in A0. The write-forced event crosses as a stretched level (see S4).
-     - A0 sign-off of the routed layout: ``lookup_ready`` has 115.7 ps of slack at SS beyond the 60 ps kept for A1 (runs record ``a0_signoff_3.rst``); the A1 run, its gate count, equivalence proof and base-layer comparison are not yet done
+     - A1 run E2 (``a1_1.rst``): ``lookup_ready`` meets the full 330 ps with 49.3 ps of slack at SS through the two added gates, which with the write-issue term take about 67 ps, 7 ps more than the reserve, so A1 rests on A0's 56.4 ps beyond it; the changes take 17 and 22 spare cells; A1's netlist is proved equal to the A1 RTL and its resynthesis; the frozen check and the layer comparison find no base-layer change
    * - DR6
      - With no traffic during reset, a counter's clock-gate enable stayed low, so the counter never took its synchronous reset.
      - medium
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, by working co
      - In A1 the write-forced event crossed as a toggle. A reset of either domain alone returned one side's toggle to 0 and set the sticky bit falsely after an odd number of forced writes.
      - medium
      - The event crosses as a level that resets to 0 and is high for four ``clk`` cycles per forced write, and it sets the sticky bit directly. Its flops and synchronizer are reserved as spares in A0.
-     - rule in the interface page (Revision A1); the A1 bench case is not yet written, because A1 is not built
+     - rule in the interface page (Revision A1); A1 bench ``test=forced`` resets ``rst_n`` alone and then ``hresetn`` alone after an odd number of forced writes and a clear, and reads the bit 0 after each; sign-off's crossings check on A1 (run E2) finds the level's path into the spare synchronizer
 
 Review of the signed-off layout
 -------------------------------

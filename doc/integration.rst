@@ -1,38 +1,51 @@
 Chameleon-PLU integration
 =========================
 
-Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. The views are those of revision A0, whose routed layout passes the sign-off command. Its ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
+Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
 
 Views
 -----
 
-``make handoff`` writes the views from the routed A0 into ``build/handoff/`` and checks them. The layout session and the timing models run again only when the content of their inputs changes.
+``make handoff`` writes and checks the views of both revisions, A0 into ``build/handoff/a0`` and A1 into ``build/handoff/a1``. ``make handoff-a0`` and ``make handoff-a1`` do one revision each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``. The layouts are copied as they stand and never rebuilt from here, so ``make handoff-a1`` fails while any A1 file is missing or the layer list is older than the A1 GDS. Each session runs again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+   * - ``plu.odb``, ``plu.def``
+     - routed database and its DEF, as the flow wrote them
    * - ``plu.gds``
      - merged layout, top cell ``plu``
    * - ``plu.lef``
      - abstract with outline, pins and obstructions
    * - ``plu.v``
-     - final netlist
+     - final netlist, with taps and fill
    * - ``plu.spef``
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout, for every corner
    * - ``plu_SS.lib``, ``plu_TT.lib``, ``plu_FF.lib``
-     - timing models, in the libraries ``plu_SS``, ``plu_TT`` and ``plu_FF``, each with the cell ``plu``
+     - timing models in the libraries ``plu_SS``, ``plu_TT`` and ``plu_FF``, each with the cell ``plu``
    * - ``plu_func.sdc``, ``plu_shift.sdc``
-     - the block's constraints in the functional and the scan shift mode
+     - the block's constraints in the functional and the scan shift mode, self-contained (see Constraints)
    * - ``plu_spares.csv``
-     - spare cells by name, master, lower left corner (um) and clock
+     - every spare cell with master, lower left corner (um), clock and the change that uses it (``unused`` for the others)
+   * - ``plu_layers.txt``
+     - A0: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0
    * - ``plu_clocks.rpt``
      - clock arrivals at the register clock pins at each corner
    * - ``check.log``
-     - result of the sanity check
+     - result of the sanity check (see Sanity check)
+   * - ``arcs.csv``, ``arcs.txt``
+     - every port arc of the models against the block's own timing, and its summary (see Timing models)
 
-The kit has no layout for ``fakeram_256x64``, so its 16 instances are empty cells in ``plu.gds`` and the SRAM's own layout must be merged into them. The netlist contains the tap and filler instances of the layout, which have no timing view, so OpenSTA links them as empty cells with a warning. One extraction serves every corner, as it does in sign-off.
+The views are read as follows:
+
+- Floorplan and routing of the chip take ``plu.lef``. The GDS merge takes ``plu.gds``, whose 16 ``fakeram_256x64`` cells are empty, because the kit has no layout for the SRAM, and must be filled with the SRAM's own layout.
+- Timing at the chip level reads each model for its own corner and applies the derates given under Timing models.
+- Flat timing reads ``plu.v`` with ``plu.spef`` for the instance, at any corner. The tap and filler cells of the netlist have no timing view and are linked as empty cells with a warning.
+- ``plu_func.sdc`` and ``plu_shift.sdc`` time the block alone, with the port budgets below. They name ports and leaf pins only.
+
+The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin.
 
 Outline and pins
 ----------------
@@ -57,9 +70,9 @@ The die is 202.986 x 169.830 um (34,473 um2), with the core 2.16 um inside each 
    * - south
      - M5
      - x from 194.4 to 200.3
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (35 pins, at the southeast corner)
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (35 pins, at the south-east corner)
 
-``clk`` is at x = 200.316 um on the south edge and ``hclk`` at y = 126.252 um on the west edge. Both are marked ``USE CLOCK`` in the LEF. The LEF blocks M1 to M7 over the whole die and M8 along the supply straps. M9 holds only the supply straps, which are pins over their full length, so the chip may route on M9 and on M8 between the straps.
+``clk`` is at x = 200.316 um on the south edge and ``hclk`` at y = 126.252 um on the west edge. Both are ``USE CLOCK`` in the LEF. The LEF blocks M1 to M7 over the whole die and M8 along the supply straps. M9 holds only the supply straps, which are pins over their full length, so the chip may route on M9 and on M8 between the straps.
 
 Supplies
 --------
@@ -79,12 +92,12 @@ Supplies
 
 The straps are 1.6 um wide. The M9 straps run the full height of the die. The M8 straps run its full width but are pins only in 0.04 um stubs at the east and west edges, where the chip's M8 straps can abut them. The chip can also lay its own M9 straps over the block's.
 
-The block's static IR drop is at most 3% of the supply per rail (21 mV at TT, 0.7 V), fed ideally at its M9 pins and counting 1.5 mW for each SRAM. A0 drops 1.46% (10.2 mV) on VDD and 1.44% (10.1 mV) on VSS on the sustained workload, which draws 96.2 mW at TT, 72.2 mW of it in the SRAMs. The chip's own drop up to the M9 pins comes on top of these figures.
+The block's static IR drop must stay within 3% of the supply per rail (21 mV at TT, 0.7 V), fed ideally at its M9 pins and counting 1.5 mW for each SRAM. Sign-off run S5 (A0) measured 1.46% (10.2 mV) on VDD and 1.25% (8.7 mV) on VSS on the sustained workload, which drew 94.2 mW at TT, 72.1 mW of it in the SRAMs. Sign-off run E2 (A1) measured the same drop on its own workload, which drew 94.1 mW. The chip's own drop up to the M9 pins comes on top.
 
 Clocks
 ------
 
-``clk`` and ``hclk`` are asynchronous to each other. Every crossing between them lies inside the block. The arrivals below are measured from each clock pin, driven as by ``BUFx4_ASAP7_75t_L``, on the extracted wires of the routed A0. The SRAM clock pins are not counted.
+``clk`` and ``hclk`` are asynchronous to each other, and every crossing between them lies inside the block. The arrivals below are measured from each clock pin, driven as by ``BUFx4_ASAP7_75t_L``, on the extracted wires of the routed A0, without the SRAM clock pins (``make handoff-a0``, ``plu_clocks.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -96,36 +109,36 @@ Clocks
      - latest (ps)
    * - ``clk``
      - SS
-     - 230.3
-     - 256.0
-     - 286.1
+     - 215.9
+     - 243.1
+     - 271.3
    * - ``clk``
      - TT
-     - 175.9
-     - 196.1
-     - 217.1
+     - 165.7
+     - 187.5
+     - 209.7
    * - ``clk``
      - FF
-     - 145.4
-     - 163.7
-     - 183.7
+     - 137.9
+     - 157.4
+     - 177.9
    * - ``hclk``
      - SS
-     - 123.6
-     - 134.1
-     - 144.7
+     - 62.9
+     - 70.0
+     - 77.3
    * - ``hclk``
      - TT
-     - 91.4
-     - 101.4
-     - 109.9
+     - 47.1
+     - 52.3
+     - 57.7
    * - ``hclk``
      - FF
-     - 72.4
-     - 82.8
-     - 90.0
+     - 38.0
+     - 42.3
+     - 46.6
 
-Sign-off's own extraction places the mean of ``clk`` at 257.7, 197.9 and 165.5 ps. The port budgets below count from the mean arrival at the block's registers, so the chip's registers that exchange data with the block must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than its own registers by the block's mean arrival. The timing models carry the tree as minimum and maximum clock tree arcs, tabulated by the slew at the pin.
+The port budgets below count from the mean arrival at the block's registers, so the chip's registers that exchange data with the block must be clocked at that time. The chip's tree must therefore reach the block's clock pin earlier than its own registers by the block's mean arrival. The timing models carry the tree as minimum and maximum clock tree arcs, tabulated by the slew at the pin.
 
 Resets
 ------
@@ -192,37 +205,236 @@ The budgets give the time taken outside the block, counted from the mean clock a
      - in, out
      - a fifth of the period
 
-``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds. Sign-off finds every budget met, with ``lookup_ready`` 115.7 ps beyond its reserve. In the scan shift mode (``plu_shift.sdc``) both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
+``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds, and A1's constraints release it. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
-Timing models
--------------
+The hand-off check times each revision with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction:
 
-Each model is written with its corner alone loaded, from the functional constraints without the driving cells, so no model carries another corner's delays or a driver's delay on the clock pin. The arcs carry no on-chip variation derate, and the chip derates them as it derates its own cells. The models leave out the bounds on the crossings between ``clk`` and ``hclk``, which apply only to paths inside the block.
+.. list-table::
+   :header-rows: 1
 
-The SRAM has only a typical timing view, which the block's constraints derate by 10% at every corner. Paths through the SRAMs (the row, enable and write data into each bank, and the read data into the read registers) are therefore estimates at SS and FF, and so are the power and IR drop figures, which rest on the SRAM's stated 1.5 mW. These paths lie wholly inside the block, and no path from or to a port passes through an SRAM.
+   * - slack (ps)
+     - A0
+     - A1
+   * - worst setup at SS
+     - 30.1
+     - 30.0
+   * - ``lookup_ready`` at SS, beyond its budget
+     - 50.6, beyond the 60 ps reserve
+     - 37.4, with no reserve
+   * - worst hold at FF
+     - 6.5
+     - 6.5
 
 Constraints
 -----------
 
-``plu_func.sdc`` and ``plu_shift.sdc`` are the block's own constraints, each with its common part written in. They source ``/opt/signoff/sdc.tcl``, the sign-off command's file that defines ``at_mean_arrival``, which places the port delays at the registers' mean clock arrival. For that, the clock tree must exist (``set ::clock_tree_built 1`` before they are read), or the delays count from the ideal clock edge.
+``plu_func.sdc`` and ``plu_shift.sdc`` are the block's constraints with the common part written in and every use of the sign-off helper resolved on the routed layout of the revision, so that any SDC reader takes them alone. The block's own constraints source that helper to place the port delays at the mean clock arrival of the registers. Once the clock tree exists, it gives each port delay the clock together with a reference register, whose clock pin arrives nearest that mean.
+
+The hand-off constraints name that register outright, as ``-clock`` with ``-reference_pin``, and keep the port delays as they are. With the netlist and parasitics the reference then follows the corner, as it does in the block's own timing. The register is chosen as the helper chooses it with SS, TT and FF loaded together, so one file serves all three corners, while sign-off reads one corner at a time and may pick another register equally close to that corner's mean. The mean arrival and the register's own at each corner are written as a comment beside each reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register (A0)
+     - mean arrival / the register's own, SS, TT, FF (ps)
+   * - ``clk``
+     - ``u_request.g_lane[0].partner_q[0]$_DFF_P_/CLK``
+     - 243.1 / 243.1, 187.5 / 187.5, 157.4 / 157.2
+   * - ``hclk``
+     - ``u_ctrl.u_round_hclk.partner[6]$_DFFE_PP_/CLK``
+     - 70.0 / 70.0, 52.3 / 52.3, 42.3 / 42.3
+
+The clocks of the scan ports, which the block's constraints trace through the netlist, are written out too (chain 0 on ``hclk``, chains 1 to 15 on ``clk``). The clocks are propagated, and ``lookup_ready_reserve`` is fixed at 60 ps in A0 and 0 in A1. The first line of each file names the command that wrote it.
+
+In the shift mode OpenSTA passes no clock edge through the kit's clock gates while ``scan_en`` is 1, because their clock arc carries a condition on ENA and SE, and the registers behind them are then untimed. The hand-off check and sign-off take that condition out of a run-time copy of the sequential Liberty files, and the chip must do the same to time the shift mode.
+
+Timing models
+-------------
+
+Each model is written with its corner alone loaded, from the functional constraints without the driving cells and without the derates, so no model carries another corner's delays, a driver's delay on the clock pin or an on-chip variation derate. The models leave out the bounds on the crossings between ``clk`` and ``hclk``, which apply only to paths inside the block. Inputs that reach no register (``htrans[0]``, ``hwdata[31:3]``) have no arc.
+
+``make handoff-compare-a0`` (part of ``make handoff``) compares every port arc of each model with the block's own timing of the same paths in OpenSTA at the same corner, on the netlist and parasitics. The setup and hold arcs of every input and the early and late clock-to-output arcs of every output are read at the table points nearest the slews that the constraints' driver gives at each port and nearest the 4 fF load. The flat timing is taken at those same slews and loads, with the port delays at 0 against the ideal clock edge and no uncertainty, once plain and once with the derates of the constraints (5% early and late on cells and nets, 10% on the SRAM). The margin is the amount by which the derated flat timing reads worse than the model (a larger setup or hold requirement, a later late arrival, an earlier early arrival). Measured on A0 of run S5 (``build/handoff/a0/arcs.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - margin at SS (ps)
+     - margin at TT (ps)
+     - margin at FF (ps)
+   * - lookup inputs (209)
+     - setup, hold
+     - 31.3, 22.9
+     - 22.9, 17.0
+     - 18.3, 13.7
+   * - table inputs (77)
+     - setup, hold
+     - 21.6, 18.8
+     - 16.3, 13.9
+     - 13.4, 11.4
+   * - AHB inputs (19)
+     - setup, hold
+     - 20.4, 10.4
+     - 15.2, 7.6
+     - 12.1, 5.9
+   * - ``lookup_ready``
+     - late, early
+     - 42.5, 21.9
+     - 23.0, 17.2
+     - 18.3, 14.0
+   * - ``result_*`` (1,025)
+     - late, early
+     - 21.3, 19.8
+     - 14.9, 15.3
+     - 11.6, 12.3
+   * - ``table_ready``
+     - late, early
+     - 39.3, 21.1
+     - 21.3, 16.5
+     - 16.5, 13.2
+   * - ``hrdata``, ``hreadyout``, ``hresp`` (34)
+     - late, early
+     - 9.7, 8.7
+     - 7.0, 6.3
+     - 5.3, 4.8
+
+The clock-to-output arcs follow the plain timing. Of the 4,244 clock-to-output arcs at each corner, at most 21 lie more than 1 ps from it, and none more than 7.7 ps (``lookup_ready`` late at SS, where the model is the earlier). The comparison finds the output arcs a median 0.02 to 0.05 of the derate's share away from the plain timing, and it fails a model at more than half, which is how a derated model would read. The setup and hold arcs of the inputs never read more than 0.2 ps below the plain timing, and up to 25.5 ps above it (``lookup_index[71]`` hold at SS), because the model writer times early paths through the AO and OA gates of the input logic faster than OpenSTA does. Those arcs err on the safe side.
+
+On A1 the margins are those of A0 within 0.7 ps, except at ``lookup_ready``, whose late arc is 69 ps later at SS (see Revision A1).
+
+Taken as a ratio, the block's own derated late arrival at the outputs is at most 1.0617 times the model's (``lookup_ready`` at SS), and its early arrival at least 0.9472 times (FF). So that the chip reads no better than the block's own timing, integration must apply to the instance of ``plu`` at every corner, in place of the chip's own derate on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - SS
+     - TT
+     - FF
+   * - clock-to-output, late cell derate
+     - 1.07
+     - 1.07
+     - 1.07
+   * - clock-to-output, early cell derate
+     - 0.94
+     - 0.94
+     - 0.94
+   * - setup arcs, extra margin on paths into the block
+     - 32 ps
+     - 23 ps
+     - 19 ps
+   * - hold arcs, extra margin on paths into the block
+     - 23 ps
+     - 17 ps
+     - 14 ps
+
+In OpenSTA the output derates are ``set_timing_derate -cell_delay`` on the instance. The setup and hold arcs must not be derated (no ``-cell_check`` derate on the instance), because a ratio on a requirement near zero means nothing. Instead, paths that end at the block's inputs must show at least the margins above as setup and hold slack. The derates of the table cover each corner's worst ratio (1.0617, 1.0516 and 1.0509 late, 0.9509, 0.9477 and 0.9472 early in A0), rounded outward, so that one pair serves all three corners.
+
+SRAM timing view
+----------------
+
+The SRAM has only a typical timing view, which the block's constraints derate by 10% at every corner. What rests on it:
+
+- the paths through the SRAMs (the row, enable and write data into each bank, and the read data into the read registers), whose slack at SS and FF is an estimate;
+- the block's power and IR drop figures, which rest on the SRAM's stated 1.5 mW;
+- the setup and hold checks at the SRAM pins, which take the typical values at every corner.
+
+These paths lie wholly inside the block. ``make handoff-compare-a0`` finds no path from an input port that ends at an SRAM and none from an SRAM that ends at an output port, while the same search finds paths between the SRAMs and the registers. The port arcs of the models, the port budgets and the comparison above therefore do not depend on the SRAM's view.
 
 Spare cells
 -----------
 
-``plu_spares.csv`` lists the 660 spare cells with their masters and clocks, at their positions in the routed A0. A1 takes its gates from these cells. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g022``) are clocked by ``hclk`` and all other spare flops by ``clk``.
+``plu_spares.csv`` lists the 660 spare cells, 44 groups of 15 (two scan flops, two each of NAND2, NOR2 and INV, one each of AOI21, AOI22, OAI21, OAI22 and XOR2, and a tie-high and a tie-low cell), with their positions in the routed layout of the revision, their clocks and their use. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g030``) are clocked by ``hclk``, and all other spare flops by ``clk``. In A0 every cell is ``unused``. In A1 the map names the change that uses each cell.
 
 Revision A1
 -----------
 
-A1 is not yet built, and no view of it exists. It changes only the block's metal, connecting spare cells placed in A0, to add write priority and the write-forced status (Chameleon-PLU interface, Revision A1). A chip that integrates the A0 views therefore has ``lookup_ready`` without write priority, and STATUS.WRITE_FORCED reads 0.
+A1 adds write priority and the write-forced status (Chameleon-PLU interface, Revision A1) by a change of metal only, which connects spare cells placed in A0. The ports, the pins and every base layer stay as in A0. A chip that integrates the A0 views sees ``lookup_ready`` without write priority, and STATUS.WRITE_FORCED reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - A1
+   * - table write waiting under sustained lookups
+     - starved until the active stage holds no pending lane
+     - forced once it has waited 4 cycles since its acceptance edge, at the cost of one acceptance slot (15.5 lookups per cycle in the sustained workload)
+   * - ``lookup_ready``
+     - as in the interface page (Lookup ready)
+     - also low while a forced write waits and the active stage holds a pending lane, but not in the cycle in which the write issues
+   * - STATUS bit 1, WRITE_FORCED
+     - reads 0, writes to STATUS are ignored
+     - set when a write has been forced, cleared by writing 1 to it
+   * - ``lookup_ready`` output delay in ``plu_func.sdc``
+     - 390 ps (330 ps and the 60 ps reserve)
+     - 330 ps
+   * - spare cells in ``plu_spares.csv``
+     - all ``unused``
+     - 39 used, 17 by write priority (3 flops, 14 gates) and 22 by the write-forced status (5 flops, 17 gates), and 621 left
+
+``lookup_ready`` still does not depend on ``lookup_valid`` or on the offered vector. The ``clk`` side sends each forced write to the register slave as a level held for four ``clk`` cycles (3.77 ns), which is synchronized to ``hclk``. A reset of either domain alone sets no false event, and a clear written while the level is still high may be overridden by it.
+
+The A1 figures below come from ``make handoff-a1`` and its comparison, and the masks from ``make a1-layers``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A1
+   * - masks that differ from A0
+     - M2 to M7 and V1 to V6 (12 masks), no base layer
+   * - clock arrivals
+     - equal to A0's at every corner and clock
+   * - reference registers
+     - the same as A0's for ``clk`` and ``hclk``
+   * - ``lookup_ready`` at SS
+     - 37.4 ps of slack against the 330 ps budget, so the added gates cost 73.2 ps against the 60 ps kept in A0
+   * - model margins
+     - within 0.7 ps of A0's, except ``lookup_ready`` late (46.9, 27.0 and 21.0 ps at SS, TT and FF)
+   * - derates and margins for integration
+     - as for A0
+
+The comparison of the masks counts, per layer, the polygons of the exclusive-or of the two layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - polygons
+     - area (um2)
+   * - M2, V1
+     - 655, 185
+     - 1.99, 0.06
+   * - M3, V2
+     - 526, 230
+     - 3.56, 0.07
+   * - M4, V3
+     - 325, 135
+     - 5.86, 0.06
+   * - M5, V4
+     - 212, 78
+     - 5.30, 0.04
+   * - M6, V5
+     - 102, 38
+     - 4.50, 0.03
+   * - M7, V6
+     - 45, 30
+     - 1.81, 0.03
+
+The hand-off measures no IR drop and runs no sign-off. The static IR drop of A1 (run E2) is given under Supplies, and its sign-off in Revision A1 (Open items).
 
 Sanity check
 ------------
 
-``make handoff`` fails unless every view passes the check below, and ``make handoff-selftest`` shows that a LEF without one pin fails it.
+``make handoff`` fails unless every view of each revision passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
 
+- The database, DEF, netlist, parasitics and GDS equal the revision's routed layout.
 - The LEF's size equals the die, every port is a LEF pin with its direction on the die edge, ``clk`` and ``hclk`` are clocks, and the obstructions are as described above.
 - OpenSTA reads the three models, in which every port is a pin, ``clk`` and ``hclk`` are the only clocks, and the ``clk`` insertion falls from SS to TT to FF.
-- OpenSTA links the netlist, with every port and the 16 SRAMs, reads the parasitics for every driver that has a load, and reads both constraint files without an error or warning.
-- The spare map holds the spare cells of placement, each in the netlist with its master and inside the die.
-- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances.
+- Neither SDC sources a file or names the sign-off helper. OpenSTA (``sta``, at TT, with the netlist and parasitics) reads each with the sign-off installation covered by an empty file system, so that a source of the helper fails. It must read each without an error or a warning (an object that matches nothing is a warning), find no unconstrained endpoint, unclocked register or loop (``check_setup``), find the clocks at their periods, time every port but the clocks, ``scan_en`` and the hold of ``rst_n``, and find each reference register within 2 ps of its clock's mean arrival. The functional SDC times ``lookup_ready`` with 330 ps and the revision's reserve outside the block.
+- OpenSTA links the netlist, with every port and the 16 SRAMs, and reads the parasitics for every driver that has a load. It also reads the functional SDC at SS and FF, for the slacks under Port budgets.
+- The spare map holds the cells of the revision's spare list, each in the netlist with its master, inside the die, with the list's clock and change.
+- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0 the layer list gives exactly the layers and shapes of the GDS, and in A1 every line reads as a line of the base-layer comparison, with no base layer among them.

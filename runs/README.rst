@@ -86,5 +86,35 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 15,963
      - ``a0_signoff_4.rst``
+   * - E1
+     - A1 on S4
+     - whole sign-off: FAIL (power workload named A0's run, slew at the spare synchronizer's output, no record row)
+     - 19.4
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 15,963
+     - ``a1_1.rst``
+   * - S5
+     - A0 with the spare synchronizer beside the slave, clean checkout of 81269f6
+     - whole sign-off with the lock and the record: PASS; own checks pass; release run: PASS (29 passed, at 808fc0f)
+     - 35.5 (flow 30.1)
+     - 0
+     - 6.5 (flow 6.5)
+     - 0
+     - 0
+     - 15,982
+     - ``a0_signoff_5.rst``
+   * - E2
+     - A1 on S5, clean checkout of 81269f6
+     - whole sign-off with the lock and the record: PASS; own checks pass; release run: PASS (30 passed, at e2c9120)
+     - 35.2 (flow 30.0)
+     - 0
+     - 6.5 (flow 6.5)
+     - 0
+     - 0
+     - 15,982
+     - ``a1_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.
