@@ -180,7 +180,40 @@ The function checks of A1's recorded sign-off (run E2) give:
      - control
      - ``bank_write[4]`` stuck at 0 in the read enable of bank 4
 
-The four control survivors are the same mutations that survive the mutants check on A0. Survivor 13 cannot be seen at the ports. With bit 1 inverted the hold count runs 2, 1, 0, 3 from its reset value, where the RTL runs 0, 1, 2, 3, so the level still falls after four cycles and then returns to the same start. The mutants check lists it as survived, not as proved equivalent, and the score above counts it as a miss.
+The four control survivors are the same mutations that survive the mutants check on A0. Survivor 13 cannot be seen at the ports. With bit 1 inverted the hold count runs 2, 1, 0, 3 from its reset value, where the RTL runs 0, 1, 2, 3, so the level still falls after four cycles and then returns to the same start. The mutants check lists it as survived, not as proved equivalent, and the score above counts it as a miss. It is proved equivalent below.
+
+Mutant 13 proof
+~~~~~~~~~~~~~~~
+
+Mutant 13 is sequentially equivalent to the A1 RTL from reset, for every input sequence. ``make a1-mutant13-proof`` applies ``tests/a1_mutant13/mutant13.patch`` to a copy of the A1 RTL. In the copy, ``eco_forced_hold`` still resets to 0 and every read of it sees bit 1 inverted, as the mutants check draws it. The miter in ``tests/a1_mutant13/miter.sv`` drives the A1 ``plu_write_force`` and the mutated copy from the same ``clk``, ``rst_sync_n``, ``write_valid`` and ``write_issue``, and asserts that ``ready_allow`` and ``forced_level`` are equal in every cycle after the first. All registers power up with free values, ``rst_sync_n`` is assumed low in the first cycle and is a free input after it, so a reset may come at any time. SymbiYosys proves the miter unbounded with ABC's PDR and with k-induction (Yices), and the target passes only when both report a proof. The equivalence checker of the flow refuses two RTL versions of a module, so it does not run this step (``tools/README.rst``).
+
+``make a1-mutant13-selftest`` runs the same miter on ``tests/a1_mutant13/hold_two.patch``, in which the hold is compared with 2 instead of 3 and the level is high for three cycles. It passes only when both engines report a counterexample. A patch that does not apply, or that leaves the module unchanged, stops both targets. The proof covers the module's two outputs, which are all that the rest of A1 reads. A scan shift through the spare flops would tell the two apart, and the model has two-valued logic with the reset taken as synchronous, as the RTL writes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - engine
+     - depth and time
+   * - ``a1-mutant13-proof``
+     - proved
+     - ABC PDR
+     - unbounded, 0.7 s
+   * - ``a1-mutant13-proof``
+     - proved
+     - k-induction, Yices
+     - induction length 5, 0.8 s
+   * - ``a1-mutant13-selftest``
+     - counterexample, as required
+     - ABC PDR
+     - step 8 (``forced_level``), 1.2 s
+   * - ``a1-mutant13-selftest``
+     - counterexample, as required
+     - k-induction, Yices (base case)
+     - step 8 (``forced_level``), 0.8 s
+
+Sign-off's mutant score stays as the command reports it, 29 of 30 with mutant 13 counted as a survivor, because the command's own analysis did not decide it within its limit.
 
 Sign-off configuration
 ----------------------
@@ -220,7 +253,7 @@ The modes, macro, port budgets, other crossings, inserted scan ports and the all
 Frozen layout
 ~~~~~~~~~~~~~
 
-The frozen check keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. Each layer named under ``layers`` becomes an item of its own that fails on any changed wire or via of that layer, so the list holds the layers that A1 must leave alone: V0, V7, M8, V8, M9 and V9. Signal routing on M1 to M7 may change, and the supply grid that shares those layers is left to the grid, IR and LVS checks.
+The frozen check keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. The frozen table names what stays unchanged, and each layer named under ``layers`` becomes an item of its own that fails on any changed wire or via of that layer. The list therefore holds the layers that A1 leaves alone (V0, V7, M8, V8, M9 and V9), which is the intended use of the table and not an open item. Signal routing on M1 to M7 may change, and the supply grid that shares those layers is left to the grid, IR and LVS checks.
 
 The same check with the signal layers listed instead (M1 to M7 and V1 to V6, ``build/signoff/a1-reading/run``) fails on the A1 layout of run E1 with 13 of 20 items failed, one for each listed layer, for example "fail layer/M2: 66 changes: _05930_ (VIA12 new at 35.829 101.871) ...", and compares nothing above M7. That reading would judge the legal change as a failure and a change of the upper grid as a pass, so it is not used.
 
@@ -408,4 +441,4 @@ The recorded sign-off of A1 (run E2, ``signoff/plu_a1.toml`` with the lock and `
 
 The naming step of ``make a1-equivalence`` reads the register of each spare flop from the text of the layout change's report. A report without those lines stops the step, and the spare map does not yet carry the register names.
 
-Mutant 13 survives and is counted as a miss, although no port can tell it apart from the RTL. The gaps of the bench listed under Altered copies remain.
+Sign-off counts mutant 13 as a survivor, and ``make a1-mutant13-proof`` proves it equivalent from reset. The gaps of the bench listed under Altered copies remain.
