@@ -11,21 +11,26 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
+# one core period bounds the reset and the crossings; the shift mode keeps A0's
+if {![info exists clk_period]} {
+  set clk_period 943
+}
+
 # core reset
 # rst_n is asserted asynchronously and released through u_rst_sync, so it gets a bound of one core period and no hold check
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings from hclk
 # single bits enter the first stage of a plu_sync, and the held MODE and CONTROL copy is read at least two clk periods after the round request that qualifies it. One core period bounds both well inside that, and hold between unrelated clocks is not checked.
 set into_core [get_cells {*_sync.stage1* u_ctrl.u_round_clk.mode_received* u_ctrl.u_round_clk.clear_counters*}]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to $into_core
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $into_core
 set_false_path -hold -from [get_clocks hclk] -to $into_core
 
 # crossings from clk
 # the acknowledge and the received-mode flag enter plu_sync stages, and the status snapshot is read only after the acknowledge that follows it, so they take the same bound
 set into_fabric [get_cells {*_sync.stage1* u_ctrl.u_round_hclk.vectors* u_ctrl.u_round_hclk.replays* u_ctrl.u_round_hclk.partner* u_ctrl.u_round_hclk.writes* u_ctrl.u_round_hclk.applied_mode* u_ctrl.u_round_hclk.captured_open*}]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
 set_false_path -hold -from [get_clocks clk] -to $into_fabric
 
 # clock arrival at the ports

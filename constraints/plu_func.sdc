@@ -1,5 +1,12 @@
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+# The core clock and its port budgets are variables, so that a speed grade can
+# set them before it sources this file; unset, they give A0's 943 ps.
+foreach {name value} {clk_period 943 lookup_input_budget 380 core_output_budget 330 table_input_budget 470} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -15,22 +22,22 @@ source [file join [file dirname [info script]] plu_common.sdc]
 
 # lookup request and result
 set lookup_inputs [get_ports {lookup_valid lookup_mask[*] lookup_index[*]}]
-set_input_delay {*}$core -max 380 $lookup_inputs
+set_input_delay {*}$core -max $lookup_input_budget $lookup_inputs
 set_input_delay {*}$core -min 0 $lookup_inputs
-# table_ready gets the 330 ps of lookup_ready, because the DMA samples it in the same way as the core samples lookup_ready
+# table_ready gets the budget of lookup_ready, because the DMA samples it in the same way as the core samples lookup_ready
 set core_outputs [get_ports {result_valid result_data[*] table_ready}]
-set_output_delay {*}$core -max 330 $core_outputs
+set_output_delay {*}$core -max $core_output_budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 # A1 adds a gate to lookup_ready and may not resize a cell, so A0 keeps 60 ps of this path in reserve. A1's timing sets lookup_ready_reserve to 0.
 if {![info exists lookup_ready_reserve]} {
   set lookup_ready_reserve 60
 }
-set_output_delay {*}$core -max [expr {330 + $lookup_ready_reserve}] [get_ports lookup_ready]
+set_output_delay {*}$core -max [expr {$core_output_budget + $lookup_ready_reserve}] [get_ports lookup_ready]
 set_output_delay {*}$core -min 0 [get_ports lookup_ready]
 
 # table write
 set table_inputs [get_ports {table_valid table_addr[*] table_data[*]}]
-set_input_delay {*}$core -max 470 $table_inputs
+set_input_delay {*}$core -max $table_input_budget $table_inputs
 set_input_delay {*}$core -min 0 $table_inputs
 
 # register slave

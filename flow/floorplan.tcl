@@ -75,6 +75,12 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+
+# a drop-in grade keeps A0's outline, whatever its own netlist's area
+if {[info exists fixed_core]} {
+  lassign $fixed_core core_width core_height
+  set core_utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+}
 set core_llx $die_margin
 set core_lly $die_margin
 set core_urx [expr {$core_llx + $core_width}]

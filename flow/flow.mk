@@ -2,7 +2,12 @@ PNR_DIR      ?= $(BUILD)/pnr
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC     ?= constraints/plu_func.sdc
-export PNR_DIR PLATFORM_DIR FUNC_SDC SYNTH_NETLIST
+GRADE_SETTINGS ?=
+SCAN_REPORT_DIR = $(SCAN_DIR)
+export PNR_DIR PLATFORM_DIR FUNC_SDC SYNTH_NETLIST GRADE_SETTINGS SCAN_REPORT_DIR
+
+# a grade's constraints source A0's, and its settings file adds to A0's
+SDC_INPUTS = $(sort $(FUNC_SDC) constraints/plu_func.sdc constraints/plu_common.sdc) $(GRADE_SETTINGS)
 
 # A core utilization or placement density given on the command line replaces
 # the one in the settings.
@@ -16,7 +21,7 @@ export PLACE_DENSITY
 endif
 
 PLACE_SCRIPTS    = flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/report.tcl \
-                   $(FUNC_SDC) constraints/plu_common.sdc $(PNR_PLACE_HOOKS)
+                   $(SDC_INPUTS) $(PNR_PLACE_HOOKS)
 SCAN_SCRIPTS     = $(wildcard flow/scan_procs.tcl flow/scan_settings.tcl)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    $(wildcard flow/scan_swap.tcl) $(SCAN_SCRIPTS) $(PLACE_SCRIPTS)

@@ -33,7 +33,7 @@ export ECO_SETUP_MARGIN ?= 0
 export ECO_HOLD_MARGIN  ?= 3
 ECO_SETTINGS = $(foreach name,SETUP_MARGIN HOLD_MARGIN,$(name)=$(ECO_$(name)))
 
-STAGE_SCRIPTS = flow/open_stage.tcl flow/settings.tcl $(FUNC_SDC) constraints/plu_common.sdc $(PNR_ROUTE_HOOKS)
+STAGE_SCRIPTS = flow/open_stage.tcl flow/settings.tcl $(SDC_INPUTS) $(PNR_ROUTE_HOOKS)
 STAGE_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -86,7 +86,7 @@ FINAL_TIMING_CORNERS ?= ss tt ff
 final-timing: $(FINAL_TIMING_CORNERS:%=$(PNR_DIR)/6_final_%.rpt)
 
 $(PNR_DIR)/6_final_timing.inputs: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef flow/final_timing.tcl flow/report.tcl \
-                                  flow/open_stage.tcl flow/settings.tcl $(FUNC_SDC) constraints/plu_common.sdc FORCE
+                                  flow/open_stage.tcl flow/settings.tcl $(SDC_INPUTS) FORCE
 	$(call content_stamp,)
 $(PNR_DIR)/6_final_%.rpt: $(PNR_DIR)/6_final_timing.inputs
 	STAGE_CORNER=$* timeout 1800 openroad -no_splash -threads $(THREADS) -exit flow/final_timing.tcl \

@@ -79,3 +79,8 @@ set place_setup_margin 20
 
 # scan
 set scan_chain_count 16
+
+# a speed grade's own settings, over A0's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
