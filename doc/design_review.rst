@@ -112,3 +112,43 @@ The landed layout of run S3, its records, constraints and flow were read against
      - medium
      - Fixed with L1. The final database is broken down by the step that added each cell, and the hold buffers by the register that ends their chain. No hold buffer sits on an SRAM input, since the SRAM clock pins hang on the register tree as planned.
      - run S4: 32,085 cells, 721 hold buffers (483 of them on scan links), 3,892 from setup repair, SLVT share 8.4% (``a0_signoff_4.rst``)
+
+Review of the 1,200 MHz grade's plan
+------------------------------------
+
+A review of the 833 ps grade's plan and of release 1.0 found five cases. Each is kept here with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG1
+     - A1's surviving mutant 13 inverts bit 1 of the write-forced hold count. From reset the count runs 2, 1, 0, 3 instead of 0, 1, 2, 3, so the level is still high for exactly four cycles, and no port, phase sweep or length assertion can see it.
+     - low
+     - A sequential equivalence proof from reset of the mutated module against the A1 RTL, with resets free after the first cycle, in place of a bench case. Sign-off's score stays as the command reports it.
+     - ``make a1-mutant13-proof`` (proved by PDR and by k-induction) and ``make a1-mutant13-selftest`` (a hold compared with 2 gives a counterexample at step 8); Revision A1 (Mutant 13 proof)
+   * - SG2
+     - ``lookup_ready`` at 833 ps with a 292 ps budget has about 44 ps at SS. The released constraints keep a 60 ps A1 reserve by default, which would read -16 ps, and an A1-like change of 67 ps could never fit.
+     - high
+     - The grade has no planned metal revision. Its constraints set the reserve to 0, and the plan says so.
+     - ``constraints/plu_1200_func.sdc``; run G1: ``lookup_ready`` 50.6 ps at SS by sign-off, 42.6 ps by the flow (run record 1,200 MHz grade, runs G0 and G1)
+   * - SG3
+     - ``make signoff`` with ``--record`` recorded every level, so A0's and A1's record items turned N/A and their 1.0 rows were overwritten, and a grade that ends with a listed miss could never pass ``--release``.
+     - medium
+     - ``make signoff`` records only the grade (``GRADE_SIGNOFF_ARGS``) and runs A0 and A1 against their recorded rows, so a rebuild that moves them fails their record item. ``make release`` runs the release bars on all three.
+     - the release 1.1 run from a clean checkout (runs table, G2)
+   * - SG4
+     - The reference model checks a latency of 3 plus the grant cycles, so a pipeline stage added to the crossbar (latency 5, still within the 6 that the core allows) fails every vector.
+     - high
+     - A drop-in keeps A0's latency of 4, so the grade adds no stage and closes every path inside its stage. The grant, the replay mask and the ready to the core stay in one cycle.
+     - the locked testbench under ``signoff/plu_1200.toml`` (latency assertion on every vector); run G1 closes with A0's RTL and pipeline
+   * - SG5
+     - A cell limit of 96,000 with sign-off's ratio of 1.5 allowed 144,000 cells, and ``table_ready`` was missing from the locked 292 ps budgets, so a configuration copied from A0's would time it at 330 ps.
+     - medium
+     - The grade's limits hold 50,000 cells (twice the A0 function's 25,075) and ``table_ready`` at 292 ps, and the grade's configuration drops A0's 330 ps entry.
+     - ``signoff/plu_1200.toml``; run G1: 25,082 cells after synthesis, ``table_ready`` 103.8 ps at SS by the flow

@@ -176,3 +176,42 @@ RTL freeze
 ----------
 
 The RTL is frozen as of the commit that split the table word by mode on entry (``rtl/`` as last changed there), after the first whole sign-off of the routed A0 found no fault that called for an RTL change. The outline is fixed with it: a core of 198.666 x 165.510 um inside a die of 202.986 x 169.830 um, from the 3,576 um2 of cells of that RTL's synthesis at 46% utilization and 1.2:1. From here on, a change to the RTL needs a reason from a report, a review or a failing test, named in its commit, and CI holds the testbench to 90% line and branch coverage.
+
+Speed grade 1,200 MHz
+---------------------
+
+The grade ``plu_1200`` takes A0's place in the core's tile of a 1.2 GHz product. It keeps A0's function, outline, pin positions and order, memories, fabric clock and modes, and runs ``clk`` at 833 ps. Its limits are ``signoff/plu_1200.limits.toml``, and ``signoff/plu_1200.toml`` freezes A0's ports, pins, pin order and outline against A0's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - grade
+   * - core clock ``clk`` at SS
+     - 943 ps
+     - 833 ps, same derates and uncertainty
+   * - lookup request in
+     - 380 ps
+     - 336 ps
+   * - ``lookup_ready``, ``table_ready`` and the result out
+     - 330 ps (``lookup_ready`` with 60 ps kept for A1)
+     - 292 ps, no reserve
+   * - table write in
+     - 470 ps
+     - 415 ps
+   * - SRAM power at full rate
+     - 1.5 mW each
+     - 1.7 mW each
+   * - cells (sign-off's limit is 1.5 times this)
+     - 96,000
+     - 50,000
+   * - die area
+     - 34,474 um2 at most
+     - the same, A0's outline
+
+The port budgets keep A0's share of the period. The grade has no planned metal revision, so ``lookup_ready`` keeps no reserve. At 833 ps its budget leaves about 44 ps at SS (833 - 28 - 292 - 469 ps of clock-to-pin at A0's layout), where an A1-like change would take 67 ps.
+
+The latency stays exactly 4 cycles, as the core's pipeline expects of a drop-in, so no stage is added. The grant, the replay mask and the ready to the core still close in one cycle, and every fix stays inside its stage.
+
+The grade is built from A0's RTL with the grade's constraints from synthesis on, in ``build/plu_1200`` (``make grade-signoff-build``). ``constraints/plu_1200_func.sdc`` sets the period and budgets and reads A0's constraints, whose defaults give A0, and ``flow/plu_1200.tcl`` fixes A0's outline. A0's layout timed at 833 ps (run G0) missed in two classes only: the write counter's increment, which synthesis had built as a 24-stage ripple because 943 ps allowed it, and a lookup index into the first-lane register behind a hold buffer and a fanout of 15. Both follow from the period the netlist and layout were built for, not from the floorplan, so the floorplan, macro placement, channels, clock tree plan and Vt plan are A0's. The first grade layout (run G1) closed with them, with 36.3 ps of setup at SS, 6.9 ps of hold at FF and an SLVT share of 7.2%. The run record is titled 1,200 MHz grade, runs G0 and G1.

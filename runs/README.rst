@@ -116,5 +116,25 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 15,982
      - ``a1_1.rst``
+   * - G0
+     - A0's layout (S5, rebuilt byte for byte) timed with the 833 ps grade's constraints
+     - timing only, placed and routed
+     - -79.9 (flow; placed 14.6)
+     - -777.1
+     - 6.5
+     - 0
+     - 0
+     - 15,982
+     - ``plu_1200_1.rst``
+   * - G1
+     - grade: A0's RTL synthesized at 833 ps, 25,082 cells, A0's outline and floorplan
+     - final database and GDS; sign-off slack and electrical: PASS
+     - 36.3 (flow 32.6)
+     - 0
+     - 6.9 (flow 7.4)
+     - 0
+     - 0
+     - 16,018
+     - ``plu_1200_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.
