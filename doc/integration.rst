@@ -1,12 +1,12 @@
 Chameleon-PLU integration
 =========================
 
-Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
+Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The speed grade ``plu_1200`` runs A0's function with ``clk`` at 833 ps in that same outline, with the same pins in the same order (see Speed grade plu_1200). The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
 
 Views
 -----
 
-``make handoff`` writes and checks the views of both revisions, A0 into ``build/handoff/a0`` and A1 into ``build/handoff/a1``. ``make handoff-a0`` and ``make handoff-a1`` do one revision each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``. The layouts are copied as they stand and never rebuilt from here, so ``make handoff-a1`` fails while any A1 file is missing or the layer list is older than the A1 GDS. Each session runs again only when the content of its inputs changes.
+``make handoff`` writes and checks the views of both revisions and of the grade, A0 into ``build/handoff/a0``, A1 into ``build/handoff/a1`` and the grade into ``build/handoff/plu_1200``. ``make handoff-a0``, ``make handoff-a1`` and ``make handoff-plu_1200`` do one each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``, and the grade from ``build/plu_1200/pnr`` with its own spare list ``build/plu_1200/scan/spares.csv``. The layouts are copied as they stand and never rebuilt from here, so ``make handoff-a1`` fails while any A1 file is missing or the layer list is older than the A1 GDS. Each session runs again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Views
    * - ``plu_spares.csv``
      - every spare cell with master, lower left corner (um), clock and the change that uses it (``unused`` for the others)
    * - ``plu_layers.txt``
-     - A0: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0
+     - A0 and the grade: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0
    * - ``plu_clocks.rpt``
      - clock arrivals at the register clock pins at each corner
    * - ``check.log``
@@ -45,7 +45,7 @@ The views are read as follows:
 - Flat timing reads ``plu.v`` with ``plu.spef`` for the instance, at any corner. The tap and filler cells of the netlist have no timing view and are linked as empty cells with a warning.
 - ``plu_func.sdc`` and ``plu_shift.sdc`` time the block alone, with the port budgets below. They name ports and leaf pins only.
 
-The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin.
+The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin. The grade keeps them too, and its clock figures are given under Speed grade plu_1200.
 
 Outline and pins
 ----------------
@@ -162,7 +162,7 @@ Resets
      - synchronous to ``hclk``, by the system as AMBA defines
      - 2 ``hclk`` cycles
 
-Both clocks must run while either reset is asserted. ``rst_n`` is bounded by one ``clk`` period (943 ps) to the synchronizer without clock latency and has no hold check, so it may come from any domain. ``hresetn`` is timed as an AHB-Lite input with the budget below, so it must be driven from the ``hclk`` domain. No port accepts a transfer while the logic behind it is in reset. What each reset does alone is specified in the interface page (Chameleon-PLU interface, Resets).
+Both clocks must run while either reset is asserted. ``rst_n`` is bounded by one ``clk`` period (943 ps, 833 ps in the grade) to the synchronizer without clock latency and has no hold check, so it may come from any domain. ``hresetn`` is timed as an AHB-Lite input with the budget below, so it must be driven from the ``hclk`` domain. No port accepts a transfer while the logic behind it is in reset. What each reset does alone is specified in the interface page (Chameleon-PLU interface, Resets).
 
 Port budgets
 ------------
@@ -175,39 +175,47 @@ The budgets give the time taken outside the block, counted from the mean clock a
    * - ports
      - clock
      - direction
-     - outside the block
+     - A0, A1
+     - ``plu_1200``
    * - ``lookup_valid``, ``lookup_mask``, ``lookup_index``
      - ``clk``
      - in
      - 380 ps
+     - 336 ps
    * - ``table_valid``, ``table_addr``, ``table_data``
      - ``clk``
      - in
      - 470 ps
+     - 415 ps
    * - ``lookup_ready``
      - ``clk``
      - out
      - 330 ps, timed at 390 ps in A0
+     - 292 ps
    * - ``result_valid``, ``result_data``, ``table_ready``
      - ``clk``
      - out
      - 330 ps
+     - 292 ps
    * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - ``hclk``
      - in
+     - 1250 ps
      - 1250 ps
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      - out
      - 1250 ps
+     - 1250 ps
    * - ``scan_in``, ``scan_out``
      - clock of the chain
      - in, out
      - a fifth of the period
+     - a fifth of the period
 
-``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds, and A1's constraints release it. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
+The grade keeps A0's share of the ``clk`` period at each port, rounded to the picosecond. ``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds, and A1's constraints release it. The grade has no metal revision and keeps no reserve. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
-The hand-off check times each revision with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction:
+The hand-off check times each revision and the grade with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -215,15 +223,19 @@ The hand-off check times each revision with its own ``plu_func.sdc`` on its netl
    * - slack (ps)
      - A0
      - A1
+     - ``plu_1200``
    * - worst setup at SS
      - 30.1
      - 30.0
+     - 31.8
    * - ``lookup_ready`` at SS, beyond its budget
      - 50.6, beyond the 60 ps reserve
      - 37.4, with no reserve
+     - 43.4, with no reserve
    * - worst hold at FF
      - 6.5
      - 6.5
+     - 7.4
 
 Constraints
 -----------
@@ -245,7 +257,7 @@ The hand-off constraints name that register outright, as ``-clock`` with ``-refe
      - ``u_ctrl.u_round_hclk.partner[6]$_DFFE_PP_/CLK``
      - 70.0 / 70.0, 52.3 / 52.3, 42.3 / 42.3
 
-The clocks of the scan ports, which the block's constraints trace through the netlist, are written out too (chain 0 on ``hclk``, chains 1 to 15 on ``clk``). The clocks are propagated, and ``lookup_ready_reserve`` is fixed at 60 ps in A0 and 0 in A1. The first line of each file names the command that wrote it.
+The clocks of the scan ports, which the block's constraints trace through the netlist, are written out too (chain 0 on ``hclk``, chains 1 to 15 on ``clk``). The clocks are propagated, and ``lookup_ready_reserve`` is fixed at 60 ps in A0 and 0 in A1 and the grade. The block's constraints take the ``clk`` period and the port budgets as Tcl variables with defaults, which the grade sets before it sources A0's file. The hand-off constraints carry their values as numbers instead, because a default left in Tcl would take the value of a variable of the same name in the reader's session. The first line of each file names the command that wrote it and the files it was written from.
 
 In the shift mode OpenSTA passes no clock edge through the kit's clock gates while ``scan_en`` is 1, because their clock arc carries a condition on ENA and SE, and the registers behind them are then untimed. The hand-off check and sign-off take that condition out of a run-time copy of the sequential Liberty files, and the chip must do the same to time the shift mode.
 
@@ -346,7 +358,7 @@ These paths lie wholly inside the block. ``make handoff-compare-a0`` finds no pa
 Spare cells
 -----------
 
-``plu_spares.csv`` lists the 660 spare cells, 44 groups of 15 (two scan flops, two each of NAND2, NOR2 and INV, one each of AOI21, AOI22, OAI21, OAI22 and XOR2, and a tie-high and a tie-low cell), with their positions in the routed layout of the revision, their clocks and their use. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g030``) are clocked by ``hclk``, and all other spare flops by ``clk``. In A0 every cell is ``unused``. In A1 the map names the change that uses each cell.
+``plu_spares.csv`` lists the 660 spare cells, 44 groups of 15 (two scan flops, two each of NAND2, NOR2 and INV, one each of AOI21, AOI22, OAI21, OAI22 and XOR2, and a tie-high and a tie-low cell), with their positions in the routed layout of the revision, their clocks and their use. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g030``) are clocked by ``hclk``, and all other spare flops by ``clk``. In A0 and the grade every cell is ``unused``. In A1 the map names the change that uses each cell.
 
 Revision A1
 -----------
@@ -426,15 +438,196 @@ The comparison of the masks counts, per layer, the polygons of the exclusive-or 
 
 The hand-off measures no IR drop and runs no sign-off. The static IR drop of A1 (run E2) is given under Supplies, and its sign-off in Revision A1 (Open items).
 
+Speed grade plu_1200
+--------------------
+
+The grade ``plu_1200`` is A0's RTL and function closed with ``clk`` at 833 ps (1.2 GHz). It keeps A0's ``hclk``, scan shift mode and interface. Its ``plu.lef`` is identical to A0's, so the outline, the pins, their order and the obstructions are A0's, and the grade can take A0's place without a change to the chip's floorplan. The figures below come from ``make handoff-plu_1200`` on the grade layout of run G1 (1,200 MHz grade, runs G0 and G1), built by ``make grade-signoff-build``. The port budgets and slacks are given under Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - ``clk``
+     - SS
+     - 231.1
+     - 260.6
+     - 288.7
+   * - ``clk``
+     - TT
+     - 177.1
+     - 200.4
+     - 222.7
+   * - ``clk``
+     - FF
+     - 147.3
+     - 167.5
+     - 186.6
+   * - ``hclk``
+     - SS
+     - 87.4
+     - 95.4
+     - 103.3
+   * - ``hclk``
+     - TT
+     - 64.6
+     - 70.7
+     - 76.9
+   * - ``hclk``
+     - FF
+     - 51.6
+     - 56.6
+     - 61.7
+
+The grade's clock trees are its own. Its mean arrivals lie 10 to 18 ps (``clk``) and 14 to 25 ps (``hclk``) later than A0's, so a chip laid out for A0 must reach the grade's clock pins that much earlier. The reference registers of the hand-off constraints are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register (``plu_1200``)
+     - mean arrival / the register's own, SS, TT, FF (ps)
+   * - ``clk``
+     - ``u_request.g_lane[3].g_pair[8].word_q$_DFF_P_/CLK``
+     - 260.6 / 260.7, 200.4 / 200.3, 167.5 / 167.4
+   * - ``hclk``
+     - ``u_ctrl.u_round_hclk.writes[27]$_DFFE_PP_/CLK``
+     - 95.4 / 95.5, 70.7 / 70.7, 56.6 / 56.5
+
+The models' arcs are listed below for each group of ports, as the worst over the group at the table point nearest the driver's slew and the 4 fF load: the largest setup and hold requirement at the inputs, and the latest and earliest clock-to-output arc at the outputs. They are counted from the clock edge at the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - lookup inputs (209)
+     - setup, hold
+     - 126.3, 180.1
+     - 78.2, 140.9
+     - 53.3, 123.2
+   * - table inputs (77)
+     - setup, hold
+     - -19.5, 182.6
+     - -24.8, 141.6
+     - -28.4, 124.3
+   * - AHB inputs (19)
+     - setup, hold
+     - 312.7, 45.8
+     - 222.1, 33.7
+     - 175.0, 30.5
+   * - ``lookup_ready``
+     - late, early
+     - 709.9, 471.2
+     - 524.9, 360.3
+     - 417.4, 289.9
+   * - ``result_*`` (1,025)
+     - late, early
+     - 432.7, 348.3
+     - 317.5, 265.1
+     - 251.8, 212.7
+   * - ``table_ready``
+     - late, early
+     - 646.3, 458.0
+     - 474.5, 341.7
+     - 371.8, 270.7
+   * - ``hrdata``, ``hreadyout``, ``hresp`` (34)
+     - late, early
+     - 257.8, 186.9
+     - 175.7, 133.1
+     - 134.4, 102.3
+
+The comparison with the block's own timing, made as under Timing models (``build/handoff/plu_1200/arcs.txt``), gives these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - margin at SS (ps)
+     - margin at TT (ps)
+     - margin at FF (ps)
+   * - lookup inputs (209)
+     - setup, hold
+     - 29.6, 23.1
+     - 21.8, 17.5
+     - 17.7, 14.3
+   * - table inputs (77)
+     - setup, hold
+     - 21.9, 19.9
+     - 16.5, 14.6
+     - 13.3, 11.8
+   * - AHB inputs (19)
+     - setup, hold
+     - 23.0, 13.0
+     - 16.6, 9.3
+     - 13.2, 7.2
+   * - ``lookup_ready``
+     - late, early
+     - 34.3, 23.2
+     - 25.6, 17.8
+     - 18.4, 14.1
+   * - ``result_*`` (1,025)
+     - late, early
+     - 21.8, 20.2
+     - 15.1, 15.7
+     - 11.8, 12.5
+   * - ``table_ready``
+     - late, early
+     - 28.2, 23.1
+     - 20.6, 17.5
+     - 16.0, 13.9
+   * - ``hrdata``, ``hreadyout``, ``hresp`` (34)
+     - late, early
+     - 12.0, 10.6
+     - 8.5, 7.6
+     - 9.0, 5.4
+
+As in A0, the clock-to-output arcs follow the plain timing. At most 8 of the 4,244 at each corner lie more than 1 ps from it, and none more than 6.1 ps (``table_ready`` late at SS, where the model is the later). The output arcs lie a median 0.03 to 0.05 of the derate's share from the plain timing. The setup and hold arcs of the inputs never read more than 0.2 ps below the plain timing, and up to 22.0 ps above it (hold at SS). No port path passes through an SRAM.
+
+The block's own derated late arrival is at most 1.0693 times the model's (``hresp`` at FF), and its early arrival at least 0.9474 times (FF). The worst ratios at SS, TT and FF are 1.0519, 1.0487 and 1.0693 late, and 0.9489, 0.9481 and 0.9474 early. Integration must apply to an instance of the grade, in the same way as for A0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - SS
+     - TT
+     - FF
+   * - clock-to-output, late cell derate
+     - 1.07
+     - 1.07
+     - 1.07
+   * - clock-to-output, early cell derate
+     - 0.94
+     - 0.94
+     - 0.94
+   * - setup arcs, extra margin on paths into the block
+     - 30 ps
+     - 22 ps
+     - 18 ps
+   * - hold arcs, extra margin on paths into the block
+     - 24 ps
+     - 18 ps
+     - 15 ps
+
+The derates are A0's. The hold margins are 1 ps larger than A0's at every corner, and the setup margins 1 to 2 ps smaller, so a chip that may take A0 or the grade must use the larger of the two at each corner.
+
 Sanity check
 ------------
 
-``make handoff`` fails unless every view of each revision passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
+``make handoff`` fails unless every view of each revision and of the grade passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a functional SDC with the grade's table write budget, a functional SDC whose ``clk`` period is a Tcl default, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
 
 - The database, DEF, netlist, parasitics and GDS equal the revision's routed layout.
 - The LEF's size equals the die, every port is a LEF pin with its direction on the die edge, ``clk`` and ``hclk`` are clocks, and the obstructions are as described above.
 - OpenSTA reads the three models, in which every port is a pin, ``clk`` and ``hclk`` are the only clocks, and the ``clk`` insertion falls from SS to TT to FF.
-- Neither SDC sources a file or names the sign-off helper. OpenSTA (``sta``, at TT, with the netlist and parasitics) reads each with the sign-off installation covered by an empty file system, so that a source of the helper fails. It must read each without an error or a warning (an object that matches nothing is a warning), find no unconstrained endpoint, unclocked register or loop (``check_setup``), find the clocks at their periods, time every port but the clocks, ``scan_en`` and the hold of ``rst_n``, and find each reference register within 2 ps of its clock's mean arrival. The functional SDC times ``lookup_ready`` with 330 ps and the revision's reserve outside the block.
+- Neither SDC sources a file, names the sign-off helper or takes a default from the reader's session (``info exists``). OpenSTA (``sta``, at TT, with the netlist and parasitics) reads each with the sign-off installation covered by an empty file system, so that a source of the helper fails. It must read each without an error or a warning (an object that matches nothing is a warning), find no unconstrained endpoint, unclocked register or loop (``check_setup``), find the clocks at their periods, time every port but the clocks, ``scan_en`` and the hold of ``rst_n``, and find each reference register within 2 ps of its clock's mean arrival. The functional SDC clocks ``clk`` at the revision's period and times ``lookup_ready`` with the revision's output budget and reserve outside the block, and the first port of each name in the other ``clk`` groups (``lookup_valid``, ``lookup_mask[0]``, ``lookup_index[0]`` and so on) with the group's budget.
 - OpenSTA links the netlist, with every port and the 16 SRAMs, and reads the parasitics for every driver that has a load. It also reads the functional SDC at SS and FF, for the slacks under Port budgets.
 - The spare map holds the cells of the revision's spare list, each in the netlist with its master, inside the die, with the list's clock and change.
-- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0 the layer list gives exactly the layers and shapes of the GDS, and in A1 every line reads as a line of the base-layer comparison, with no base layer among them.
+- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0 and the grade the layer list gives exactly the layers and shapes of the GDS, and in A1 every line reads as a line of the base-layer comparison, with no base layer among them.

@@ -12,7 +12,6 @@ from handoff_sta import number, tcl_list
 
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk", "hclk")
-MODES = {"func": (943.0, 2500.0), "shift": (10000.0, 10000.0)}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 BLOCKED = [f"M{number}" for number in range(1, 8)]
 SRAM = handoff_sta.SRAM
@@ -22,8 +21,12 @@ LAYOUT = ("odb", "def", "v", "spef", "gds")
 UNTIMED = {"max": {"clk", "hclk", "scan_en"}, "min": {"clk", "hclk", "scan_en", "rst_n"}}
 # the reference register's arrival against the mean of its clock's registers
 REFERENCE_TOLERANCE = 2.0
-LOOKUP_READY_BUDGET = 330.0
-HELPER = re.compile(r"^\s*source\b|/opt/signoff|at_mean_arrival|mean_clock_arrival", re.M)
+# A default left as Tcl would take the value of a variable of the reader's session.
+HELPER = re.compile(r"^\s*source\b|/opt/signoff|at_mean_arrival|mean_clock_arrival|\binfo exists\b", re.M)
+# one port of each name in the core clock's port groups
+BUDGET_PORTS = {"the lookup inputs": ("lookup_valid", "lookup_mask[0]", "lookup_index[0]"),
+                "the table inputs": ("table_valid", "table_addr[0]", "table_data[0]"),
+                "result_* and table_ready": ("result_valid", "result_data[0]", "table_ready")}
 # cells with a layout and no timing view
 PHYSICAL_ONLY = re.compile(r"module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_\w+ not found")
 
@@ -33,6 +36,9 @@ parser.add_argument("--layout", type=Path, required=True, help="folder of the ro
 parser.add_argument("--spares", type=Path, required=True, help="spare list of the revision")
 parser.add_argument("--revision", required=True)
 parser.add_argument("--reserve", type=float, required=True, help="lookup_ready reserve of the revision (ps)")
+parser.add_argument("--core", type=float, nargs=4, required=True, metavar=("PERIOD", "LOOKUP", "TABLE", "OUTPUT"),
+                    help="clk period and the budgets outside the block of the lookup inputs, the table inputs and "
+                         "the core outputs (ps)")
 parser.add_argument("--layer-list", choices=("gds", "comparison"), required=True,
                     help="the GDS's own layers, or the base-layer comparison")
 parser.add_argument("--platform", type=Path, required=True)
@@ -42,6 +48,8 @@ parser.add_argument("--timeout", type=int, default=900, help="seconds for each O
 parser.add_argument("--hide", type=Path, nargs="*",
                     help="folders that the constraints' sessions must not see (default: the sign-off installation)")
 args = parser.parse_args()
+period, lookup_budget, table_budget, output_budget = args.core
+MODES = {"func": (period, 2500.0), "shift": (10000.0, 10000.0)}
 
 failures = []
 
@@ -302,6 +310,14 @@ set report [sta::redirect_string_end]
 if {{[regexp {{(-?[0-9.]+)\\s+\\S+\\s+output external delay}} $report -> delay]}} {{
   puts "lookup_ready $delay"
 }}
+foreach name [list {tcl_list(name for names in BUDGET_PORTS.values() for name in names)}] {{
+  sta::redirect_string_begin
+  report_checks -through [get_ports $name] -path_delay max -digits 2
+  set report [sta::redirect_string_end]
+  if {{[regexp {{(-?[0-9.]+)\\s+\\S+\\s+(?:[v^]\\s+)?(?:in|out)put external delay}} $report -> delay]}} {{
+    puts "budget $name $delay"
+  }}
+}}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
@@ -350,9 +366,16 @@ report_worst_slack -min -digits 1
               f" arrival at TT ({figures})")
     if mode == "func":
         delay = [number(words[0]) for words in reported(lines, "lookup_ready")]
-        expected = LOOKUP_READY_BUDGET + args.reserve
+        expected = output_budget + args.reserve
         check(delay == [-expected], f"plu_func.sdc times lookup_ready with {expected:g} ps outside the block, "
               f"the reserve of {args.reserve:g} ps included (found {some(map(str, delay))})")
+        budgets = dict(zip(BUDGET_PORTS, (lookup_budget, table_budget, -output_budget)))
+        found = {words[0]: number(words[1]) for words in reported(lines, "budget") if len(words) == 2}
+        wrong = [f"{name} {found.get(name, 'none')}" for group, names in BUDGET_PORTS.items() for name in names
+                 if found.get(name) != budgets[group]]
+        listed = [f"{group} with {abs(budget):g} ps" for group, budget in budgets.items()]
+        check(not wrong, f"plu_func.sdc times {', '.join(listed[:-1])} and {listed[-1]} outside the block"
+              + (f": not {some(wrong)}" if wrong else ""))
     slack = {words[1]: words[2] for words in reported(lines, "worst") if len(words) == 3}
     print(f"note  worst slack at TT with plu_{mode}.sdc: setup {slack.get('max')} ps, hold {slack.get('min')} ps")
     if mode != "func":

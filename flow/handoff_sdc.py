@@ -4,10 +4,14 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+SOURCE = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$", re.M)
+DEFAULT_LIST = re.compile(r"^foreach \{name value\} \{([^}]*)\} \{\n  if \{!\[info exists \$name\]\} \{\n"
+                          r"    set \$name \$value\n  \}\n\}\n", re.M)
+DEFAULT = re.compile(r"^if \{!\[info exists (\w+)\]\} \{\n  set \1 (\S+)\n\}\n", re.M)
+
 parser = argparse.ArgumentParser(description="Writes a mode's constraints without the sign-off helper, "
                                  "as the helper resolved them on a routed layout.")
-parser.add_argument("mode_sdc", type=Path)
-parser.add_argument("--common", type=Path, required=True)
+parser.add_argument("mode_sdc", type=Path, help="the mode's constraints, with the files that they source")
 parser.add_argument("--resolved", type=Path, required=True, help="reference registers and scan clocks of the layout")
 parser.add_argument("--reserve", help="lookup_ready_reserve in ps, for the functional mode")
 parser.add_argument("--revision", required=True)
@@ -41,6 +45,29 @@ def braced_block(text, header):
     fail(f"the block of '{header}' never closes")
 
 
+def inline(path, sources):
+    # files sourced beside the constraints are written in where they are sourced
+    sources.append(path)
+    text = path.read_text()
+    for match in reversed(list(SOURCE.finditer(text))):
+        inner = inline(path.parent / match[1], sources).rstrip("\n")
+        if match.start() > 1 and text[match.start() - 2] != "\n":
+            inner = "\n" + inner
+        text = text[:match.start()] + inner + text[match.end():]
+    return text
+
+
+def drop(text, match):
+    # A default block goes with the comment above it. Of two or more comment
+    # lines the first is the group's label and stays.
+    comment = re.search(r"(?:^#[^\n]*\n)+\Z", text[:match.start()], flags=re.M)
+    start = match.start()
+    if comment:
+        lines = comment[0].splitlines(keepends=True)
+        start = comment.start() + (len(lines[0]) if len(lines) > 1 else 0)
+    return text[:start] + text[match.end():]
+
+
 # layout's references
 references, arrivals, scan_ports = {}, defaultdict(list), []
 for number, line in enumerate(args.resolved.read_text().splitlines(), 1):
@@ -56,27 +83,27 @@ for number, line in enumerate(args.resolved.read_text().splitlines(), 1):
 if not scan_ports:
     fail(f"{args.resolved} lists no scan port")
 
-common = args.common.read_text()
-text = args.mode_sdc.read_text()
+sources = []
+text = inline(args.mode_sdc, sources)
 
 # port delays against the reference registers
-common = substitute(common, r"^source /opt/signoff/sdc\.tcl\n", "", "source of the sign-off helper")
+text = substitute(text, r"^source /opt/signoff/sdc\.tcl\n", "", "source of the sign-off helper")
 variables = {}
-for variable, clock in re.findall(r"^set (\w+) \[at_mean_arrival (\w+)\]$", common, flags=re.M):
+for variable, clock in re.findall(r"^set (\w+) \[at_mean_arrival (\w+)\]$", text, flags=re.M):
     if clock not in references or len(arrivals[clock]) != 3:
         fail(f"the layout gives no reference register and three arrivals for {clock}")
     figures = ", ".join(f"{corner} {mean:.1f}/{own:.1f}" for corner, mean, own in arrivals[clock])
     resolved = (f"# {clock}: mean arrival and the reference register's own (ps), {figures}\n"
                 f"set {variable} [list -clock {clock} -reference_pin [get_pins {{{references[clock]}}}]]")
-    common = substitute(common, rf"^set {variable} \[at_mean_arrival {clock}\]$", resolved, f"the {clock} reference")
+    text = substitute(text, rf"^set {variable} \[at_mean_arrival {clock}\]$", resolved, f"the {clock} reference")
     variables[clock] = variable
 if set(variables) != set(references):
     fail(f"the constraints take references for {sorted(variables)}, the layout gives {sorted(references)}")
 
 # scan ports by their resolved clock
-start, end = braced_block(common, "proc chain_clock {port} {")
-common = common[:start] + common[end:].lstrip("\n")
-start, end = braced_block(common, "foreach port [get_ports {scan_in[*] scan_out[*]}] {")
+start, end = braced_block(text, "proc chain_clock {port} {")
+text = text[:start] + text[end:].lstrip("\n")
+start, end = braced_block(text, "foreach port [get_ports {scan_in[*] scan_out[*]}] {")
 groups = defaultdict(list)
 for port, direction, clock, budget in scan_ports:
     if clock not in variables:
@@ -88,28 +115,54 @@ for (direction, clock, budget), ports in sorted(groups.items()):
     names = " ".join(sorted(ports, key=lambda name: int(re.search(r"\d+", name)[0])))
     lines.append(f"{command} {{*}}${variables[clock]} -max {budget} [get_ports {{{names}}}]")
     lines.append(f"{command} {{*}}${variables[clock]} -min 0 [get_ports {{{names}}}]")
-common = common[:start] + "\n".join(lines) + common[end:]
+text = text[:start] + "\n".join(lines) + text[end:]
 
 # clocks of the routed layout
 text = substitute(text, r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n"
                         r"  set_propagated_clock \[all_clocks\]\n\}$",
                   "set_propagated_clock [all_clocks]", "the propagated clock")
 
-# A1 reserve
+# lookup_ready reserve of the revision
+for value in re.findall(r"^set lookup_ready_reserve (\S+)\n", text, flags=re.M):
+    if args.reserve is None or float(value) != float(args.reserve):
+        fail(f"the constraints set lookup_ready_reserve to {value}, and the revision's reserve is {args.reserve}")
+text = re.sub(r"^set lookup_ready_reserve \S+\n", "", text, flags=re.M)
 if re.search(r"lookup_ready_reserve", text):
     if args.reserve is None:
         fail("the constraints keep a lookup_ready reserve, and no --reserve is given")
     text = substitute(text, r"^if \{!\[info exists lookup_ready_reserve\]\} \{\n  set lookup_ready_reserve \d+\n\}$",
                       f"set lookup_ready_reserve {args.reserve}", "the lookup_ready reserve")
 
-text = substitute(text, r"^source \[file join \[file dirname \[info script\]\] plu_common\.sdc\]$",
-                  common.rstrip("\n"), "the source of plu_common.sdc")
-header = (f"# written by {args.command} from {args.mode_sdc} and {args.common}, "
-          f"with the references of the routed {args.revision.upper()}\n")
+# Period and budgets are written as numbers. A default kept as Tcl would take
+# the value of a variable of the same name in the reader's session.
+defaults = {}
+for match in reversed(list(DEFAULT_LIST.finditer(text))):
+    words = match[1].split()
+    defaults.update(zip(words[::2], words[1::2]))
+    text = drop(text, match)
+for match in reversed(list(DEFAULT.finditer(text))):
+    defaults.setdefault(match[1], match[2])
+    text = drop(text, match)
+values = dict(defaults)
+for name in defaults:
+    given = re.findall(rf"^set {name} (.*)\n", text, flags=re.M)
+    if len(given) > 1 or (given and not re.fullmatch(r"-?\d+(\.\d+)?", given[0])):
+        fail(f"{name} is set as {', '.join(given)}, where one number is expected")
+    if given:
+        values[name] = given[0]
+        text = re.sub(rf"^set {name} \S+\n", "", text, flags=re.M)
+for name, value in values.items():
+    text = re.sub(rf"\${name}\b", value, text)
+text = re.sub(r"\n{3,}", "\n\n", text)
+
+names = [str(path) for path in sources]
+listed = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+header = f"# written by {args.command} from {listed}, with the references of the routed {args.revision.upper()}\n"
 text = header + text
 
 left = [pattern for pattern in (r"^\s*source\b", r"/opt/signoff", r"at_mean_arrival", r"mean_clock_arrival",
-                                r"chain_clock", r"info script", r"clock_tree_built", r"^\s*proc\b", r"\bsta::")
+                                r"chain_clock", r"info script", r"info exists", r"clock_tree_built", r"^\s*proc\b",
+                                r"\bsta::", *(rf"\${name}\b" for name in values))
         if re.search(pattern, text, flags=re.M)]
 if left:
     fail(f"the result still holds {', '.join(left)}")

@@ -10,7 +10,7 @@ foreach corner {ss tt ff} {
   read_spef -corner $corner $views/plu.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/plu_$mode.sdc
+read_sdc $::env(HANDOFF_SDC)
 
 set channel [open $::env(HANDOFF_RESOLVED) w]
 

@@ -6,6 +6,7 @@ views=$(cd "${HANDOFF_VIEWS:-$root/build/handoff/a0}" && pwd)
 work=${HANDOFF_WORK:-$root/build/handoff-scratch/selftest}
 layout=${HANDOFF_LAYOUT:-$root/build/pnr}
 spares=${HANDOFF_SPARES:-$root/build/scan/spares.csv}
+core=${HANDOFF_CORE:-943 380 470 330}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 python=${PYTHON_EXE:-python3}
 threads=${THREADS:-4}
@@ -31,7 +32,8 @@ copy() {
 
 check() {
   timeout 3600 "$python" "$root/flow/check_handoff.py" --platform "$platform" --threads "$threads" --layout "$layout" \
-    --spares "$spares" --revision a0 --reserve 60 --layer-list gds --work "$work/$1/check" "$work/$1" > "$work/$1/check.log" 2>&1
+    --spares "$spares" --revision a0 --reserve 60 --core $core --layer-list gds --work "$work/$1/check" "$work/$1" \
+    > "$work/$1/check.log" 2>&1
 }
 
 compare() {
@@ -78,6 +80,19 @@ copy unconstrained plu_func.sdc
 sed '/^set_output_delay .*\$core_outputs$/d' "$views/plu_func.sdc" > "$work/unconstrained/plu_func.sdc"
 check unconstrained
 expect unconstrained $? "$work/unconstrained/check.log" '^FAIL .*unconstrained endpoints'
+
+# the table write ports with a budget of another grade
+copy budget plu_func.sdc
+sed 's/-max 470 \$table_inputs$/-max 415 $table_inputs/' "$views/plu_func.sdc" > "$work/budget/plu_func.sdc"
+check budget
+expect budget $? "$work/budget/check.log" '^FAIL .*outside the block: not table_addr\[0\] 415'
+
+# a period that a variable of the reading session would override
+copy session plu_func.sdc
+sed -e 's/^create_clock -name clk -period 943 /if {![info exists clk_period]} { set clk_period 943 }\n&/' \
+  -e 's/-period 943 /-period $clk_period /' "$views/plu_func.sdc" > "$work/session/plu_func.sdc"
+check session
+expect session $? "$work/session/check.log" '^FAIL .*stands alone: it holds info exists'
 
 # a typical model without the clock-to-output arcs of lookup_ready
 copy no_arcs plu_TT.lib
