@@ -15,6 +15,22 @@ plu,setup_slack_ns,0.035549
 plu,synth_cells,25075
 plu,timed_endpoints,20768
 plu,wire_length_um,546531
+plu_1200,bench_lookups_per_cycle,15.5
+plu_1200,bench_workload_from_ns,456.1
+plu_1200,bench_workload_to_ns,3121.7
+plu_1200,cell_area_um2,4641.89
+plu_1200,core_area_um2,32881.2
+plu_1200,die_area_um2,34473.1
+plu_1200,excepted_endpoints,564
+plu_1200,exceptions,8
+plu_1200,hold_slack_ns,0.006925
+plu_1200,max_delays_ns,1.776
+plu_1200,period_ns,0.833
+plu_1200,power_mw,106.522
+plu_1200,setup_slack_ns,0.036348
+plu_1200,synth_cells,25082
+plu_1200,timed_endpoints,20768
+plu_1200,wire_length_um,546543
 plu_a1,bench_lookups_per_cycle,15.5
 plu_a1,bench_workload_from_ns,508.7
 plu_a1,bench_workload_to_ns,3526.3
