@@ -141,7 +141,7 @@ A review of the 833 ps grade's plan and of release 1.0 found five cases. Each is
      - ``make signoff`` with ``--record`` recorded every level, so A0's and A1's record items turned N/A and their 1.0 rows were overwritten, and a grade that ends with a listed miss could never pass ``--release``.
      - medium
      - ``make signoff`` records only the grade (``GRADE_SIGNOFF_ARGS``) and runs A0 and A1 against their recorded rows, so a rebuild that moves them fails their record item. ``make release`` runs the release bars on all three.
-     - the release 1.1 run from a clean checkout (runs table, G2)
+     - run G2, ``make signoff`` from a clean checkout: A0's and A1's record items 18 of 18 each, the grade recorded alone; ``make release`` on all three (runs table, G2)
    * - SG4
      - The reference model checks a latency of 3 plus the grant cycles, so a pipeline stage added to the crossbar (latency 5, still within the 6 that the core allows) fails every vector.
      - high

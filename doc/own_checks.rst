@@ -149,7 +149,7 @@ The spare map gives each group its clock, ``clk`` or ``hclk`` (Chameleon-PLU sca
 Reset simulation
 ~~~~~~~~~~~~~~~~
 
-``tb/reset_x_tb.sv`` runs in the simulator in four states, with every register unknown at the start. ``clk`` runs at 943 ps and ``hclk`` at 2.5 ns, offset so that no edges meet, and every input is held at a known idle value. The run has three phases.
+``tb/reset_x_tb.sv`` runs in the simulator in four states, with every register unknown at the start. ``clk`` runs at 943 ps and ``hclk`` at 2.5 ns, offset so that no edges meet, and every input is held at a known idle value. The 1,200 MHz grade runs the same bench at the same periods, since the netlists carry no delays and the period changes nothing in them. The run has three phases.
 
 .. list-table::
    :header-rows: 1

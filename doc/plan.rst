@@ -214,4 +214,4 @@ The port budgets keep A0's share of the period. The grade has no planned metal r
 
 The latency stays exactly 4 cycles, as the core's pipeline expects of a drop-in, so no stage is added. The grant, the replay mask and the ready to the core still close in one cycle, and every fix stays inside its stage.
 
-The grade is built from A0's RTL with the grade's constraints from synthesis on, in ``build/plu_1200`` (``make grade-signoff-build``). ``constraints/plu_1200_func.sdc`` sets the period and budgets and reads A0's constraints, whose defaults give A0, and ``flow/plu_1200.tcl`` fixes A0's outline. A0's layout timed at 833 ps (run G0) missed in two classes only: the write counter's increment, which synthesis had built as a 24-stage ripple because 943 ps allowed it, and a lookup index into the first-lane register behind a hold buffer and a fanout of 15. Both follow from the period the netlist and layout were built for, not from the floorplan, so the floorplan, macro placement, channels, clock tree plan and Vt plan are A0's. The first grade layout (run G1) closed with them, with 36.3 ps of setup at SS, 6.9 ps of hold at FF and an SLVT share of 7.2%. The run record is titled 1,200 MHz grade, runs G0 and G1.
+The grade is built from A0's RTL with the grade's constraints from synthesis on, in ``build/plu_1200`` (``make grade-signoff-build``). ``constraints/plu_1200_func.sdc`` sets the period and budgets and reads A0's constraints, whose defaults give A0, and ``flow/plu_1200.tcl`` fixes A0's outline. A0's layout timed at 833 ps (run G0) missed in two classes only: the write counter's increment, which synthesis had built as a 24-stage ripple because 943 ps allowed it, and a lookup index into the first-lane register behind a hold buffer and a fanout of 15. Both follow from the period the netlist and layout were built for, not from the floorplan, so the floorplan, macro placement, channels, clock tree plan and Vt plan are A0's. The first grade layout (run G1) closed with them, with 36.3 ps of setup at SS, 6.9 ps of hold at FF and an SLVT share of 7.1%. The run record is titled 1,200 MHz grade, runs G0 and G1.

@@ -117,7 +117,7 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 15,982
      - ``a1_1.rst``
    * - G0
-     - A0's layout (S5, rebuilt byte for byte) timed with the 833 ps grade's constraints
+     - A0's layout (release 1.0's sources, figures as S5) timed with the 833 ps grade's constraints
      - timing only, placed and routed
      - -79.9 (flow; placed 14.6)
      - -777.1
@@ -129,6 +129,16 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
    * - G1
      - grade: A0's RTL synthesized at 833 ps, 25,082 cells, A0's outline and floorplan
      - final database and GDS; sign-off slack and electrical: PASS
+     - 36.3 (flow 32.6)
+     - 0
+     - 6.9 (flow 7.4)
+     - 0
+     - 0
+     - 16,018
+     - ``plu_1200_1.rst``
+   * - G2
+     - A0, A1 and the grade from a clean checkout of dd4dc58 (``make signoff``)
+     - whole sign-off of all three: PASS (A0 and A1 with their record, the grade recorded); every own check passes; release runs: PASS on all three (29, 30 and 30 passed, at 0c92fad)
      - 36.3 (flow 32.6)
      - 0
      - 6.9 (flow 7.4)

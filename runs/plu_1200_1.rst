@@ -6,7 +6,7 @@ The grade ``plu_1200`` is the A0 function with ``clk`` at 833 ps, in A0's outlin
 Run G0: A0 timed at 833 ps
 --------------------------
 
-A0's layout (rebuilt at commit e192100, byte for byte the layout of run S5) was timed with the grade's constraints: the placed database with ideal clocks and placement parasitics at SS, and the routed database with its tree and extracted parasitics at SS and FF. Placed, the worst setup slack was 14.6 ps, since the placement had been repaired with margin at 943 ps. Routed, 29 endpoints missed at SS in two classes, and hold held at FF:
+A0's layout, built from release 1.0's sources (commit 1e3592a, 6 threads) and rebuilt byte for byte after the constraints took variables (commit e192100), was timed with the grade's constraints: the placed database with ideal clocks and placement parasitics at SS, and the routed database with its tree and extracted parasitics at SS and FF. Placed, the worst setup slack was 14.6 ps, since the placement had been repaired with margin at 943 ps. Routed, 29 endpoints missed at SS in two classes, and hold held at FF:
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +128,12 @@ The flow's named paths agree with sign-off within 13.8 ps in setup (crossbar) an
    * - clock tree and scan-enable buffers
      - 345, 187
      - 396, 187
-   * - SLVT share
+   * - SLVT share, own check
      - 7.7%
-     - 7.2%
-   * - ``clk`` insertion and skew at SS (ps)
-     - 271.3, 17.7
-     - 288.7, 21.8
+     - 7.1%
+   * - ``clk`` insertion and skew at SS (ps), own check
+     - 271.3, 18.1
+     - 288.8, 23.6
    * - design area, utilization
      - 15,982 um2, 49%
      - 16,018 um2, 49%
@@ -141,8 +141,47 @@ The flow's named paths agree with sign-off within 13.8 ps in setup (crossbar) an
      - 627,385
      - 626,505
 
-The clock tree is A0's plan (trunk from the southeast corner, SLVT trunk buffers, SRAM clocks scheduled ahead); its insertion grew by 17 ps because the repair at 833 ps sized more cells on the leaves. The whole sign-off of G1 and the own checks follow from a clean checkout in the runs table.
+The clock tree is A0's plan (trunk from the southeast corner, SLVT trunk buffers, SRAM clocks scheduled ahead); its insertion grew by 17.5 ps because the repair at 833 ps sized more cells on the leaves. The whole sign-off of G1 (``signoff run signoff/plu_1200.toml``, without the record) passed every check but the record, for which ``runs/signoff.csv`` had no row yet::
+
+   PASS  frozen       4 of 4 items passed, 383 s
+   PASS  slack        42 of 42 items passed, 400 s
+   PASS  ir           2 of 2 items passed, 1225 s
+   PASS  drc          3 of 3 items passed, 1644 s
+   PASS  mutants      2 of 2 items passed, 1660 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for plu_1200: run once with --record, and commit it
+   SIGNOFF FAIL plu_1200 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed on G1: 85 of 85 (``clk`` insertion 288.8 ps and skew 23.6 ps at SS, SLVT 7.1%, A0's outline, spares 1.95% with a spread of 1.17 pitch), the four-state reset simulation 63 of 63 and the scan shift 16 of 16 chains.
+
+Run G2: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff THREADS=6`` ran in a fresh clone of commit dd4dc58 beside the locked limits, with an empty build folder. It built A0, A1 and the grade in turn (the grade at its pinned 8 threads) and ran the sign-off command and every own check on each. A0's final DEF is byte for byte the one built from release 1.0's sources, and the grade's is byte for byte G1's. A1's DEF was not compared with E2's, whose files are gone, and its record item holds its figures to E2's row. A0 and A1 ran against their recorded rows, and only the grade ran with ``--record``::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed, 375 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=25082 die_area_um2=34473 cell_area_um2=4641.9 power_mw=106.52 period_ns=0.833 setup_slack_ns=0.036348 hold_slack_ns=0.006925
+   SIGNOFF PASS plu_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: 25 passed, 0 failed
+
+Every own check of the grade passed in that run: own checks 85 of 85, reset 63 of 63, scan shift 16 of 16, the final netlist proved equal to the RTL, and the flow's named paths within 13.8 ps of sign-off in setup and 3.2 ps in hold. The grade's figures were committed as its row of ``runs/signoff.csv`` (commit 0c92fad), and A0's and A1's rows were left as recorded for release 1.0.
 
 .. image:: pictures/plu_1200_g1.png
 
 .. image:: pictures/plu_1200_g1_floorplan.png
+
+``make release`` then ran the release bars on all three in the same clone, once the record was committed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff`` in that clone wrote and checked the views of A0, A1 and the grade.

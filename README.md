@@ -1,6 +1,10 @@
 # Chameleon-PLU
 
-Chameleon-PLU is the 16-lane table-lookup unit of a baseband and vision vector DSP core. It holds one table of 32-bit entries in sixteen 256x64 single-port SRAM banks, replicated into 16, 8, 4, 2 or 1 copies, and returns for each of 16 lanes a 64-bit word (an entry and its successor) four cycles after it accepts a vector. The block `plu` is laid out flat in ASAP7 at 1.06 GHz with sixteen `fakeram_256x64` macros and spare cells. It comes in two revisions: A0, the base layout, and A1, a metal-only change of A0 that connects spare cells for write priority and the sticky write-forced status bit.
+Chameleon-PLU is the 16-lane table-lookup unit of a baseband and vision vector DSP core. It holds one table of 32-bit entries in sixteen 256x64 single-port SRAM banks, replicated into 16, 8, 4, 2 or 1 copies, and returns for each of 16 lanes a 64-bit word (an entry and its successor) four cycles after it accepts a vector. The block `plu` is laid out flat in ASAP7 with sixteen `fakeram_256x64` macros and spare cells. It comes in three implementations:
+
+- A0, the base layout at 1.06 GHz (`clk` 943 ps);
+- A1, a metal-only change of A0 that connects spare cells for write priority and the sticky write-forced status bit;
+- `plu_1200`, the 1,200 MHz speed grade (`clk` 833 ps): A0's function, outline, pins and pin order as a new base-layer layout, which drops into A0's place in the core's tile.
 
 ![A0 floorplan](doc/pictures/plu_floorplan.png)
 
@@ -8,46 +12,51 @@ The picture shows the A0 layout of run S5 (`make readme-picture`): the SRAM bank
 
 ## Targets and results
 
-Both revisions were built by `make signoff` in a fresh clone of commit 81269f6 with an empty build folder, and the sign-off command was run on each with `--record` (A0 run S5, A1 run E2) and then with `--release` (`runs/README.rst`). The sign-off command gives **SIGNOFF PASS** for A0 and for A1, and every own check passes on both.
+All three were built by `make signoff` in a fresh clone of commit dd4dc58 with an empty build folder (run G2, `runs/README.rst`). A0's and A1's sign-off figures equal their recorded rows of release 1.0 (runs S5 and E2), and the grade's layout is byte for byte that of run G1. The sign-off command gives **SIGNOFF PASS** for A0, A1 and the grade, and every own check passes on all three.
 
-| target (the specification's) | A0 (run S5) | A1 (run E2) | source |
-|---|---|---|---|
-| `clk` 943 ps at SS with 5% OCV, 28 ps setup uncertainty | +35.5 ps worst setup slack | +35.2 ps worst setup slack | sign-off |
-| hold at FF, 8 ps uncertainty | +6.5 ps worst hold slack | +6.5 ps worst hold slack | sign-off |
-| `lookup_ready` 330 ps out (A0 keeps 60 ps of it for A1) | 56.4 ps beyond the reserve | 49.3 ps of slack against the full 330 ps | sign-off |
-| other port budgets (lookup 380 ps in, result 330 ps out, table 470 ps in, AHB 1.25 ns) | met in both modes at SS, TT and FF | met | sign-off |
-| `hclk` 2.5 ns, asynchronous; modes `func` and `shift` | met; every crossing listed | met | sign-off |
-| `clk` insertion at most 350 ps, skew at most 80 ps | 271.3 ps and 18.1 ps at SS | the same tree | own check |
-| SLVT at most 32% of cells | 7.7% | 7.7% | own check |
-| 46% starting utilization, 1.2:1 outline, die at most 34,474 um2 | 0.459, core 198.666 x 165.510 um, die 34,473 um2 | the same outline | own check, sign-off |
-| lookup pins north, table and AHB west, signals on M1 to M7 | as planned; 0 router violations, DRC and LVS clean | the same pins; 0 violations | sign-off |
-| static IR drop at most 3% per rail, 1.5 mW per SRAM | 1.46% (VDD), 1.25% (VSS), estimates | 1.46% (VDD), 1.25% (VSS), estimates | sign-off |
-| spare cells 2% of cell area, even, flops on clock leaves and chains | 1.96%, spread 1.17 pitch, every spare flop on its clock and chain | 39 of 660 used | own check |
-| A1: each change within 30 cells, no base-layer change | | 17 (write priority) and 22 (write-forced status); 12 masks differ, M2 to M7 and V1 to V6, none a base layer | own checks, sign-off frozen |
-| conflict-free latency at most 6 cycles | 4 cycles, asserted on every vector | 4 cycles | testbench |
-| at least 15 lookups per cycle in the sustained workload | 15.5 | 15.5, with a waiting write forced after 4 cycles | testbench |
-| mutants and coverage | 30 of 30 and 16 of 20 caught; 100% of lines and branches | 29 of 30 and 16 of 20 caught; 100% of lines and branches | sign-off |
-| scan: 16 chains, shift through every chain | 16 of 16 | 16 of 16 | own check |
-| power at TT on the workload | 94.2 mW, 72 mW of it in the SRAMs (estimate) | 94.1 mW (estimate) | sign-off |
-| cells (the plan estimated about 48,000) | 25,075 after synthesis, 32,437 placed, taps aside | the same cells | sign-off |
+| target (the specification's) | A0 (runs S5 and G2) | A1 (runs E2 and G2) | `plu_1200` (runs G1 and G2) | source |
+|---|---|---|---|---|
+| `clk` at SS with 5% OCV, 28 ps setup uncertainty: 943 ps (A0, A1), 833 ps (grade) | +35.5 ps worst setup slack | +35.2 ps | +36.3 ps | sign-off |
+| hold at FF, 8 ps uncertainty | +6.5 ps worst hold slack | +6.5 ps | +6.9 ps | sign-off |
+| `lookup_ready` out: 330 ps (A0 keeps 60 ps of it for A1), 292 ps in the grade with no reserve | 56.4 ps beyond the reserve | 49.3 ps against the full 330 ps | 50.6 ps | sign-off |
+| other port budgets: lookup in 380 / 336 ps, result and `table_ready` out 330 / 292 ps, table write in 470 / 415 ps, AHB 1.25 ns | met in both modes at SS, TT and FF | met | met | sign-off |
+| `hclk` 2.5 ns, asynchronous; modes `func` and `shift` | met; every crossing listed | met | met | sign-off |
+| `clk` insertion at most 350 ps, skew at most 80 ps | 271.3 ps and 18.1 ps at SS | the same tree | 288.8 ps and 23.6 ps | own check |
+| SLVT at most 32% of cells | 7.7% | 7.7% | 7.1% | own check |
+| 46% starting utilization, 1.2:1 outline, die at most 34,474 um2 | 0.459, core 198.666 x 165.510 um, die 34,473 um2 | the same outline | A0's outline (0.460 at the start) | own check, sign-off |
+| lookup pins north, table and AHB west, signals on M1 to M7 | as planned; 0 router violations, DRC and LVS clean | the same pins | A0's ports, pins and order (frozen check); DRC and LVS clean | sign-off |
+| static IR drop at most 3% per rail, 1.5 mW per SRAM (1.7 mW in the grade) | 1.46% (VDD), 1.25% (VSS), estimates | 1.46%, 1.25% | 1.69%, 1.48%, estimates | sign-off |
+| spare cells 2% of cell area, even, flops on clock leaves and chains | 1.96%, spread 1.17 pitch, every spare flop on its clock and chain | 39 of 660 used | 1.95%, spread 1.17 pitch, every spare flop on its clock and chain | own check |
+| A1: each change within 30 cells, no base-layer change | | 17 (write priority) and 22 (write-forced status); 12 masks differ, M2 to M7 and V1 to V6, none a base layer | | own checks, sign-off frozen |
+| conflict-free latency at most 6 cycles (the grade: exactly 4, as A0) | 4 cycles, asserted on every vector | 4 cycles | 4 cycles | testbench |
+| at least 15 lookups per cycle in the sustained workload | 15.5 | 15.5, with a waiting write forced after 4 cycles | 15.5 | testbench |
+| mutants and coverage | 30 of 30 and 16 of 20 caught; 100% of lines and branches | 29 of 30 and 16 of 20 caught (mutant 13 proved equivalent by `make a1-mutant13-proof`); 100% | 30 of 30 and 16 of 20; 100% | sign-off |
+| scan: 16 chains, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16 | own check |
+| power at TT on the workload | 94.2 mW, 72 mW of it in the SRAMs (estimate) | 94.1 mW (estimate) | 106.5 mW, 81.4 mW in the SRAMs (estimate) | sign-off |
+| cells: A0's plan estimated about 48,000; the grade's limit is 50,000 | 25,075 after synthesis, 32,437 placed, taps aside | the same cells | 25,082 after synthesis, 32,613 placed | sign-off |
 
-Paths through the SRAM, power and IR drop rest on the macro's typical-only view and its stated 1.5 mW, so they are estimates. The DRC deck runs on 72 of the die's 357 windows, as the sign-off command samples them.
+Paths through the SRAM, power and IR drop rest on the macro's typical-only view and its stated power, so they are estimates. The DRC deck runs on 72 of the die's 357 windows, as the sign-off command samples them.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. `signoff run --release` passed on both configurations in the clone that `make signoff` had built from 81269f6: on A0 at commit 808fc0f and on A1 at e2c9120, which adds only a fix to a self-test target. No commit after 81269f6 touches a design file, and later commits change only documents. The release holds both revisions: A0, signed off, and A1, signed off as a metal-only change of A0 whose layer comparison and frozen check show no base-layer change. `make handoff` writes and checks the views of both for chip integration (`doc/integration.rst`).
+Release 1.1 is commit 0c92fad, which carries the grade's recorded row. It adds the 1,200 MHz grade `plu_1200` and keeps A0 and A1 as released in 1.0. `make signoff THREADS=6` in a fresh clone of commit dd4dc58, beside the locked limits and with an empty build folder, built A0, then A1, then the grade, and passed every step (run G2, `signoff: 25 passed, 0 failed`): sign-off gave **SIGNOFF PASS** on `plu` (29 passed) and `plu_a1` (30 passed), each with its record item held to the 1.0 row, and on `plu_1200` (29 passed) with `--record`, and every own check of all three passed. A0's final DEF is byte for byte the one built from release 1.0's sources at the start of this work, and A0's and A1's sign-off figures equal their 1.0 rows. `make release` then ran `signoff run --release` on all three in the same clone, at commit 0c92fad: **SIGNOFF PASS** on `plu` (29 passed), `plu_a1` (30 passed) and `plu_1200` (30 passed), each with its record item 18 of 18. The grade's run followed a pull of commit 9e845c3, which changes only the tools page. `make handoff` in that clone wrote and checked the views of all three. CI (`.ci/run`, now with the grade's lock, design and bench) passed 10 of 10 steps in 17 minutes in a fresh clone of 0c92fad with an empty HOME, beside a release run.
 
 Closed in this release:
 
-- The flow's final timing agrees with sign-off within 25 ps in setup at SS and 10 ps in hold at FF on every named budget path (`make compare-signoff`, run S4 on).
-- A1: the metal-only change, its counts, its equivalence proofs against the A1 RTL and its resynthesis, the A1 bench on RTL and netlists, the three altered copies of the A1 RTL, the layer comparison, and the hand-off views of both revisions.
-- The read-register and ports-open rules are stated in the interface page and checked by assertions bound into the RTL (`make rules`), which each of the four control mutants that sign-off's bench cannot see fails.
+- The grade closes at 833 ps in A0's outline, pins, pin order, floorplan, clock plan and Vt plan, with A0's RTL and latency of 4, and the frozen check holds its ports, pins, pin order and outline to A0's final layout. A0's layout timed at 833 ps (run G0) missed only in the write counter's increment and one lookup input into the first-lane register, and both met once the grade was synthesized and laid out at its own clock (run G1).
+- A1's mutant 13 is proved equivalent to the A1 RTL from reset for every input sequence (`make a1-mutant13-proof`), and the proof fails on a mutation that changes the level (`make a1-mutant13-selftest`). Sign-off's score stays 29 of 30 as the command reports it.
+- The `[frozen]` table of A1 names the layers that A1 leaves alone, which is the table's intended use (Revision A1, Frozen layout).
+- `make signoff` records only the grade and holds A0 and A1 to their 1.0 rows, so a rebuild that moves them fails, and `make release` runs the release bars on all three.
+- `make handoff` writes and checks the grade's views in `build/handoff/plu_1200`, and the integration page gives its port timing and derates beside A0's.
 
-Open, with reasons:
+## Release 1.0
 
-- Four control mutants of A0 and the same four of A1 survive sign-off's mutant check (bar 14 of 20), because no port shows them and sign-off's bench may not reach inside the design. The own rule check catches each. A1's mutant 13 (a bit of the level's hold count inverted) survives too and is counted as a miss. It was not proved equivalent, and no port shows it.
-- The `[frozen]` table lists under `layers` the layers that A1 must leave alone (V0, V7 and M8 to V9), since the sign-off command fails every change on a listed layer. A list of the layers that A1 may change would fail the legal change.
-- A1's two gates and the write-issue term take about 67 ps of the `lookup_ready` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 49.3 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve.
+Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. `signoff run --release` passed on both configurations in the clone that `make signoff` had built from 81269f6: on A0 at commit 808fc0f and on A1 at e2c9120. The release holds A0, signed off, and A1, signed off as a metal-only change of A0 whose layer comparison and frozen check show no base-layer change.
+
+## Open items
+
+- Four control mutants survive sign-off's mutant check (bar 14 of 20) on A0, A1 and the grade, because no port shows them and sign-off's bench may not reach inside the design. The own rule check (`make rules`) catches each.
+- A1's logic takes about 67 ps of the `lookup_ready` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 49.3 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps).
 - The flow's extraction reads net capacitance about 13% above sign-off's with the same rules, so the flow stays 3 to 23 ps pessimistic on the named paths.
 - The hand-off timing models carry no OCV derate. The integration page gives the derate and margins that the chip must apply, from a comparison with the block's own timing.
 
@@ -55,12 +64,14 @@ Open, with reasons:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks of A0 and A1, the internal rule check, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks |
+| `make ci` | the test command: sign-off's function checks of A0, A1 and the grade, the internal rule check, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the A0 flow, stage by stage, each rerun only when its inputs' content changes |
 | `make a1-layout`, `make a1-final-timing` | the A1 metal-only change on A0's routed database, and its timing at each corner |
-| `make signoff` | A0 from a clean checkout to GDS, then A1 on it, each followed by the sign-off command and the project's own checks (`SIGNOFF_ARGS="--record"` renews `runs/signoff.csv`) |
-| `make release` | the sign-off command with the release bars on both revisions, once `make signoff` has built them |
-| `make handoff` | the hand-off views of both revisions in `build/handoff/a0` and `build/handoff/a1`, and their check |
+| `make grade-TARGET` | any flow or own-check target on the 1,200 MHz grade, in `build/plu_1200` (`make grade-gds`, `make grade-own-checks`) |
+| `make a1-mutant13-proof` | the proof that A1's mutant 13 is equivalent from reset, and `a1-mutant13-selftest`, which must find a counterexample |
+| `make signoff THREADS=6` | A0 from a clean checkout to GDS, then A1 on it, then the grade (at 8 threads, `GRADE_THREADS`), each followed by the sign-off command and the project's own checks; only the grade is run with `--record` (`GRADE_SIGNOFF_ARGS`), and A0 and A1 are held to their recorded rows |
+| `make release` | the sign-off command with the release bars on A0, A1 and the grade, once `make signoff` has built them and the grade's record is committed |
+| `make handoff` | the hand-off views of A0, A1 and the grade in `build/handoff/a0`, `a1` and `plu_1200`, and their check |
 | `make bench`, `make bench-sim`, `make rules` | the testbench runs in Verilator and in the four-state simulator, and the runs with the internal rule checker |
 | `make a1-rtl`, `make a1-bench`, `make a1-broken` | the A1 RTL and bench patches applied to a copy in `build/a1/`, its bench runs, and the altered A1 copies |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
@@ -71,11 +82,11 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with floorplan, clocking and the derived budgets
+- `doc/plan.rst`: the plan, with floorplan, clocking and the derived budgets, and the 1,200 MHz grade
 - `doc/interface.rst`: ports, registers and behaviour, specified for verification, with revision A1
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them
 - `doc/a1.rst`: the A1 change, its spares, counts, proofs, function runs and layer list
-- `doc/integration.rst`: what chip integration receives for each revision and how to use it
+- `doc/integration.rst`: what chip integration receives for each revision and the grade, and how to use it
 - `doc/model_checking.rst`, `doc/scan.rst`, `doc/own_checks.rst`
 - `runs/`: the table of runs and a record of each run that decided something
 
