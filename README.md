@@ -59,6 +59,9 @@ Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. `sign
 - A1's logic takes about 67 ps of the `lookup_ready` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 49.3 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps).
 - The flow's extraction reads net capacitance about 13% above sign-off's with the same rules, so the flow stays 3 to 23 ps pessimistic on the named paths.
 - The hand-off timing models carry no OCV derate. The integration page gives the derate and margins that the chip must apply, from a comparison with the block's own timing.
+- The proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (`tools/README.rst`). It compares the module's two outputs only, so a scan shift through the spare flops, which would tell the two apart, is outside it.
+- `make signoff` does not run `make handoff`. When the constraints took the period and budgets as variables, the hand-off's model comparison stopped reading the `clk` period until the hand-off scripts were changed to follow them; only a `make handoff` run showed it. The grade's hand-off SDC also keeps A0's comment on the 60 ps A1 reserve, although it sets the reserve to 0.
+- The four-state reset simulation is locked with `clk` at 943 ps and runs so for the grade too. Its netlists carry no delays, so the period changes nothing in it.
 
 ## Using the repository
 
