@@ -13,13 +13,14 @@ include tools/tools.mk
 -include flow/pictures.mk
 -include tests/rules/rules.mk
 -include eco/a1_mutant13.mk
--include flow/grade.mk
+-include flow/levels.mk
+-include flow/route_cuts.mk
 
 # checks of every landing: sign-off's function group, the flow through placement,
 # equivalence of the placed netlist, the early sign-off and the floorplan targets
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS = tools-check ci-signoff ci-a1-signoff ci-grade-signoff ci-rules ci-place ci-equivalence ci-early \
-  ci-floorplan ci-floorplan-selftest
+CI_STEPS = tools-check ci-signoff ci-a1-signoff ci-grade-signoff ci-compact-signoff ci-rules ci-place ci-equivalence \
+  ci-early ci-floorplan ci-floorplan-selftest ci-compact-floorplan ci-compact-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -38,6 +39,11 @@ ci-a1-signoff: a1-rtl
 ci-grade-signoff:
 	signoff run signoff/plu_1200.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-grade
 
+# the compact derivative has A0's RTL, testbench and clocks, whose checks run
+# once under A0's configuration; here only its locked limits are compared
+ci-compact-signoff:
+	signoff run signoff/plu_compact.toml --only lock -j $(THREADS) --out $(BUILD)/signoff/ci-compact
+
 ci-rules:
 	$(MAKE) --no-print-directory rules
 
@@ -52,6 +58,14 @@ ci-early: place
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
 
+ci-compact-floorplan:
+	$(MAKE) --no-print-directory compact-check-floorplan
+
+ci-compact-early:
+	$(MAKE) --no-print-directory compact-place
+	signoff run signoff/plu_compact.toml --early $(BUILD)/plu_compact/pnr/3_place.def -j $(THREADS) \
+	  --out $(BUILD)/signoff/early-compact
+
 ci-floorplan-selftest:
 	$(MAKE) --no-print-directory check-floorplan-selftest test-floorplan
 
@@ -63,22 +77,26 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def
 	PNR_DIR=$(PNR_DIR) tests/floorplan_check/run.sh
 
 # every stage from a clean build folder to GDS for A0, then A1's metal-only
-# change on it, then the 1,200 MHz grade, each followed by the sign-off command
-# and the project's own checks; every step runs, and the tally says which failed.
-# Only the grade is recorded: A0 and A1 are held to their recorded rows.
+# change on it, then the 1,200 MHz grade and the compact derivative, each
+# followed by the sign-off command and the project's own checks, and at the end
+# the hand-off views of every level; every step runs, and the tally says which
+# failed. Only the compact derivative is recorded: the others are held to their
+# recorded rows.
 SIGNOFF_CONFIG ?= signoff/plu.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff/plu
 A1_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_a1
-GRADE_SIGNOFF_ARGS ?= --record
+COMPACT_SIGNOFF_ARGS ?= --record
 A0_STEPS = signoff-build signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff rules-selftest
 A1_STEPS = a1-build a1-signoff-run a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-compare-signoff \
   a1-mutant13-proof a1-mutant13-selftest
-GRADE_STEPS = grade-signoff-build grade-signoff-run-recorded grade-own-checks grade-reset-x grade-scan-shift \
+GRADE_STEPS = grade-signoff-build grade-signoff-run grade-own-checks grade-reset-x grade-scan-shift \
   grade-equivalence-final grade-compare-signoff
-SIGNOFF_STEPS = $(A0_STEPS) $(A1_STEPS) $(GRADE_STEPS)
+COMPACT_STEPS = compact-signoff-build compact-signoff-run-recorded compact-own-checks compact-reset-x compact-scan-shift \
+  compact-equivalence-final compact-compare-signoff
+SIGNOFF_STEPS = $(A0_STEPS) $(A1_STEPS) $(GRADE_STEPS) $(COMPACT_STEPS) handoff
 
-# no .PHONY for the grade's steps, because make skips the pattern rule for a phony target
-.PHONY: signoff $(A0_STEPS) $(A1_STEPS) grade-signoff-run-recorded
+# no .PHONY for the derived levels' steps, because make skips the pattern rule for a phony target
+.PHONY: signoff $(A0_STEPS) $(A1_STEPS) compact-signoff-run-recorded
 signoff:
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -92,8 +110,8 @@ signoff-build:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-grade-signoff-run-recorded:
-	$(MAKE) --no-print-directory grade-signoff-run SIGNOFF_ARGS=$(GRADE_SIGNOFF_ARGS)
+compact-signoff-run-recorded:
+	$(MAKE) --no-print-directory compact-signoff-run SIGNOFF_ARGS=$(COMPACT_SIGNOFF_ARGS)
 
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_final.v
@@ -105,11 +123,12 @@ a1-signoff-run:
 	signoff run signoff/plu_a1.toml --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # the release bars on every level, after make signoff has built them and the
-# grade's record is committed; sign-off refuses --record together with --release
+# derivative's record is committed; sign-off refuses --record together with --release
 .PHONY: release
 release:
 	@status=0; \
 	signoff run signoff/plu.toml --release --out $(BUILD)/signoff/release-a0 $(RELEASE_ARGS) || status=1; \
 	signoff run signoff/plu_a1.toml --release --out $(BUILD)/signoff/release-a1 $(RELEASE_ARGS) || status=1; \
 	signoff run signoff/plu_1200.toml --release --out $(BUILD)/signoff/release-plu_1200 $(RELEASE_ARGS) || status=1; \
+	signoff run signoff/plu_compact.toml --release --out $(BUILD)/signoff/release-plu_compact $(RELEASE_ARGS) || status=1; \
 	exit $$status

@@ -2,12 +2,12 @@ PNR_DIR      ?= $(BUILD)/pnr
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC     ?= constraints/plu_func.sdc
-GRADE_SETTINGS ?=
+LEVEL_SETTINGS ?=
 SCAN_REPORT_DIR = $(SCAN_DIR)
-export PNR_DIR PLATFORM_DIR FUNC_SDC SYNTH_NETLIST GRADE_SETTINGS SCAN_REPORT_DIR
+export PNR_DIR PLATFORM_DIR FUNC_SDC SYNTH_NETLIST LEVEL_SETTINGS SCAN_REPORT_DIR
 
-# a grade's constraints source A0's, and its settings file adds to A0's
-SDC_INPUTS = $(sort $(FUNC_SDC) constraints/plu_func.sdc constraints/plu_common.sdc) $(GRADE_SETTINGS)
+# a derived level's constraints source A0's, and its settings file adds to A0's
+SDC_INPUTS = $(sort $(FUNC_SDC) constraints/plu_func.sdc constraints/plu_common.sdc) $(LEVEL_SETTINGS)
 
 # A core utilization or placement density given on the command line replaces
 # the one in the settings.

@@ -26,7 +26,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
-file delete $pnr_dir/5_route_congestion.rpt
+# the first global route's overflow is kept beside the repaired one's
+# (the router writes no report when no edge is congested)
+file delete $pnr_dir/5_route_congestion_first.rpt
+if {[file exists $pnr_dir/5_route_congestion.rpt]} {
+  file rename $pnr_dir/5_route_congestion.rpt $pnr_dir/5_route_congestion_first.rpt
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "repaired on global routes"

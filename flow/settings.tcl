@@ -80,7 +80,7 @@ set place_setup_margin 20
 # scan
 set scan_chain_count 16
 
-# a speed grade's own settings, over A0's
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-  source $::env(GRADE_SETTINGS)
+# a derived level's own settings, over A0's
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
 }

@@ -42,6 +42,11 @@ def drop_top_rows(text):
     return text
 
 
+def move_north_pin(text, port="lookup_index[0]"):
+    found = re.search(r"(- " + re.escape(port) + r" .*?\+ FIXED \( )(-?\d+)( -?\d+ \) N ;)", text, re.S)
+    return text[: found.start()] + found.group(1) + str(int(found.group(2)) + 48) + found.group(3) + text[found.end():]
+
+
 def rename_spare(text, name="spare_g000_nand0"):
     return re.sub(rf"\b{name}\b", "extra" + name[len("spare"):], text)
 
@@ -150,6 +155,7 @@ def reset_removed(rtl, target):
 DEF_FAULTS = {
     "all_slvt": all_slvt,
     "lower_die": lower_die,
+    "move_north_pin": move_north_pin,
     "drop_top_rows": drop_top_rows,
     "rename_spare": rename_spare,
     "spare_on_port": spare_on_port,

@@ -55,6 +55,7 @@ mutate unchain_spare "$CHAIN_LISTING" "$work/chains"
 mutate all_slvt "$FINAL_DEF" "$work/all_slvt.def"
 mutate lower_die "$FINAL_DEF" "$work/lower_die.def"
 mutate drop_top_rows "$FLOORPLAN_DEF" "$work/short_floorplan.def"
+mutate move_north_pin "$FINAL_DEF" "$work/moved_pin.def"
 
 check clock_tree clock_tree
 check clock_tree lowered_limits INSERTION_LIMIT_PS=100 SKEW_LIMIT_PS=10
@@ -64,6 +65,8 @@ check vt_share all_slvt FINAL_DEF="$work/all_slvt.def"
 check outline outline
 check outline lower_die FINAL_DEF="$work/lower_die.def"
 check outline short_floorplan FLOORPLAN_DEF="$work/short_floorplan.def"
+check pins pins PIN_REFERENCE_DEF="$FINAL_DEF"
+check pins moved_pin PIN_REFERENCE_DEF="$FINAL_DEF" FINAL_DEF="$work/moved_pin.def"
 check spares planned FINAL_DEF="$work/planned.def"
 check spares renamed FINAL_DEF="$work/renamed.def"
 check spares short_map FINAL_DEF="$work/planned.def" SPARE_MAP="$work/short_map.csv"
@@ -98,6 +101,7 @@ slvt_share vt_share all_slvt
 aspect_die outline lower_die
 outline_fixed outline lower_die
 start_utilization outline short_floorplan
+pins_north pins moved_pin
 spare_cells planned renamed
 spare_area planned short_map
 spare_spread planned crowded
