@@ -14,8 +14,9 @@ FINAL_SPEF    ?= $(PNR_DIR)/6_final.spef
 FINAL_NETLIST ?= $(PNR_DIR)/6_final.v
 PLACED_DEF    ?= $(PNR_DIR)/3_place.def
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+PIN_REFERENCE_DEF ?= build/pnr/6_final.def
 OWN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) \
-  PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF)
+  PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF)
 
 # openroad session of one check: script, log, extra settings
 own_check = $(OWN_ENV) $(3) timeout $(OWN_TIMEOUT) openroad -no_init -threads 1 -exit signoff/own/$(1).tcl > $(2) 2>&1
@@ -74,10 +75,10 @@ own-checks:
 	@mkdir -p $(OWN_DIR)/checks; rm -f $(OWN_DIR)/checks/*.log; logs=$(OWN_DIR)/checks; status=0; \
 	for corner in ss tt ff; do \
 	  $(call own_check,clock_tree,$$logs/clock_tree_$$corner.log,CORNER=$$corner) & done; \
-	for check in vt_share outline spares; do \
+	for check in vt_share outline spares pins; do \
 	  $(call own_check,$$check,$$logs/$$check.log); done; \
 	wait; $(reset_x_runs); \
-	grep -hE '^(PASS|FAIL|INFO) ' $$logs/clock_tree_*.log $$logs/vt_share.log $$logs/outline.log $$logs/spares.log; \
+	grep -hE '^(PASS|FAIL|INFO) ' $$logs/clock_tree_*.log $$logs/vt_share.log $$logs/outline.log $$logs/spares.log $$logs/pins.log; \
 	$(reset_x_items); \
 	stopped=$$(grep -LE '^[0-9]+ passed, [0-9]+ failed$$' $$logs/*.log $(RESET_X_DIR)/*.log); \
 	for log in $$stopped; do echo "FAIL $$(basename $$log .log) stopped without its tally, see $$log"; done; \
