@@ -152,3 +152,48 @@ A review of the 833 ps grade's plan and of release 1.0 found five cases. Each is
      - medium
      - The grade's limits hold 50,000 cells (twice the A0 function's 25,075) and ``table_ready`` at 292 ps, and the grade's configuration drops A0's 330 ps entry.
      - ``signoff/plu_1200.toml``; run G1: 25,082 cells after synthesis, ``table_ready`` 103.8 ps at SS by the flow
+
+Review of the compact derivative's plan
+---------------------------------------
+
+A review of the derivative's plan, its limits and the released floorplan, pin, grid and settings scripts worked the new outline's budgets and limits in numbers. It found six cases, each kept here with the run or check that covers it. It found no fault in the west pins, the 60 ps ``lookup_ready`` reserve kept by A0's constraints, IR drop, the spare spread, SRAM hold against the skew check, or a frozen table that keeps ``ports`` and ``pin_order`` (keeping ``pins`` or ``outline`` would fail by construction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CD1
+     - At a first proposal of 128.0 um (a 39.6 um band) about 1,300 nets cross a vertical cut through the band's middle against about 1,210 free M4 and M6 tracks, and the band's cells would sit at 0.56, where A0 routed only at 0.35.
+     - high
+     - The height is 142.83 um (a 54.4 um band above the field). A trial global route of A0's netlist in the new outline comes first, the plan records demand and free tracks at each cut, and the crossbar's placement and layer plan are set from them.
+     - run C0 (``make compact-route-cuts``): 706 of 742 free M4 tracks and 444 of 714 on M6 used at the middle cut, 744 of 742 on M4 at the east cut, no congested edge, band density 0.39; run C2 (a layer plan that moved M4 demand to M6, rejected); plan, Compact derivative
+   * - CD2
+     - The derivative starts near 55% at 1.42:1, so the outline check and the CI floorplan check, held to A0's 0.46 and 1.2, fail on its first floorplan.
+     - medium
+     - The derivative's outline targets (0.55 and 1.43 for the core) stand in its own settings file, which both checks read for this level alone. A0, A1 and the grade keep A0's.
+     - ``flow/plu_compact.tcl``; ``make compact-check-floorplan`` and ``make compact-own-checks`` pass (start 0.549, core 1.434, die 1.421); the same check with A0's targets fails (0.569 against 0.46, 1.434 against 1.2)
+   * - CD3
+     - 202.986 x 128.0 um is 25,982.2 um2, above a locked maximum of 25,982, and a 123.68 um core is not a whole number of 0.27 um rows.
+     - medium
+     - The die is a whole number of rows: 529 rows, 142.83 um, 28,992.5 um2, under a goal of 29,000 um2.
+     - ``flow/plu_compact.tcl`` (core of 513 rows inside 8 rows of margin on each side); sign-off's die area goal in run C1
+   * - CD4
+     - The plan said the clock branches shorten by 40 um. The farthest leaves are the read registers at the south end of the west channel, about 164 um from the branch point against A0's 179 um, so insertion falls little.
+     - low
+     - The plan's text is corrected, and the SRAM hold schedule follows the measured insertion.
+     - run C1: insertion 275.7 ps at SS against A0's 271.3 ps, with the latest leaf a request register in the band in both, so insertion does not fall at all; SRAM clocks 13.7 to 32.9 ps ahead of their launch registers at FF; plan, Compact derivative
+   * - CD5
+     - The plan called M6 over the macro field open, but sixteen M6 strap pairs take about 200 of its 1,314 tracks.
+     - low
+     - The plan uses the free count of about 1,100.
+     - run C0's cut report, which counts free tracks clear of every supply shape
+   * - CD6
+     - The plan sized the band's fill from synthesized area. With A0's placed cell area the 39.6 um band would be at 0.56.
+     - low
+     - The plan uses placed area (about 4,300 um2 in the band).
+     - run C0's cut report: 4,134 um2 of cells in the 53.4 um band, density 0.39

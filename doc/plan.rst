@@ -215,3 +215,96 @@ The port budgets keep A0's share of the period. The grade has no planned metal r
 The latency stays exactly 4 cycles, as the core's pipeline expects of a drop-in, so no stage is added. The grant, the replay mask and the ready to the core still close in one cycle, and every fix stays inside its stage.
 
 The grade is built from A0's RTL with the grade's constraints from synthesis on, in ``build/plu_1200`` (``make grade-signoff-build``). ``constraints/plu_1200_func.sdc`` sets the period and budgets and reads A0's constraints, whose defaults give A0, and ``flow/plu_1200.tcl`` fixes A0's outline. A0's layout timed at 833 ps (run G0) missed in two classes only: the write counter's increment, which synthesis had built as a 24-stage ripple because 943 ps allowed it, and a lookup index into the first-lane register behind a hold buffer and a fanout of 15. Both follow from the period the netlist and layout were built for, not from the floorplan, so the floorplan, macro placement, channels, clock tree plan and Vt plan are A0's. The first grade layout (run G1) closed with them, with 36.3 ps of setup at SS, 6.9 ps of hold at FF and an SLVT share of 7.1%. The run record is titled 1,200 MHz grade, runs G0 and G1.
+
+Compact derivative
+------------------
+
+The derivative ``plu_compact`` lays out A0's function again for a shorter slot of the same tile in a cost-down SoC. It keeps A0's die width of 202.986 um along the register file and is 529 rows of 0.27 um tall (142.83 um), so its die is 28,992.5 um2 against A0's 34,473 um2. It keeps A0's RTL, testbench, constraints, memories, clocks, modes and names, the 60 ps ``lookup_ready`` reserve, A0's A1 hooks and its spare cells, so that A1's change can later be cut on it as a metal revision. Its limits are ``signoff/plu_compact.limits.toml``. ``signoff/plu_compact.toml`` freezes A0's ports and pin order against A0's final layout, and leaves out the pin shapes and the outline, which change by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - derivative
+   * - die
+     - 202.986 x 169.830 um (629 rows)
+     - 202.986 x 142.830 um (529 rows)
+   * - core, inside a margin of 2.16 um
+     - 198.666 x 165.510 um
+     - 198.666 x 138.510 um (513 rows), 27,517 um2
+   * - starting utilization
+     - 0.46
+     - 0.55 ((3,578 + 291 + 11,236) / 27,517 um2 = 0.549)
+   * - aspect, core and die
+     - 1.20 and 1.195
+     - 1.43 (1.434 and 1.421)
+   * - north band, from the field's halo to the core's top
+     - 80.4 um
+     - 53.4 um
+   * - cells (sign-off's limit is 1.5 times this)
+     - 96,000
+     - 50,000
+   * - ``table_ready`` out
+     - 330 ps, in A0's configuration
+     - 330 ps, in the limits
+
+The outline targets of 0.55 and 1.43 are the derivative's own and stand in ``flow/plu_compact.tcl``, which the floorplan, the outline check and the CI floorplan check read for this level alone. A0, A1 and the grade keep 0.46 and 1.2. The aspect target is the core's, as in A0, and the die's 1.421 lies within the outline check's 1%. Held to A0's targets, the derivative's placement fails the floorplan check (utilization 0.569 against 0.46 +- 0.03, aspect 1.434 against 1.2 +- 2%).
+
+The width fixes the macro field as in A0: eight columns of 16.72 um macros, four channels of 14.23 um and the 8 um east column, 84.1 um tall. The whole saving comes out of the north band.
+
+Routing demand in the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run C0 placed A0's scan netlist in the new outline with A0's macro field, pins and placement settings, built A0's clock tree and routed it globally. ``make route-cuts`` counts, on that global route, the guides that cross three vertical cuts through the band and the tracks of each horizontal layer in the band that are clear of the supply wires and vias. A track counts as free only where it is clear across a whole strap pitch (5.4 um) around the cut, because a straight wire passes both straps of a pair and the via stacks under them. Counted at a single x, as the plan's first estimate did, M4 has about 920 free tracks in the band, and counted across the pitch it has 742.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut (x)
+     - nets across
+     - M2 use / free
+     - M4 use / free
+     - M6 use / free
+   * - west (51.9 um)
+     - 1,288
+     - 317 / 1,187
+     - 538 / 742
+     - 349 / 714
+   * - middle (101.5 um)
+     - 1,841
+     - 589 / 1,187
+     - 706 / 742
+     - 444 / 714
+   * - east (151.1 um)
+     - 1,894
+     - 616 / 1,187
+     - 744 / 742
+     - 461 / 714
+   * - A0, middle (101.5 um)
+     - 1,653
+     - 408 / 1,787
+     - 706 / 1,117
+     - 437 / 1,076
+
+The crossbar's horizontal demand does not change with the height, so M4 carries about the same wires as in A0 on two thirds of the tracks, and it is full at the east cut. M6 keeps a third of its tracks. The global route still found room: no congested gcell edge after the first routes or after repair, with M4 at 37.6% of its capacity over the die (A0 25.4%) and M6 at 30.2% (A0 21.5%). Across the boundary between the field and the band the vertical layers use 663 of 5,343 M3 tracks, 398 of 3,971 on M5 and 383 of 2,972 on M7, as in A0. The band holds 4,134 um2 of cells at a density of 0.39 (A0 0.26), and the channels 509 um2 at 0.10. The congestion picture of run C0 shows the busiest gcells in the middle and east of the band, above the mouths of the second and fourth channels.
+
+Floorplan
+~~~~~~~~~
+
+Each part of the floorplan was set from that reading and judged at global route. Where the reading shows A0's choice working in the shorter band, the derivative keeps it.
+
+* Crossbar, request and grant. The placer puts them at A0's target density of 0.35, the result registers in their lanes' regions under the pins and the grant near the middle. The band ends at 0.39 and routes, so no fence or band-specific density is added.
+* Layer plan. The router assigns layers with A0's adjustments. Run C2 raised the M4 adjustment from 0.05 to 0.15 to move the crossbar's wires from M4, full at the east cut, to M6. It moved 8 wires at that cut and left two M4 gcell edges congested north of bank 13, so the M4 demand there is local to the pins, and A0's adjustments stay.
+* First select level beside the banks. Not built: it needs an RTL change behind a parameter, and the band routes without it.
+* Read registers stay in the channels beside their banks (0.10 of the channels' free area).
+* West pins. The 162 table-write and AHB-Lite pins keep A0's order on M4 between 2 um above the field and 1 um below the core's top, 1,050 tracks, so they stand one every 6.5 tracks (0.31 um) against one every 10 in A0.
+* Power grid. A0's pitches and widths. The band has 10 M6 strap pairs instead of 15, and the M5 straps and their via stacks over the band take a third of its M4 tracks.
+* Clock tree. A0's trunk from the southeast corner to the middle of the field's north boundary. Insertion at SS is 275.7 ps with 22.5 ps of skew, against A0's 271.3 ps and 18.1 ps. The latest leaf is a request register in the band in both layouts (``u_request.g_lane[12].row_q[5]`` here), not a read register at the south end of a channel, so the shorter band does not shorten the tree.
+* SRAM hold schedule. The SRAM branch leaves the tree root, and at the tree the SRAM clocks lead their launch registers by 13.7 to 32.9 ps at FF (A0 12.3 to 31.1 ps), so the schedule follows the measured insertion unchanged and the shorter row wires left 5.3 ps of hold at the SRAM inputs before repair (A0 0.4 ps).
+* Spares. The same 44 groups on an even grid over the smaller core, at a pitch of 18.1 um (A0 21.3 um), 1.94% of cell area.
+
+Closure
+~~~~~~~
+
+Run C1 took C0's global route on through repair, detailed routing and the final database, unchanged. The router started from 5,914 markers (A0 4,702) and ended at none after the same five passes. The flow reads 45.6 ps of setup at SS and 9.1 ps of hold at FF, and the whole sign-off gives the figures in the runs table. The run record is titled Compact derivative, runs C0 to C2.

@@ -387,6 +387,32 @@ set die_width_tracks [lmap name $vertical_layers {format "%s %d" $name [track_co
 puts $report "Tracks across the whole width before the supply shapes are taken out: [join $die_width_tracks {, }]."
 puts $report ""
 
+# cell area by region, taps left out
+set field_east [::tcl::mathfunc::max {*}[lmap box $macros {lindex $box 2}]]
+set macro_area 0.0
+foreach box $macros {
+  lassign $box x0 y0 x1 y1
+  set macro_area [expr {$macro_area + double($x1 - $x0) * ($y1 - $y0)}]
+}
+set region_area(band) [expr {double([$core dx]) * ($band_top - $band_bottom)}]
+set region_area(channels) [expr {double($field_east - [$core xMin]) * ($band_bottom - [$core yMin]) - $macro_area}]
+set region_area(east) [expr {double([$core xMax] - $field_east) * ($band_bottom - [$core yMin])}]
+foreach region {band channels east} { set cell_area($region) 0.0 }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} continue
+  set box [$inst getBBox]
+  set region [expr {[$box yMin] >= $band_bottom ? "band" : ([$box xMin] >= $field_east ? "east" : "channels")}]
+  set cell_area($region) [expr {$cell_area($region) + double([$master getWidth]) * [$master getHeight]}]
+}
+puts $report "Cell area by region (taps left out; the channels count the field less the macros)"
+puts $report [format "%-10s %12s %12s %8s" region "cells (um2)" "area (um2)" density]
+foreach {region label} {band "north band" channels channels east "east column"} {
+  puts $report [format "%-11s %11.1f %12.1f %8.3f" $label [expr {$cell_area($region) / $dbu / $dbu}] \
+    [expr {$region_area($region) / $dbu / $dbu}] [expr {$cell_area($region) / $region_area($region)}]]
+}
+puts $report ""
+
 puts $report "Gcells by layer (a net counts once per gcell, against the gcell's tracks clear of supply shapes)"
 puts $report [format "%-6s %12s %12s %10s %24s" layer "with demand" "over free" "worst" "gcell at x, y (um)"]
 foreach name $layers {

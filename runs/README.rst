@@ -146,5 +146,35 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,018
      - ``plu_1200_1.rst``
+   * - C0
+     - A0's netlist in the derivative's outline (529 rows), A0's settings
+     - global route (trial)
+     - 20.2 (repaired on global routes)
+     - 0
+     - 6.5
+     - 0
+     - not routed
+     - 16,011
+     - ``plu_compact_1.rst``
+   * - C1
+     - C0 routed on
+     - whole sign-off: FAIL (record only, no row yet); own checks pass
+     - 51.1 (flow 45.6)
+     - 0
+     - 9.1 (flow 9.1)
+     - 0
+     - 0
+     - 16,016
+     - ``plu_compact_1.rst``
+   * - C2
+     - C1's tree, M4 adjustment 0.15 (rejected)
+     - global route
+     - 23.4 (repaired on global routes)
+     - 0
+     - 6.5
+     - 2
+     - not routed
+     - 16,020
+     - ``plu_compact_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.
