@@ -54,6 +54,9 @@ The inputs are given by the variables below, each of which can be set on the com
    * - ``FLOORPLAN_DEF``
      - ``build/pnr/1_floorplan.def``
      - outline
+   * - ``PIN_REFERENCE_DEF``
+     - ``build/pnr/6_final.def`` (A0's final layout)
+     - pin positions
    * - ``SPARE_MAP``
      - ``build/scan/spares.csv``
      - spare cells
@@ -88,14 +91,17 @@ Checks
      - SLVT cells are at most 32% of the counted cells, the specification's limit
      - ``vt_share.tcl``
    * - ``start_utilization``
-     - cells and macros fill 0.46 of the floorplan's core, within 0.005
+     - cells and macros fill the level's starting utilization of the floorplan's core (0.46, and 0.55 for the compact derivative), within 0.005
      - ``outline.tcl``
    * - ``outline_fixed``
      - the final core and die are the floorplan's
      - ``outline.tcl``
    * - ``aspect_core``, ``aspect_die``
-     - width over height is 1.2, within 1%
+     - width over height is the level's aspect (1.2, and 1.43 for the compact derivative), within 1%
      - ``outline.tcl``
+   * - ``pins_north``, ``pins_south``
+     - every signal pin on the north or south edge of the reference layout is on the same edge at the same x, to the database unit
+     - ``pins.tcl``
    * - ``spare_cells``
      - every cell of the spare map is in the layout with the map's master
      - ``spares.tcl``
@@ -135,7 +141,12 @@ Every standard cell of ``FINAL_DEF`` is counted by the flavour in its master's n
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The starting utilization is taken on the floorplan stage's database: the area of the scan netlist's cells (taps left out) plus the sixteen macros, over the core. The floorplan rounds the core up to whole rows and sites, which lowers the figure by less than 0.002. The outline is fixed at RTL freeze, so the final core and die must equal the floorplan's to the nanometre. The aspect is checked on both, because the die carries a margin of 2.16 um on every side. The final utilization, with the repair buffers and the spares, is reported on an ``INFO`` line.
+The starting utilization is taken on the floorplan stage's database: the area of the scan netlist's cells (taps left out) plus the sixteen macros, over the core. The floorplan rounds the core up to whole rows and sites, which lowers the figure by less than 0.002. The outline is fixed at RTL freeze, so the final core and die must equal the floorplan's to the nanometre. The aspect is checked on both, because the die carries a margin of 2.16 um on every side. The final utilization, with the repair buffers and the spares, is reported on an ``INFO`` line. A derived level's settings file gives its own targets (``flow/plu_compact.tcl`` for the compact derivative), and the grade keeps A0's.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The north pins face the register file and the south pins the clock spine's corner, so every level keeps A0's. ``pins.tcl`` takes each signal port's pin whose shape touches the die's top or bottom edge in ``PIN_REFERENCE_DEF`` and requires the same port on the same edge at the same x, the centre of its shape, in ``FINAL_DEF``. Supply pins are left out. The west pins are not compared here, because the derivative's shorter west edge moves them by design, and sign-off's frozen check holds their order.
 
 Spare cells
 ~~~~~~~~~~~
@@ -201,6 +212,8 @@ Self-test
      - the die a tenth lower
    * - ``start_utilization``
      - the floorplan without its top tenth of rows
+   * - ``pins_north``
+     - ``lookup_index[0]`` moved one M5 pitch (0.048 um) east
    * - ``spare_cells``
      - one spare gate renamed
    * - ``spare_area``
