@@ -1,12 +1,12 @@
 Chameleon-PLU integration
 =========================
 
-Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The speed grade ``plu_1200`` runs A0's function with ``clk`` at 833 ps in that same outline, with the same pins in the same order (see Speed grade plu_1200). The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
+Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The speed grade ``plu_1200`` runs A0's function with ``clk`` at 833 ps in that same outline, with the same pins in the same order (see Speed grade plu_1200). The derivative ``plu_compact`` is A0's function laid out again in a shorter outline of 202.986 x 142.830 um, with A0's pins in A0's order (see Compact derivative plu_compact). The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
 
 Views
 -----
 
-``make handoff`` writes and checks the views of both revisions and of the grade, A0 into ``build/handoff/a0``, A1 into ``build/handoff/a1`` and the grade into ``build/handoff/plu_1200``. ``make handoff-a0``, ``make handoff-a1`` and ``make handoff-plu_1200`` do one each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``, and the grade from ``build/plu_1200/pnr`` with its own spare list ``build/plu_1200/scan/spares.csv``. The layouts are copied as they stand and never rebuilt from here, so ``make handoff-a1`` fails while any A1 file is missing or the layer list is older than the A1 GDS. Each session runs again only when the content of its inputs changes.
+``make handoff`` writes and checks the views of both revisions, the grade and the derivative, A0 into ``build/handoff/a0``, A1 into ``build/handoff/a1``, the grade into ``build/handoff/plu_1200`` and the derivative into ``build/handoff/plu_compact``. ``make handoff-a0``, ``make handoff-a1``, ``make handoff-plu_1200`` and ``make handoff-plu_compact`` do one each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``, the grade from ``build/plu_1200/pnr`` with its own spare list ``build/plu_1200/scan/spares.csv``, and the derivative from ``build/plu_compact/pnr`` with ``build/plu_compact/scan/spares.csv``. The layouts are copied as they stand and never rebuilt from here, so ``make handoff-a1`` fails while any A1 file is missing or the layer list is older than the A1 GDS. The checks of A1, the grade and the derivative hold their pins to A0's abstract, so each of them also writes ``build/handoff/a0/plu.lef`` from A0's layout. Each session runs again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Views
    * - ``plu_spares.csv``
      - every spare cell with master, lower left corner (um), clock and the change that uses it (``unused`` for the others)
    * - ``plu_layers.txt``
-     - A0 and the grade: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0
+     - A0, the grade and the derivative: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0
    * - ``plu_clocks.rpt``
      - clock arrivals at the register clock pins at each corner
    * - ``check.log``
@@ -45,7 +45,7 @@ The views are read as follows:
 - Flat timing reads ``plu.v`` with ``plu.spef`` for the instance, at any corner. The tap and filler cells of the netlist have no timing view and are linked as empty cells with a warning.
 - ``plu_func.sdc`` and ``plu_shift.sdc`` time the block alone, with the port budgets below. They name ports and leaf pins only.
 
-The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin. The grade keeps them too, and its clock figures are given under Speed grade plu_1200.
+The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin. The grade keeps them too, and its clock figures are given under Speed grade plu_1200. The derivative has an outline and supply grid of its own, given under Compact derivative plu_compact.
 
 Outline and pins
 ----------------
@@ -175,7 +175,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
    * - ports
      - clock
      - direction
-     - A0, A1
+     - A0, A1, ``plu_compact``
      - ``plu_1200``
    * - ``lookup_valid``, ``lookup_mask``, ``lookup_index``
      - ``clk``
@@ -190,7 +190,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
    * - ``lookup_ready``
      - ``clk``
      - out
-     - 330 ps, timed at 390 ps in A0
+     - 330 ps, timed at 390 ps in A0 and ``plu_compact``
      - 292 ps
    * - ``result_valid``, ``result_data``, ``table_ready``
      - ``clk``
@@ -215,7 +215,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
 
 The grade keeps A0's share of the ``clk`` period at each port, rounded to the picosecond. ``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds, and A1's constraints release it. The grade has no metal revision and keeps no reserve. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
-The hand-off check times each revision and the grade with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction:
+The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -224,23 +224,27 @@ The hand-off check times each revision and the grade with its own ``plu_func.sdc
      - A0
      - A1
      - ``plu_1200``
+     - ``plu_compact``
    * - worst setup at SS
      - 30.1
      - 30.0
      - 31.8
+     - 46.4
    * - ``lookup_ready`` at SS, beyond its budget
      - 50.6, beyond the 60 ps reserve
      - 37.4, with no reserve
      - 43.4, with no reserve
+     - 59.6, beyond the 60 ps reserve
    * - worst hold at FF
      - 6.5
      - 6.5
      - 7.4
+     - 9.1
 
 Constraints
 -----------
 
-``plu_func.sdc`` and ``plu_shift.sdc`` are the block's constraints with the common part written in and every use of the sign-off helper resolved on the routed layout of the revision, so that any SDC reader takes them alone. The block's own constraints source that helper to place the port delays at the mean clock arrival of the registers. Once the clock tree exists, it gives each port delay the clock together with a reference register, whose clock pin arrives nearest that mean.
+``plu_func.sdc`` and ``plu_shift.sdc`` are the block's constraints with the common part written in and every use of the sign-off helper resolved on the routed layout of the level, so that any SDC reader takes them alone. The block's own constraints source that helper to place the port delays at the mean clock arrival of the registers. Once the clock tree exists, it gives each port delay the clock together with a reference register, whose clock pin arrives nearest that mean.
 
 The hand-off constraints name that register outright, as ``-clock`` with ``-reference_pin``, and keep the port delays as they are. With the netlist and parasitics the reference then follows the corner, as it does in the block's own timing. The register is chosen as the helper chooses it with SS, TT and FF loaded together, so one file serves all three corners, while sign-off reads one corner at a time and may pick another register equally close to that corner's mean. The mean arrival and the register's own at each corner are written as a comment beside each reference.
 
@@ -257,7 +261,28 @@ The hand-off constraints name that register outright, as ``-clock`` with ``-refe
      - ``u_ctrl.u_round_hclk.partner[6]$_DFFE_PP_/CLK``
      - 70.0 / 70.0, 52.3 / 52.3, 42.3 / 42.3
 
-The clocks of the scan ports, which the block's constraints trace through the netlist, are written out too (chain 0 on ``hclk``, chains 1 to 15 on ``clk``). The clocks are propagated, and ``lookup_ready_reserve`` is fixed at 60 ps in A0 and 0 in A1 and the grade. The block's constraints take the ``clk`` period and the port budgets as Tcl variables with defaults, which the grade sets before it sources A0's file. The hand-off constraints carry their values as numbers instead, because a default left in Tcl would take the value of a variable of the same name in the reader's session. The first line of each file names the command that wrote it and the files it was written from.
+The clocks of the scan ports, which the block's constraints trace through the netlist, are written out too (chain 0 on ``hclk``, chains 1 to 15 on ``clk``). The clocks are propagated, and ``lookup_ready_reserve`` is fixed at the level's value, with the level's reason as the comment above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``lookup_ready_reserve``
+     - reason
+   * - A0
+     - 60 ps
+     - A1 adds a gate to ``lookup_ready`` and may not resize a cell
+   * - A1
+     - 0
+     - the A1 gate is built
+   * - ``plu_1200``
+     - 0
+     - the grade has no planned metal revision
+   * - ``plu_compact``
+     - 60 ps
+     - A1's change is to be cut on the derivative later as a metal revision
+
+The block's constraints take the ``clk`` period and the port budgets as Tcl variables with defaults, which the grade sets before it sources A0's file. The hand-off constraints carry their values as numbers instead, because a default left in Tcl would take the value of a variable of the same name in the reader's session. The first line of each file names the command that wrote it and the files it was written from.
 
 In the shift mode OpenSTA passes no clock edge through the kit's clock gates while ``scan_en`` is 1, because their clock arc carries a condition on ENA and SE, and the registers behind them are then untimed. The hand-off check and sign-off take that condition out of a run-time copy of the sequential Liberty files, and the chip must do the same to time the shift mode.
 
@@ -358,7 +383,7 @@ These paths lie wholly inside the block. ``make handoff-compare-a0`` finds no pa
 Spare cells
 -----------
 
-``plu_spares.csv`` lists the 660 spare cells, 44 groups of 15 (two scan flops, two each of NAND2, NOR2 and INV, one each of AOI21, AOI22, OAI21, OAI22 and XOR2, and a tie-high and a tie-low cell), with their positions in the routed layout of the revision, their clocks and their use. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g030``) are clocked by ``hclk``, and all other spare flops by ``clk``. In A0 and the grade every cell is ``unused``. In A1 the map names the change that uses each cell.
+``plu_spares.csv`` lists the 660 spare cells, 44 groups of 15 (two scan flops, two each of NAND2, NOR2 and INV, one each of AOI21, AOI22, OAI21, OAI22 and XOR2, and a tie-high and a tie-low cell), with their positions in the routed layout of the level, their clocks and their use. The flops of the two groups nearest the register slave (``spare_g029`` and ``spare_g030``) are clocked by ``hclk``, and all other spare flops by ``clk``. In A0 and the grade every cell is ``unused``. In A1 the map names the change that uses each cell. The derivative has the same 660 cells in 44 groups, spread over its own core, with its ``hclk`` flops in ``spare_g024`` and ``spare_g025``, and every cell ``unused``.
 
 Revision A1
 -----------
@@ -619,15 +644,189 @@ The block's own derated late arrival is at most 1.0693 times the model's (``hres
 
 The derates are A0's. The hold margins are 1 ps larger than A0's at every corner, and the setup margins 1 to 2 ps smaller, so a chip that may take A0 or the grade must use the larger of the two at each corner.
 
+Compact derivative plu_compact
+------------------------------
+
+The derivative ``plu_compact`` is a new base-layer layout of A0's RTL, constraints, clocks and modes for a shorter slot. It keeps A0's die width and is 27 um shorter, 202.986 x 142.830 um (28,992 um2, 15.9% less than A0's), with the core 2.16 um inside each edge. ``clk`` runs at 943 ps, and the port budgets, the clock uncertainty, the drivers and the loads are A0's (see Port budgets). It keeps A0's spare cells and the 60 ps reserve of ``lookup_ready``, which is timed at 390 ps outside the block, so that A1's change can later be cut on it as a metal revision. Its abstract differs from A0's, so the chip's floorplan must be laid out for it. The figures below come from ``make handoff-plu_compact`` on the routed layout of run C1 (Compact derivative, runs C0 to C2).
+
+Every signal pin lies on the die edge, in A0's order along each edge, and the east edge has none. The north and south pins keep A0's x positions, while the west pins stand closer together on the shorter edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - extent (um)
+     - ports
+   * - north
+     - M5
+     - x from 2.2 to 192.7, as in A0
+     - ``lookup_valid``, ``lookup_ready``, ``lookup_mask``, ``lookup_index``, ``result_valid``, ``result_data`` (1,235 pins)
+   * - west
+     - M4
+     - y from 88.4 to 139.5
+     - ``hclk``, ``hresetn``, the AHB-Lite ports and the table write ports (162 pins)
+   * - south
+     - M5
+     - x from 194.4 to 200.3, as in A0
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (35 pins)
+
+``clk`` is at x = 200.316 um on the south edge, as in A0, and ``hclk`` at y = 113.148 um on the west edge. The LEF blocks M1 to M7 over the whole die and M8 along the supply straps, as in A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - M9 straps, left edge (um)
+     - M8 straps, lower edge (um)
+   * - ``VDD``
+     - 8.96 + 21.6 k, k = 0 to 8
+     - 8.96 + 21.6 k, k = 0 to 6
+   * - ``VSS``
+     - 6.36 + 21.6 k, k = 0 to 8
+     - 6.36 + 21.6 k, k = 0 to 6
+
+The M9 straps are A0's and run the full height of the shorter die. The M8 straps keep A0's pitch, and one pair fewer fits. Sign-off of run C1 measured a static IR drop of 1.41% on VDD and 1.25% on VSS.
+
+The clock trees are the derivative's own. Its ``clk`` arrivals lie 3.6 to 5.7 ps later than A0's and its ``hclk`` arrivals 1.3 to 3.6 ps earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - ``clk``
+     - SS
+     - 217.0
+     - 248.8
+     - 275.6
+   * - ``clk``
+     - TT
+     - 168.1
+     - 191.9
+     - 212.9
+   * - ``clk``
+     - FF
+     - 141.6
+     - 161.0
+     - 179.3
+   * - ``hclk``
+     - SS
+     - 59.7
+     - 66.4
+     - 73.0
+   * - ``hclk``
+     - TT
+     - 45.1
+     - 50.2
+     - 55.3
+   * - ``hclk``
+     - FF
+     - 36.9
+     - 41.0
+     - 45.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register (``plu_compact``)
+     - mean arrival / the register's own, SS, TT, FF (ps)
+   * - ``clk``
+     - ``u_banks.g_bank[13].read_q[10]$_DFF_P_/CLK``
+     - 248.8 / 248.9, 191.9 / 191.9, 161.0 / 161.0
+   * - ``hclk``
+     - ``u_ctrl.u_slave.hrdata[18]$_SDFF_PP0_/CLK``
+     - 66.4 / 66.4, 50.2 / 50.2, 41.0 / 41.0
+
+The comparison of the models with the block's own timing, made as under Timing models (``build/handoff/plu_compact/arcs.txt``), gives these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - margin at SS (ps)
+     - margin at TT (ps)
+     - margin at FF (ps)
+   * - lookup inputs (209)
+     - setup, hold
+     - 31.8, 24.2
+     - 23.1, 17.7
+     - 18.6, 14.0
+   * - table inputs (77)
+     - setup, hold
+     - 22.2, 18.7
+     - 16.7, 14.0
+     - 13.6, 11.5
+   * - AHB inputs (19)
+     - setup, hold
+     - 17.8, 10.2
+     - 12.9, 7.5
+     - 10.3, 6.0
+   * - ``lookup_ready``
+     - late, early
+     - 33.9, 24.0
+     - 25.4, 18.2
+     - 20.5, 14.8
+   * - ``result_*`` (1,025)
+     - late, early
+     - 22.1, 20.4
+     - 15.4, 15.8
+     - 11.9, 12.7
+   * - ``table_ready``
+     - late, early
+     - 36.7, 19.2
+     - 19.5, 15.1
+     - 15.0, 12.1
+   * - ``hrdata``, ``hreadyout``, ``hresp`` (34)
+     - late, early
+     - 8.6, 8.7
+     - 6.4, 6.6
+     - 4.9, 5.2
+
+As in A0, the clock-to-output arcs follow the plain timing. At most 5 of the 4,244 at each corner lie more than 1 ps from it, and none more than 6.0 ps (``table_ready`` late at SS, where the model is the earlier). The setup and hold arcs of the inputs never read more than 0.3 ps below the plain timing, and up to 27.0 ps above it (``lookup_index[95]`` hold at SS). No port path passes through an SRAM.
+
+The block's own derated late arrival is at most 1.0604 times the model's (``table_ready`` at SS), and its early arrival at least 0.9475 times (FF). The worst ratios at SS, TT and FF are 1.0604, 1.0492 and 1.0490 late, and 0.9484, 0.9480 and 0.9475 early. Integration must apply to an instance of the derivative, in the same way as for A0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - SS
+     - TT
+     - FF
+   * - clock-to-output, late cell derate
+     - 1.07
+     - 1.07
+     - 1.07
+   * - clock-to-output, early cell derate
+     - 0.94
+     - 0.94
+     - 0.94
+   * - setup arcs, extra margin on paths into the block
+     - 32 ps
+     - 24 ps
+     - 19 ps
+   * - hold arcs, extra margin on paths into the block
+     - 25 ps
+     - 18 ps
+     - 14 ps
+
+The derates are A0's. The setup margin at TT is 1 ps larger than A0's, and the hold margins at SS and TT 2 ps and 1 ps larger.
+
 Sanity check
 ------------
 
-``make handoff`` fails unless every view of each revision and of the grade passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a functional SDC with the grade's table write budget, a functional SDC whose ``clk`` period is a Tcl default, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
+``make handoff`` fails unless every view of each level passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a functional SDC with the grade's table write budget, a functional SDC whose ``clk`` period is a Tcl default, a functional SDC whose comment on the reserve names no reserve over A0's 60 ps, one whose comment gives no reason, a check with the derivative's die against an A0 abstract in which ``lookup_valid`` lies 1 um further east and ``hsel`` and ``hwrite`` have changed places, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
 
-- The database, DEF, netlist, parasitics and GDS equal the revision's routed layout.
-- The LEF's size equals the die, every port is a LEF pin with its direction on the die edge, ``clk`` and ``hclk`` are clocks, and the obstructions are as described above.
+- The database, DEF, netlist, parasitics and GDS equal the level's routed layout, and the die is the level's (202.986 x 169.830 um, 202.986 x 142.830 um in the derivative).
+- The LEF's size equals the die, every port is a LEF pin with its direction on the die edge, ``clk`` and ``hclk`` are clocks, and the obstructions are as described above. The LEF of A1 and of the grade has the size, pins and obstructions of A0's. In the derivative every signal pin has A0's edge and layer, the pins of each edge keep A0's order, and the north and south pins keep A0's x positions.
 - OpenSTA reads the three models, in which every port is a pin, ``clk`` and ``hclk`` are the only clocks, and the ``clk`` insertion falls from SS to TT to FF.
-- Neither SDC sources a file, names the sign-off helper or takes a default from the reader's session (``info exists``). OpenSTA (``sta``, at TT, with the netlist and parasitics) reads each with the sign-off installation covered by an empty file system, so that a source of the helper fails. It must read each without an error or a warning (an object that matches nothing is a warning), find no unconstrained endpoint, unclocked register or loop (``check_setup``), find the clocks at their periods, time every port but the clocks, ``scan_en`` and the hold of ``rst_n``, and find each reference register within 2 ps of its clock's mean arrival. The functional SDC clocks ``clk`` at the revision's period and times ``lookup_ready`` with the revision's output budget and reserve outside the block, and the first port of each name in the other ``clk`` groups (``lookup_valid``, ``lookup_mask[0]``, ``lookup_index[0]`` and so on) with the group's budget.
+- Neither SDC sources a file, names the sign-off helper or takes a default from the reader's session (``info exists``). OpenSTA (``sta``, at TT, with the netlist and parasitics) reads each with the sign-off installation covered by an empty file system, so that a source of the helper fails. It must read each without an error or a warning (an object that matches nothing is a warning), find no unconstrained endpoint, unclocked register or loop (``check_setup``), find the clocks at their periods, time every port but the clocks, ``scan_en`` and the hold of ``rst_n``, and find each reference register within 2 ps of its clock's mean arrival. The functional SDC clocks ``clk`` at the level's period and times ``lookup_ready`` with the level's output budget and reserve outside the block, and the first port of each name in the other ``clk`` groups (``lookup_valid``, ``lookup_mask[0]``, ``lookup_index[0]`` and so on) with the group's budget. It sets ``lookup_ready_reserve`` once, to the level's value. The comment directly above it must name that value and no other figure, as a figure in ps or as no reserve, and give its reason with "because", "since" or "so". No other comment of the file may name another reserve.
 - OpenSTA links the netlist, with every port and the 16 SRAMs, and reads the parasitics for every driver that has a load. It also reads the functional SDC at SS and FF, for the slacks under Port budgets.
-- The spare map holds the cells of the revision's spare list, each in the netlist with its master, inside the die, with the list's clock and change.
-- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0 and the grade the layer list gives exactly the layers and shapes of the GDS, and in A1 every line reads as a line of the base-layer comparison, with no base layer among them.
+- The spare map holds the cells of the level's spare list, each in the netlist with its master, inside the die, with the list's clock and change.
+- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0, the grade and the derivative the layer list gives exactly the layers and shapes of the GDS, and in A1 every line reads as a line of the base-layer comparison, with no base layer among them.

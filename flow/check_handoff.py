@@ -29,16 +29,25 @@ BUDGET_PORTS = {"the lookup inputs": ("lookup_valid", "lookup_mask[0]", "lookup_
                 "result_* and table_ready": ("result_valid", "result_data[0]", "table_ready")}
 # cells with a layout and no timing view
 PHYSICAL_ONLY = re.compile(r"module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_\w+ not found")
+# a comment names a reserve as a figure in ps or as no reserve, and gives its reason with one of the words
+RESERVE_FIGURE = re.compile(r"(\d+(?:\.\d+)?)\s*ps\b|reserve\s+(?:to|of)\s+(\d+(?:\.\d+)?)|\bno\s+(?:\S+\s+)?reserve\b")
+REASON = re.compile(r"\b(?:because|since|so)\b")
 
 parser = argparse.ArgumentParser(description="Sanity checks of the hand-off views against the routed layout.")
 parser.add_argument("views", type=Path, help="folder with the views")
 parser.add_argument("--layout", type=Path, required=True, help="folder of the routed layout (6_final.*)")
-parser.add_argument("--spares", type=Path, required=True, help="spare list of the revision")
-parser.add_argument("--revision", required=True)
-parser.add_argument("--reserve", type=float, required=True, help="lookup_ready reserve of the revision (ps)")
+parser.add_argument("--spares", type=Path, required=True, help="spare list of the level")
+parser.add_argument("--level", required=True, help="a0, a1, plu_1200 or plu_compact")
+parser.add_argument("--reserve", type=float, required=True, help="lookup_ready reserve of the level (ps)")
 parser.add_argument("--core", type=float, nargs=4, required=True, metavar=("PERIOD", "LOOKUP", "TABLE", "OUTPUT"),
                     help="clk period and the budgets outside the block of the lookup inputs, the table inputs and "
                          "the core outputs (ps)")
+parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                    help="the level's die (um)")
+parser.add_argument("--pins", choices=("same", "edges"),
+                    help="the LEF equals A0's abstract, or its signal pins keep A0's edges, layers and order, "
+                         "and the north and south pins A0's x positions")
+parser.add_argument("--pins-of", type=Path, help="A0's abstract, for --pins")
 parser.add_argument("--layer-list", choices=("gds", "comparison"), required=True,
                     help="the GDS's own layers, or the base-layer comparison")
 parser.add_argument("--platform", type=Path, required=True)
@@ -48,6 +57,8 @@ parser.add_argument("--timeout", type=int, default=900, help="seconds for each O
 parser.add_argument("--hide", type=Path, nargs="*",
                     help="folders that the constraints' sessions must not see (default: the sign-off installation)")
 args = parser.parse_args()
+if bool(args.pins) != bool(args.pins_of):
+    parser.error("--pins and --pins-of go together")
 period, lookup_budget, table_budget, output_budget = args.core
 MODES = {"func": (period, 2500.0), "shift": (10000.0, 10000.0)}
 
@@ -121,6 +132,24 @@ def read_lef(path):
     return size, pins, obstructions
 
 
+def edge_place(pin, width, height):
+    """The edge that the pin's first shape touches, its layer and its span along that edge."""
+    layer, (left, bottom, right, top) = pin["shapes"][0]
+    for edge, touches, span in (("west", left, (bottom, top)), ("east", right - width, (bottom, top)),
+                                ("south", bottom, (left, right)), ("north", top - height, (left, right))):
+        if same(touches, 0):
+            return edge, layer, span
+    return None, layer, None
+
+
+def edge_order(places, edge):
+    return [name for name, place in sorted(places.items(), key=lambda item: item[1][2] or (0, 0)) if place[0] == edge]
+
+
+def reserve_figures(text):
+    return sorted({float(match[1] or match[2] or 0) for match in RESERVE_FIGURE.finditer(text)})
+
+
 def run_sta(name, script, hide=()):
     status, lines = handoff_sta.run(name, script, args.work, args.threads, args.timeout, hide)
     if status is None:
@@ -142,7 +171,8 @@ if args.hide is None:
     except FileNotFoundError as error:
         check(False, f"the sign-off installation is found, to be hidden from the constraints ({error})")
         sys.exit(1)
-print(f"hand-off of {args.revision.upper()} from {args.layout}")
+level = args.level.upper() if re.fullmatch(r"a\d+", args.level) else args.level
+print(f"hand-off of {level} from {args.layout}")
 
 # files
 names = [f"plu.{kind}" for kind in LAYOUT] + ["plu.lef", "plu_spares.csv", "plu_layers.txt"]
@@ -161,6 +191,8 @@ signals = {name: direction for name, (direction, use) in def_ports.items() if us
 buses = {name.split("[")[0] for name in signals if "[" in name}
 width, height = die[2] - die[0], die[3] - die[1]
 print(f"routed layout: die {width:.3f} x {height:.3f} um, {len(signals)} signal ports")
+check(same(width, args.die[0]) and same(height, args.die[1]),
+      f"the die is the level's {args.die[0]:g} x {args.die[1]:g} um")
 
 # abstract
 size, pins, obstructions = read_lef(views / "plu.lef")
@@ -193,6 +225,32 @@ covered = {layer for layer, rect in obstructions
 open_layers = [layer for layer in BLOCKED if layer not in covered]
 check(not open_layers, f"the LEF blocks the whole die on M1 to M7{': not ' + some(open_layers) if open_layers else ''}")
 check(not any(layer == "M9" for layer, rect in obstructions), "the LEF has no obstruction on M9, where the straps are pins")
+
+# pins against A0's abstract
+if args.pins == "same":
+    reference_size, reference_pins, reference_obstructions = read_lef(args.pins_of)
+    mine = {name: (pin["direction"], pin["use"], sorted(pin["shapes"])) for name, pin in pins.items()}
+    theirs = {name: (pin["direction"], pin["use"], sorted(pin["shapes"])) for name, pin in reference_pins.items()}
+    differ = [name for name in set(mine) | set(theirs) if mine.get(name) != theirs.get(name)]
+    check(size == reference_size and not differ and sorted(obstructions) == sorted(reference_obstructions),
+          f"the LEF's size, pins and obstructions are those of {args.pins_of}" + (f": not {some(differ)}" if differ else ""))
+elif args.pins == "edges":
+    reference_size, reference_pins, reference_obstructions = read_lef(args.pins_of)
+    placed = {name: edge_place(pin, width, height) for name, pin in lef_signals.items() if pin["shapes"]}
+    reference = {name: edge_place(pin, *reference_size) for name, pin in reference_pins.items()
+                 if pin["use"] not in SUPPLIES.values() and pin["shapes"]}
+    moved = [name for name, (edge, layer, span) in reference.items() if placed.get(name, (None, None))[:2] != (edge, layer)]
+    check(not moved, f"every signal pin keeps its edge and layer in {args.pins_of}" + (f": not {some(moved)}" if moved else ""))
+    for edge in sorted({edge for edge, layer, span in reference.values() if edge}):
+        mine, theirs = edge_order(placed, edge), edge_order(reference, edge)
+        first = next((index for index, (a, b) in enumerate(zip(mine, theirs)) if a != b), min(len(mine), len(theirs)))
+        check(mine == theirs, f"the {len(theirs)} pins of the {edge} edge keep the order of {args.pins_of}"
+              + (f": pin {first} is {(mine + ['none'])[first]}, not {(theirs + ['none'])[first]}" if mine != theirs else ""))
+    shifted = [name for name, (edge, layer, span) in reference.items() if edge in ("north", "south")
+               and not (placed.get(name, (None,))[0] == edge and same(placed[name][2][0], span[0])
+                        and same(placed[name][2][1], span[1]))]
+    check(not shifted, f"the north and south pins keep their x positions in {args.pins_of}"
+          + (f": not {some(shifted)}" if shifted else ""))
 
 # timing models, as OpenSTA reads them
 script = ""
@@ -260,6 +318,37 @@ foreach line [split $annotation "\\n"] {{
   }}
 }}
 """
+
+# The reserve is set once to the level's value, and the comment above it names
+# that value and its reason. No comment names another reserve.
+sdc_lines = (views / "plu_func.sdc").read_text().splitlines()
+settings = [(index, line.split()[2]) for index, line in enumerate(sdc_lines)
+            if re.fullmatch(r"set lookup_ready_reserve \S+", line.strip())]
+check([number(value) for index, value in settings] == [args.reserve],
+      f"plu_func.sdc sets lookup_ready_reserve once, to the level's {args.reserve:g} ps"
+      f" (found {', '.join(value for index, value in settings) or 'none'})")
+reserve = number(settings[0][1]) if len(settings) == 1 and number(settings[0][1]) is not None else args.reserve
+note = []
+for line in reversed(sdc_lines[:settings[0][0]] if settings else []):
+    if not line.startswith("#"):
+        break
+    note.insert(0, line.lstrip("#").strip())
+note = " ".join(note)
+named = reserve_figures(note)
+check(named == [reserve], f"the comment on lookup_ready_reserve in plu_func.sdc names its value of {reserve:g} ps"
+      f" (it names {', '.join(f'{figure:g} ps' for figure in named) or 'none'}: '{note}')")
+check(bool(REASON.search(note)), f"the comment on lookup_ready_reserve in plu_func.sdc gives its reason"
+      f" with because, since or so ('{note}')")
+comments, block = [], []
+for line in sdc_lines + [""]:
+    if line.startswith("#"):
+        block.append(line.lstrip("#").strip())
+    elif block:
+        comments.append(" ".join(block))
+        block = []
+stray = [sentence for comment in comments for sentence in re.split(r"(?<=[.;])\s+", comment)
+         if "reserve" in sentence and set(reserve_figures(sentence)) - {reserve}]
+check(not stray, f"no comment of plu_func.sdc names a reserve other than {reserve:g} ps" + (f": '{stray[0]}'" if stray else ""))
 
 # Each mode's constraints must stand alone: read with the sign-off installation
 # hidden, every object known, every endpoint and port timed, and the port delays

@@ -14,7 +14,8 @@ parser = argparse.ArgumentParser(description="Writes a mode's constraints withou
 parser.add_argument("mode_sdc", type=Path, help="the mode's constraints, with the files that they source")
 parser.add_argument("--resolved", type=Path, required=True, help="reference registers and scan clocks of the layout")
 parser.add_argument("--reserve", help="lookup_ready_reserve in ps, for the functional mode")
-parser.add_argument("--revision", required=True)
+parser.add_argument("--reserve-note", help="the comment written above the reserve, with its reason")
+parser.add_argument("--level", required=True, help="a0, a1, plu_1200 or plu_compact")
 parser.add_argument("--command", required=True, help="the command that writes the file, for its first line")
 parser.add_argument("-o", "--output", type=Path, required=True)
 args = parser.parse_args()
@@ -122,16 +123,19 @@ text = substitute(text, r"^if \{\[info exists ::clock_tree_built\] && \$::clock_
                         r"  set_propagated_clock \[all_clocks\]\n\}$",
                   "set_propagated_clock [all_clocks]", "the propagated clock")
 
-# lookup_ready reserve of the revision
+# lookup_ready reserve of the level
+# The comment above the default speaks for A0, so the level's own replaces it.
 for value in re.findall(r"^set lookup_ready_reserve (\S+)\n", text, flags=re.M):
     if args.reserve is None or float(value) != float(args.reserve):
-        fail(f"the constraints set lookup_ready_reserve to {value}, and the revision's reserve is {args.reserve}")
-text = re.sub(r"^set lookup_ready_reserve \S+\n", "", text, flags=re.M)
+        fail(f"the constraints set lookup_ready_reserve to {value}, and the level's reserve is {args.reserve}")
+for match in reversed(list(re.finditer(r"^set lookup_ready_reserve \S+\n", text, flags=re.M))):
+    text = drop(text, match)
 if re.search(r"lookup_ready_reserve", text):
-    if args.reserve is None:
-        fail("the constraints keep a lookup_ready reserve, and no --reserve is given")
-    text = substitute(text, r"^if \{!\[info exists lookup_ready_reserve\]\} \{\n  set lookup_ready_reserve \d+\n\}$",
-                      f"set lookup_ready_reserve {args.reserve}", "the lookup_ready reserve")
+    if args.reserve is None or not args.reserve_note:
+        fail("the constraints keep a lookup_ready reserve, and no --reserve with a --reserve-note is given")
+    text = substitute(text, r"^(?:#[^\n]*\n)*if \{!\[info exists lookup_ready_reserve\]\} \{\n"
+                            r"  set lookup_ready_reserve \d+\n\}$",
+                      f"# {args.reserve_note}\nset lookup_ready_reserve {args.reserve}", "the lookup_ready reserve")
 
 # Period and budgets are written as numbers. A default kept as Tcl would take
 # the value of a variable of the same name in the reader's session.
@@ -157,7 +161,8 @@ text = re.sub(r"\n{3,}", "\n\n", text)
 
 names = [str(path) for path in sources]
 listed = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
-header = f"# written by {args.command} from {listed}, with the references of the routed {args.revision.upper()}\n"
+level = args.level.upper() if re.fullmatch(r"a\d+", args.level) else args.level
+header = f"# written by {args.command} from {listed}, with the references of the routed {level}\n"
 text = header + text
 
 left = [pattern for pattern in (r"^\s*source\b", r"/opt/signoff", r"at_mean_arrival", r"mean_clock_arrival",

@@ -7,6 +7,9 @@ work=${HANDOFF_WORK:-$root/build/handoff-scratch/selftest}
 layout=${HANDOFF_LAYOUT:-$root/build/pnr}
 spares=${HANDOFF_SPARES:-$root/build/scan/spares.csv}
 core=${HANDOFF_CORE:-943 380 470 330}
+die=${HANDOFF_DIE:-202.986 169.83}
+reserve=${HANDOFF_RESERVE:-60}
+other_die=${HANDOFF_OTHER_DIE:-202.986 142.83}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 python=${PYTHON_EXE:-python3}
 threads=${THREADS:-4}
@@ -30,10 +33,13 @@ copy() {
   done
 }
 
+# check NAME [OPTIONS]: the check on the copy NAME, the options given after A0's own
 check() {
+  local name=$1
+  shift
   timeout 3600 "$python" "$root/flow/check_handoff.py" --platform "$platform" --threads "$threads" --layout "$layout" \
-    --spares "$spares" --revision a0 --reserve 60 --core $core --layer-list gds --work "$work/$1/check" "$work/$1" \
-    > "$work/$1/check.log" 2>&1
+    --spares "$spares" --level a0 --reserve "$reserve" --core $core --die $die --layer-list gds "$@" \
+    --work "$work/$name/check" "$work/$name" > "$work/$name/check.log" 2>&1
 }
 
 compare() {
@@ -93,6 +99,38 @@ sed -e 's/^create_clock -name clk -period 943 /if {![info exists clk_period]} { 
   -e 's/-period 943 /-period $clk_period /' "$views/plu_func.sdc" > "$work/session/plu_func.sdc"
 check session
 expect session $? "$work/session/check.log" '^FAIL .*stands alone: it holds info exists'
+
+# reserve_note NAME TEXT: the functional SDC with TEXT as the comment on the reserve
+reserve_note() {
+  copy "$1" plu_func.sdc
+  awk -v note="# $2" '/^#/ { held = held $0 "\n"; next }
+    /^set lookup_ready_reserve / { held = note "\n" }
+    { printf "%s", held; held = ""; print }
+    END { printf "%s", held }' "$views/plu_func.sdc" > "$work/$1/plu_func.sdc"
+}
+
+# a reserve comment of another level over A0's value
+reserve_note reserve_value "The A1 gate is built, so lookup_ready keeps no reserve."
+check reserve_value
+expect reserve_value $? "$work/reserve_value/check.log" "^FAIL .*comment on lookup_ready_reserve .*names its value of $reserve ps"
+
+# a reserve comment without its reason
+reserve_note reserve_reason "lookup_ready keeps $reserve ps in reserve."
+check reserve_reason
+expect reserve_reason $? "$work/reserve_reason/check.log" '^FAIL .*comment on lookup_ready_reserve .*gives its reason'
+
+# The compact outline, and pins held to an abstract in which lookup_valid is
+# 1 um further east and hsel and hwrite have changed places.
+copy outline
+awk '$0 == "  PIN lookup_valid" { shift = 1 } shift && $1 == "RECT" { $2 += 1; $4 += 1; $0 = "        " $0 }
+  $0 == "  END lookup_valid" { shift = 0 } { print }' "$views/plu.lef" \
+  | sed -e 's/^\(  \(PIN\|END\) \)hsel$/\1swap/' -e 's/^\(  \(PIN\|END\) \)hwrite$/\1hsel/' \
+        -e 's/^\(  \(PIN\|END\) \)swap$/\1hwrite/' > "$work/outline/a0_moved.lef"
+check outline --die $other_die --pins edges --pins-of "$work/outline/a0_moved.lef"
+status=$?
+expect outline_die $status "$work/outline/check.log" "^FAIL .*the die is the level's ${other_die/ / x } um"
+expect outline_x $status "$work/outline/check.log" '^FAIL .*north and south pins keep their x positions.*: not lookup_valid$'
+expect outline_order $status "$work/outline/check.log" '^FAIL .*162 pins of the west edge keep the order.*: pin [0-9]* is hsel, not hwrite'
 
 # a typical model without the clock-to-output arcs of lookup_ready
 copy no_arcs plu_TT.lib
