@@ -47,3 +47,19 @@ plu_a1,setup_slack_ns,0.035218
 plu_a1,synth_cells,24945
 plu_a1,timed_endpoints,20786
 plu_a1,wire_length_um,547125
+plu_compact,bench_lookups_per_cycle,15.5
+plu_compact,bench_workload_from_ns,508.7
+plu_compact,bench_workload_to_ns,3526.3
+plu_compact,cell_area_um2,4656.11
+plu_compact,core_area_um2,27517.2
+plu_compact,die_area_um2,28992.5
+plu_compact,excepted_endpoints,564
+plu_compact,exceptions,8
+plu_compact,hold_slack_ns,0.009067
+plu_compact,max_delays_ns,0.943
+plu_compact,period_ns,0.943
+plu_compact,power_mw,95.0086
+plu_compact,setup_slack_ns,0.051142
+plu_compact,synth_cells,25075
+plu_compact,timed_endpoints,20768
+plu_compact,wire_length_um,553836
