@@ -647,7 +647,7 @@ The derates are A0's. The hold margins are 1 ps larger than A0's at every corner
 Compact derivative plu_compact
 ------------------------------
 
-The derivative ``plu_compact`` is a new base-layer layout of A0's RTL, constraints, clocks and modes for a shorter slot. It keeps A0's die width and is 27 um shorter, 202.986 x 142.830 um (28,992 um2, 15.9% less than A0's), with the core 2.16 um inside each edge. ``clk`` runs at 943 ps, and the port budgets, the clock uncertainty, the drivers and the loads are A0's (see Port budgets). It keeps A0's spare cells and the 60 ps reserve of ``lookup_ready``, which is timed at 390 ps outside the block, so that A1's change can later be cut on it as a metal revision. Its abstract differs from A0's, so the chip's floorplan must be laid out for it. The figures below come from ``make handoff-plu_compact`` on the routed layout of run C1 (Compact derivative, runs C0 to C2).
+The derivative ``plu_compact`` is a new base-layer layout of A0's RTL, constraints, clocks and modes for a shorter slot. It keeps A0's die width and is 27 um shorter, 202.986 x 142.830 um (28,992 um2, 15.9% less than A0's), with the core 2.16 um inside each edge. ``clk`` runs at 943 ps, and the port budgets, the clock uncertainty, the drivers and the loads are A0's (see Port budgets). It keeps A0's spare cells and the 60 ps reserve of ``lookup_ready``, which is timed at 390 ps outside the block, so that A1's change can later be cut on it as a metal revision. Its abstract differs from A0's, so the chip's floorplan must be laid out for it. The figures below come from ``make handoff-plu_compact`` on the routed layout of run C1 (Compact derivative, runs C0 to C3).
 
 Every signal pin lies on the die edge, in A0's order along each edge, and the east edge has none. The north and south pins keep A0's x positions, while the west pins stand closer together on the shorter edge.
 

@@ -307,4 +307,4 @@ Each part of the floorplan was set from that reading and judged at global route.
 Closure
 ~~~~~~~
 
-Run C1 took C0's global route on through repair, detailed routing and the final database, unchanged. The router started from 5,914 markers (A0 4,702) and ended at none after the same five passes. The flow reads 45.6 ps of setup at SS and 9.1 ps of hold at FF, and the whole sign-off gives the figures in the runs table. The run record is titled Compact derivative, runs C0 to C2.
+Run C1 took C0's global route on through repair, detailed routing and the final database, unchanged. The router started from 5,914 markers (A0 4,702) and ended at none after the same five passes. The flow reads 45.6 ps of setup at SS and 9.1 ps of hold at FF, and the whole sign-off gives the figures in the runs table. The run record is titled Compact derivative, runs C0 to C3.

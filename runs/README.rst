@@ -176,5 +176,15 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - not routed
      - 16,020
      - ``plu_compact_1.rst``
+   * - C3
+     - A0, A1, the grade and the derivative from a clean checkout of 9d5cf2f (``make signoff SIGNOFF_ARGS=--release``)
+     - whole sign-off of all four: PASS (A0, A1 and the grade with the release bars and their records, the derivative recorded); every own check passes; hand-off of all four; the derivative's release run: PASS (at e4a80b8)
+     - 51.1 (flow 45.6)
+     - 0
+     - 9.1 (flow 9.1)
+     - 0
+     - 0
+     - 16,016
+     - ``plu_compact_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.

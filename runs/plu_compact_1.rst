@@ -1,4 +1,4 @@
-Compact derivative, runs C0 to C2
+Compact derivative, runs C0 to C3
 =================================
 
 The derivative ``plu_compact`` is A0's function, netlist flow and constraints in A0's width and 529 rows (die 202.986 x 142.830 um, core 198.666 x 138.510 um). It is built in ``build/plu_compact`` at 8 threads (``make compact-signoff-build``), with ``flow/plu_compact.tcl`` over A0's settings. The cut report (``make compact-route-cuts``) counts global route guides across three vertical cuts through the north band and across the boundary between the macro field and the band, against the tracks of each layer that are clear of every supply wire and via across one strap pitch. It also gives the cell area by region and draws the congestion picture, demand over free tracks per gcell.
@@ -204,6 +204,19 @@ M4 is full at the east cut while M6 keeps a third of its tracks, so C2 raised th
    global route: 2 congested gcell edges
 
 The M4 demand there comes from short connections to the cells' pins, not from the crossbar's long wires, so the change was dropped and A0's adjustments stay. C2 was judged at global route and not routed further.
+
+Run C3: all four levels from a clean checkout
+---------------------------------------------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of 9d5cf2f, beside the locked limits and with an empty build folder, built and signed off A0, A1, the grade and the derivative in turn, and ended with ``make handoff``. A0, A1 and the grade ran with the release bars against their recorded rows, and the derivative alone with ``--record``::
+
+   SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS plu_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The derivative's final DEF is byte for byte C1's, and its figures are C1's. The final DEFs of A0 and the grade are byte for byte those of the builds that made runs G2 and G1. Every step passed (``signoff: 33 passed, 0 failed``, three hours at 6 threads, the derived levels at 8). The derivative's own checks passed 87 of 87, its four-state reset simulation 63 of 63 and its scan shift 16 of 16, its final netlist was proved equal to the RTL, and the hand-off wrote and checked the views of all four levels. The derivative's row was committed as e4a80b8, and its run with the release bars in the same clone at that commit gave ``SIGNOFF PASS plu_compact: 30 passed`` with its record item 18 of 18. CI (``.ci/run``) passed 13 of 13 steps in a fresh clone of 9d5cf2f with an empty HOME, in 21.5 minutes beside this run.
 
 Not checked
 -----------

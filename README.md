@@ -1,10 +1,11 @@
 # Chameleon-PLU
 
-Chameleon-PLU is the 16-lane table-lookup unit of a baseband and vision vector DSP core. It holds one table of 32-bit entries in sixteen 256x64 single-port SRAM banks, replicated into 16, 8, 4, 2 or 1 copies, and returns for each of 16 lanes a 64-bit word (an entry and its successor) four cycles after it accepts a vector. The block `plu` is laid out flat in ASAP7 with sixteen `fakeram_256x64` macros and spare cells. It comes in three implementations:
+Chameleon-PLU is the 16-lane table-lookup unit of a baseband and vision vector DSP core. It holds one table of 32-bit entries in sixteen 256x64 single-port SRAM banks, replicated into 16, 8, 4, 2 or 1 copies, and returns for each of 16 lanes a 64-bit word (an entry and its successor) four cycles after it accepts a vector. The block `plu` is laid out flat in ASAP7 with sixteen `fakeram_256x64` macros and spare cells. It comes in four implementations:
 
 - A0, the base layout at 1.06 GHz (`clk` 943 ps);
 - A1, a metal-only change of A0 that connects spare cells for write priority and the sticky write-forced status bit;
-- `plu_1200`, the 1,200 MHz speed grade (`clk` 833 ps): A0's function, outline, pins and pin order as a new base-layer layout, which drops into A0's place in the core's tile.
+- `plu_1200`, the 1,200 MHz speed grade (`clk` 833 ps): A0's function, outline, pins and pin order as a new base-layer layout, which drops into A0's place in the core's tile;
+- `plu_compact`, the compact derivative: A0's function and constraints in A0's width and 529 rows (202.986 x 142.830 um, 15.9% less die area), with A0's ports, pin order and north and south pin positions, as a new base-layer layout for a shorter slot in a cost-down SoC's tile.
 
 ![A0 floorplan](doc/pictures/plu_floorplan.png)
 
@@ -12,30 +13,43 @@ The picture shows the A0 layout of run S5 (`make readme-picture`): the SRAM bank
 
 ## Targets and results
 
-All three were built by `make signoff` in a fresh clone of commit dd4dc58 with an empty build folder (run G2, `runs/README.rst`). A0's and A1's sign-off figures equal their recorded rows of release 1.0 (runs S5 and E2), and the grade's layout is byte for byte that of run G1. The sign-off command gives **SIGNOFF PASS** for A0, A1 and the grade, and every own check passes on all three.
+All four were built by `make signoff` in a fresh clone of commit 9d5cf2f with an empty build folder (run C3, `runs/README.rst`). A0's, A1's and the grade's sign-off figures equal their recorded rows (runs S5, E2 and G2), and the final DEFs of A0, the grade and the derivative are byte for byte those of runs S5, G1 and C1. The sign-off command gives **SIGNOFF PASS** for all four, and every own check passes on all four.
 
-| target (the specification's) | A0 (runs S5 and G2) | A1 (runs E2 and G2) | `plu_1200` (runs G1 and G2) | source |
-|---|---|---|---|---|
-| `clk` at SS with 5% OCV, 28 ps setup uncertainty: 943 ps (A0, A1), 833 ps (grade) | +35.5 ps worst setup slack | +35.2 ps | +36.3 ps | sign-off |
-| hold at FF, 8 ps uncertainty | +6.5 ps worst hold slack | +6.5 ps | +6.9 ps | sign-off |
-| `lookup_ready` out: 330 ps (A0 keeps 60 ps of it for A1), 292 ps in the grade with no reserve | 56.4 ps beyond the reserve | 49.3 ps against the full 330 ps | 50.6 ps | sign-off |
-| other port budgets: lookup in 380 / 336 ps, result and `table_ready` out 330 / 292 ps, table write in 470 / 415 ps, AHB 1.25 ns | met in both modes at SS, TT and FF | met | met | sign-off |
-| `hclk` 2.5 ns, asynchronous; modes `func` and `shift` | met; every crossing listed | met | met | sign-off |
-| `clk` insertion at most 350 ps, skew at most 80 ps | 271.3 ps and 18.1 ps at SS | the same tree | 288.8 ps and 23.6 ps | own check |
-| SLVT at most 32% of cells | 7.7% | 7.7% | 7.1% | own check |
-| 46% starting utilization, 1.2:1 outline, die at most 34,474 um2 | 0.459, core 198.666 x 165.510 um, die 34,473 um2 | the same outline | A0's outline (0.460 at the start) | own check, sign-off |
-| lookup pins north, table and AHB west, signals on M1 to M7 | as planned; 0 router violations, DRC and LVS clean | the same pins | A0's ports, pins and order (frozen check); DRC and LVS clean | sign-off |
-| static IR drop at most 3% per rail, 1.5 mW per SRAM (1.7 mW in the grade) | 1.46% (VDD), 1.25% (VSS), estimates | 1.46%, 1.25% | 1.69%, 1.48%, estimates | sign-off |
-| spare cells 2% of cell area, even, flops on clock leaves and chains | 1.96%, spread 1.17 pitch, every spare flop on its clock and chain | 39 of 660 used | 1.95%, spread 1.17 pitch, every spare flop on its clock and chain | own check |
-| A1: each change within 30 cells, no base-layer change | | 17 (write priority) and 22 (write-forced status); 12 masks differ, M2 to M7 and V1 to V6, none a base layer | | own checks, sign-off frozen |
-| conflict-free latency at most 6 cycles (the grade: exactly 4, as A0) | 4 cycles, asserted on every vector | 4 cycles | 4 cycles | testbench |
-| at least 15 lookups per cycle in the sustained workload | 15.5 | 15.5, with a waiting write forced after 4 cycles | 15.5 | testbench |
-| mutants and coverage | 30 of 30 and 16 of 20 caught; 100% of lines and branches | 29 of 30 and 16 of 20 caught (mutant 13 proved equivalent by `make a1-mutant13-proof`); 100% | 30 of 30 and 16 of 20; 100% | sign-off |
-| scan: 16 chains, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16 | own check |
-| power at TT on the workload | 94.2 mW, 72 mW of it in the SRAMs (estimate) | 94.1 mW (estimate) | 106.5 mW, 81.4 mW in the SRAMs (estimate) | sign-off |
-| cells: A0's plan estimated about 48,000; the grade's limit is 50,000 | 25,075 after synthesis, 32,437 placed, taps aside | the same cells | 25,082 after synthesis, 32,613 placed | sign-off |
+| target (the specification's) | A0 (runs S5 and G2) | A1 (runs E2 and G2) | `plu_1200` (runs G1 and G2) | `plu_compact` (runs C1 and C3) | source |
+|---|---|---|---|---|---|
+| `clk` at SS with 5% OCV, 28 ps setup uncertainty: 943 ps (A0, A1), 833 ps (grade) | +35.5 ps worst setup slack | +35.2 ps | +36.3 ps | +51.1 ps | sign-off |
+| hold at FF, 8 ps uncertainty | +6.5 ps worst hold slack | +6.5 ps | +6.9 ps | +9.1 ps | sign-off |
+| `lookup_ready` out: 330 ps (A0 keeps 60 ps of it for A1), 292 ps in the grade with no reserve | 56.4 ps beyond the reserve | 49.3 ps against the full 330 ps | 50.6 ps | 65.1 ps beyond the reserve | sign-off |
+| other port budgets: lookup in 380 / 336 ps, result and `table_ready` out 330 / 292 ps, table write in 470 / 415 ps, AHB 1.25 ns | met in both modes at SS, TT and FF | met | met | met (`table_ready` 330 ps in its limits) | sign-off |
+| `hclk` 2.5 ns, asynchronous; modes `func` and `shift` | met; every crossing listed | met | met | met | sign-off |
+| `clk` insertion at most 350 ps, skew at most 80 ps | 271.3 ps and 18.1 ps at SS | the same tree | 288.8 ps and 23.6 ps | 275.7 ps and 22.5 ps | own check |
+| SLVT at most 32% of cells | 7.7% | 7.7% | 7.1% | 11.5% | own check |
+| 46% starting utilization, 1.2:1 outline, die at most 34,474 um2 (the derivative: its own 55% and 1.43:1, A0's width, at most 529 rows and 29,000 um2) | 0.459, core 198.666 x 165.510 um, die 34,473 um2 | the same outline | A0's outline (0.460 at the start) | its own targets: 0.549 at 0.55 and 1.43:1 (core 1.434, die 1.421), die 202.986 x 142.830 um, 28,992 um2 (goal 29,000) | own check, sign-off |
+| lookup pins north, table and AHB west, signals on M1 to M7 | as planned; 0 router violations, DRC and LVS clean | the same pins | A0's ports, pins and order (frozen check); DRC and LVS clean | A0's ports and order (frozen check), north and south pins at A0's x (own check); DRC and LVS clean | sign-off |
+| static IR drop at most 3% per rail, 1.5 mW per SRAM (1.7 mW in the grade) | 1.46% (VDD), 1.25% (VSS), estimates | 1.46%, 1.25% | 1.69%, 1.48%, estimates | 1.41%, 1.25%, estimates | sign-off |
+| spare cells 2% of cell area, even, flops on clock leaves and chains | 1.96%, spread 1.17 pitch, every spare flop on its clock and chain | 39 of 660 used | 1.95%, spread 1.17 pitch, every spare flop on its clock and chain | 1.94%, spread 1.17 pitch, every spare flop on its clock and chain | own check |
+| A1: each change within 30 cells, no base-layer change | | 17 (write priority) and 22 (write-forced status); 12 masks differ, M2 to M7 and V1 to V6, none a base layer |  | | own checks, sign-off frozen |
+| conflict-free latency at most 6 cycles (the grade: exactly 4, as A0) | 4 cycles, asserted on every vector | 4 cycles | 4 cycles | 4 cycles | testbench |
+| at least 15 lookups per cycle in the sustained workload | 15.5 | 15.5, with a waiting write forced after 4 cycles | 15.5 | 15.5 | testbench |
+| mutants and coverage | 30 of 30 and 16 of 20 caught; 100% of lines and branches | 29 of 30 and 16 of 20 caught (mutant 13 proved equivalent by `make a1-mutant13-proof`); 100% | 30 of 30 and 16 of 20; 100% | 30 of 30 and 16 of 20; 100% | sign-off |
+| scan: 16 chains, shift through every chain | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | own check |
+| power at TT on the workload | 94.2 mW, 72 mW of it in the SRAMs (estimate) | 94.1 mW (estimate) | 106.5 mW, 81.4 mW in the SRAMs (estimate) | 95.0 mW, 72.2 mW in the SRAMs (estimate) | sign-off |
+| cells: A0's plan estimated about 48,000; the grade's and the derivative's limit is 50,000 | 25,075 after synthesis, 32,437 placed, taps aside | the same cells | 25,082 after synthesis, 32,613 placed | 25,075 after synthesis, 33,133 placed | sign-off |
 
-Paths through the SRAM, power and IR drop rest on the macro's typical-only view and its stated power, so they are estimates. The DRC deck runs on 72 of the die's 357 windows, as the sign-off command samples them.
+Paths through the SRAM, power and IR drop rest on the macro's typical-only view and its stated power, so they are estimates. The DRC deck runs on 72 of the die's 357 windows (63 of 315 on the derivative), as the sign-off command samples them.
+
+## Release 1.2
+
+Release 1.2 is commit e4a80b8, which carries the derivative's recorded row. It adds the compact derivative `plu_compact` and keeps A0, A1 and the grade as released. `make signoff THREADS=6 SIGNOFF_ARGS=--release` in a fresh clone of commit 9d5cf2f, beside the locked limits and with an empty build folder, built A0, A1, the grade and the derivative in turn, ran the project's own checks of each and ended with `make handoff` (run C3, `signoff: 33 passed, 0 failed`). Sign-off with the release bars gave **SIGNOFF PASS** on `plu` (29 passed), `plu_a1` (30 passed) and `plu_1200` (30 passed), each with its record item 18 of 18 against its row, and on `plu_compact` (29 passed) with `--record`. After the row was committed, `signoff run signoff/plu_compact.toml --release` in the same clone at e4a80b8 gave **SIGNOFF PASS** (30 passed, record 18 of 18). The final DEFs of A0, the grade and the derivative equal those of the builds behind runs G2, G1 and C1 byte for byte. CI (`.ci/run`, now with the derivative's lock, floorplan check and early sign-off) passed 13 of 13 steps in a fresh clone of 9d5cf2f with an empty HOME, in 21.5 minutes beside that run.
+
+Closed in this release:
+
+- The derivative closes in A0's width and 529 rows (28,992 um2) with A0's RTL, constraints, 60 ps `lookup_ready` reserve, spares, floorplan settings, clock plan and Vt plan. A trial global route of A0's netlist in the new outline (run C0) found no congested edge and the band at a density of 0.39, so the floorplan kept A0's choices, each checked against that reading (Chameleon-PLU implementation plan, Compact derivative), and the same database routed clean and signed off (run C1). A layer plan that moved M4 demand to M6 overflowed and was dropped (run C2).
+- The outline check and the CI floorplan check take the derivative's own targets (55% and 1.43:1) from its settings file, and A0, A1 and the grade keep A0's. An own check holds the north and south pins to A0's x positions and fails on a pin moved by one track.
+- `make signoff` ends with `make handoff` for every level, and records only the derivative.
+- The hand-off writes each level's own `lookup_ready` reserve and its reason, and its check holds the comment to the value. The grade's hand-off constraints say that it keeps no reserve.
+- The grade's constraints no longer open with a summary, and the reserve's reason stands beside its setting.
+- The review cases CD1 to CD6 stand in `doc/design_review.rst` with the run or check that covers each.
 
 ## Release 1.1
 
@@ -55,26 +69,31 @@ Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. `sign
 
 ## Open items
 
-- Four control mutants survive sign-off's mutant check (bar 14 of 20) on A0, A1 and the grade, because no port shows them and sign-off's bench may not reach inside the design. The own rule check (`make rules`) catches each.
-- A1's logic takes about 67 ps of the `lookup_ready` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 49.3 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps).
+- Four control mutants survive sign-off's mutant check (bar 14 of 20) on all four levels, because no port shows them and sign-off's bench may not reach inside the design. The own rule check (`make rules`) catches each.
+- A1's logic takes about 67 ps of the `lookup_ready` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 49.3 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps). The derivative keeps the reserve and ends 65.1 ps beyond it, but no A1 change has been cut on its layout.
+- In the derivative's north band M4 is full at the east cut: the global route's guides take 744 of the 742 M4 tracks that are clear of the supply shapes across a strap pitch (706 of 742 at the middle), while M6 keeps a third of its tracks. The router still found no congested edge and routed clean, but a later metal revision has little M4 there, and moving the demand to M6 by the router's layer adjustment overflowed (run C2).
+- The derivative needs 1,337 hold buffers against A0's 1,009, because its shorter wires give less natural hold, and its grant loop keeps 93 ps at SS against A0's 146 ps (flow timing).
 - The flow's extraction reads net capacitance about 13% above sign-off's with the same rules, so the flow stays 3 to 23 ps pessimistic on the named paths.
 - The hand-off timing models carry no OCV derate. The integration page gives the derate and margins that the chip must apply, from a comparison with the block's own timing.
 - The proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (`tools/README.rst`). It compares the module's two outputs only, so a scan shift through the spare flops, which would tell the two apart, is outside it.
-- `make signoff` does not run `make handoff`. When the constraints took the period and budgets as variables, the hand-off's model comparison stopped reading the `clk` period until the hand-off scripts were changed to follow them; only a `make handoff` run showed it. The grade's hand-off SDC also keeps A0's comment on the 60 ps A1 reserve, although it sets the reserve to 0.
+- The cut report counts free tracks with the supply shapes at minimum spacing only, and global route guides only approximate wire demand.
+- CI took 21.5 minutes in its last run, beside a whole sign-off on the same machine, above its 20-minute aim. The derivative's floorplan check and early sign-off add about 7 minutes. The derivative's function checks are A0's and run once, under A0's configuration.
+- Release 1.2's runs of A0, A1 and the grade with the release bars were made inside `make signoff` (`SIGNOFF_ARGS=--release`), not by a separate `make release`.
 - The four-state reset simulation is locked with `clk` at 943 ps and runs so for the grade too. Its netlists carry no delays, so the period changes nothing in it.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks of A0, A1 and the grade, the internal rule check, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks |
+| `make ci` | the test command: sign-off's function checks of A0, A1 and the grade, the internal rule check, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks, and for the compact derivative its lock, floorplan check (with its own targets) and early sign-off on its placed DEF; the derivative's function checks run once, under A0's configuration, because its RTL, testbench and clocks are A0's |
 | `make synth`, `make place`, `make route`, `make final`, `make gds` | the A0 flow, stage by stage, each rerun only when its inputs' content changes |
 | `make a1-layout`, `make a1-final-timing` | the A1 metal-only change on A0's routed database, and its timing at each corner |
-| `make grade-TARGET` | any flow or own-check target on the 1,200 MHz grade, in `build/plu_1200` (`make grade-gds`, `make grade-own-checks`) |
+| `make grade-TARGET`, `make compact-TARGET` | any flow or own-check target on the 1,200 MHz grade, in `build/plu_1200`, or on the compact derivative, in `build/plu_compact` (`make grade-gds`, `make compact-own-checks`) |
+| `make route-cuts`, `make compact-route-cuts` | routing demand against free tracks at cuts through the north band, cell area by region and a congestion picture, from the global route |
 | `make a1-mutant13-proof` | the proof that A1's mutant 13 is equivalent from reset, and `a1-mutant13-selftest`, which must find a counterexample |
-| `make signoff THREADS=6` | A0 from a clean checkout to GDS, then A1 on it, then the grade (at 8 threads, `GRADE_THREADS`), each followed by the sign-off command and the project's own checks; only the grade is run with `--record` (`GRADE_SIGNOFF_ARGS`), and A0 and A1 are held to their recorded rows |
-| `make release` | the sign-off command with the release bars on A0, A1 and the grade, once `make signoff` has built them and the grade's record is committed |
-| `make handoff` | the hand-off views of A0, A1 and the grade in `build/handoff/a0`, `a1` and `plu_1200`, and their check |
+| `make signoff THREADS=6` | A0 from a clean checkout to GDS, then A1 on it, then the grade and the compact derivative (each at 8 threads), each followed by the sign-off command and the project's own checks, and at the end `make handoff`; only the derivative is run with `--record` (`COMPACT_SIGNOFF_ARGS`), and the others are held to their recorded rows. `SIGNOFF_ARGS=--release` runs the others with the release bars |
+| `make release` | the sign-off command with the release bars on all four, once `make signoff` has built them and the derivative's record is committed |
+| `make handoff` | the hand-off views of A0, A1, the grade and the compact derivative in `build/handoff/a0`, `a1`, `plu_1200` and `plu_compact`, and their check |
 | `make bench`, `make bench-sim`, `make rules` | the testbench runs in Verilator and in the four-state simulator, and the runs with the internal rule checker |
 | `make a1-rtl`, `make a1-bench`, `make a1-broken` | the A1 RTL and bench patches applied to a copy in `build/a1/`, its bench runs, and the altered A1 copies |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
@@ -85,11 +104,11 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with floorplan, clocking and the derived budgets, and the 1,200 MHz grade
+- `doc/plan.rst`: the plan, with floorplan, clocking and the derived budgets, the 1,200 MHz grade and the compact derivative
 - `doc/interface.rst`: ports, registers and behaviour, specified for verification, with revision A1
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them
 - `doc/a1.rst`: the A1 change, its spares, counts, proofs, function runs and layer list
-- `doc/integration.rst`: what chip integration receives for each revision and the grade, and how to use it
+- `doc/integration.rst`: what chip integration receives for each revision, the grade and the derivative, and how to use it
 - `doc/model_checking.rst`, `doc/scan.rst`, `doc/own_checks.rst`
 - `runs/`: the table of runs and a record of each run that decided something
 
