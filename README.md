@@ -77,7 +77,7 @@ Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. `sign
 - The hand-off timing models carry no OCV derate. The integration page gives the derate and margins that the chip must apply, from a comparison with the block's own timing.
 - The proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (`tools/README.rst`). It compares the module's two outputs only, so a scan shift through the spare flops, which would tell the two apart, is outside it.
 - The cut report counts free tracks with the supply shapes at minimum spacing only, and global route guides only approximate wire demand.
-- CI took 21.5 minutes in its last run, beside a whole sign-off on the same machine, above its 20-minute aim. The derivative's floorplan check and early sign-off add about 7 minutes. The derivative's function checks are A0's and run once, under A0's configuration.
+- CI is above its 20-minute aim: 20.7 minutes alone on the machine in a fresh clone of c044e6f (13 of 13 passed), and 21.5 minutes beside a whole sign-off. The derivative's floorplan check and early sign-off add about 7 minutes. The derivative's function checks are A0's and run once, under A0's configuration.
 - Release 1.2's runs of A0, A1 and the grade with the release bars were made inside `make signoff` (`SIGNOFF_ARGS=--release`), not by a separate `make release`.
 - The four-state reset simulation is locked with `clk` at 943 ps and runs so for the grade too. Its netlists carry no delays, so the period changes nothing in it.
 
