@@ -97,7 +97,7 @@ A1_COMPARE      = timeout 1200 $(PYTHON_EXE) flow/compare_layers.py --layer-map 
 
 .PHONY: a1-layers a1-layers-selftest
 
-a1-layers:
+a1-layers: a1-base
 	test -f $(A0_GDS) -a -f $(A1_GDS) || { echo "missing GDS: $(A0_GDS) or $(A1_GDS)"; exit 1; }
 	mkdir -p $(dir $(A1_LAYER_LIST))
 	$(A1_COMPARE) $(A0_GDS) $(A1_GDS) --list $(A1_LAYER_LIST)

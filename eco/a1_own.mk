@@ -17,7 +17,7 @@ A1_OWN_STEPS = a1-own-checks a1-own-scan a1-own-spare-map
 
 .PHONY: a1-own a1-own-selftest $(A1_OWN_STEPS)
 
-a1-own: a1-synth
+a1-own: a1-base a1-synth
 	@mkdir -p $(A1_OWN_DIR); passed=0; failed=0; for step in $(A1_OWN_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(A1_OWN_DIR)/$$step.log 2>&1; then passed=$$((passed + 1)); \

@@ -521,6 +521,21 @@ while {[gets $channel line] >= 0} {
 close $channel
 note "spare map: [dict size $spares] cells from $::env(SPARE_MAP)"
 
+# a level's own mapping, a line for each cell of the new logic: side, cell, spare
+set mapping [dict create]
+if {[info exists ::env(A1_MAPPING)] && $::env(A1_MAPPING) ne ""} {
+  set channel [open $::env(A1_MAPPING)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[catch {llength $line} words] || $words != 3} { error "a1: $::env(A1_MAPPING): unreadable line: $line" }
+    lassign $line side name spare
+    if {![dict exists $spares $spare]} { error "a1: $::env(A1_MAPPING) names $spare, which is not a spare" }
+    dict set mapping $side $name $spare
+  }
+  close $channel
+  if {![dict size $mapping]} { error "a1: $::env(A1_MAPPING) maps no cell" }
+}
+
 proc spare_is_free {inst} {
   foreach iterm [scan_signal_inputs $inst] {
     if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
@@ -752,6 +767,30 @@ dict for {side setup} $sides {
   note [format "%s wires, weighted: %.1f um at first, %.1f um after %d rounds of moves" $side \
     [expr {$first / [$block getDbUnitsPerMicron]}] [expr {$last / [$block getDbUnitsPerMicron]}] $round]
 
+  # a level with a mapping of its own takes it as written
+  if {[dict exists $mapping $side]} {
+    set chosen [dict get $mapping $side]
+    if {[lsort [dict keys $chosen]] ne [lsort $order]} {
+      error "a1: $::env(A1_MAPPING) does not name exactly the cells of the $side logic"
+    }
+    if {[llength [lsort -unique [dict values $chosen]]] != [dict size $chosen]} {
+      error "a1: $::env(A1_MAPPING) puts two cells of the $side logic on one spare"
+    }
+    dict for {name spare} $chosen {
+      set master [dict get $cells $name master]
+      set entry [dict get $spares $spare]
+      if {[regexp {^DFF} $master] ? ![string match SDF* [dict get $entry master]] : [dict get $entry master] ne $master} {
+        error "a1: $::env(A1_MAPPING) puts $name ($master) on $spare, a [dict get $entry master]"
+      }
+      if {[dict get $entry change] ne "unused" || ![spare_is_free [dict get $entry inst]]} {
+        error "a1: $::env(A1_MAPPING) puts $name on $spare, which is in use"
+      }
+      dict set places $name [location [dict get $entry inst]]
+    }
+    note [format "%s wires, weighted: %.1f um with the mapping of %s" $side \
+      [expr {[wires_length [dict keys $wires] $wires $places] / [$block getDbUnitsPerMicron]}] $::env(A1_MAPPING)]
+  }
+
   foreach name $order {
     set spare [dict get $chosen $name]
     dict set spares $spare change [change_of $side $name]
@@ -765,6 +804,14 @@ dict for {side setup} $sides {
       [microns [location $inst]] [change_of $side $name]]
   }
 }
+
+# the binding, in the form that a mapping is read
+set channel [open $pnr_dir/a1_mapping.txt w]
+puts $channel "# side, cell of the new logic and spare, as bound by flow/a1_eco.tcl"
+dict for {side bound} $bindings {
+  dict for {name spare} $bound { puts $channel [list $side $name $spare] }
+}
+close $channel
 
 # edits
 # The global router needs the congestion of the whole block, so it routes

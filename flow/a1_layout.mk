@@ -12,7 +12,56 @@ A1_STATUS_DELTA = $(A1_DELTA_DIR)/plu_a1_status_delta.v
 # read the constraints through a wrapper that sets the reserve to 0
 A1_FUNC_SDC = $(A1_PNR_DIR)/plu_func_a1.sdc
 A1_ENV = PNR_DIR=$(A1_PNR_DIR) FUNC_SDC=$(A1_FUNC_SDC) A0_PNR_DIR=$(A0_PNR_DIR) SPARE_MAP=$(SPARE_MAP) \
-  A1_FORCE_DELTA=$(A1_FORCE_DELTA) A1_STATUS_DELTA=$(A1_STATUS_DELTA)
+  A1_FORCE_DELTA=$(A1_FORCE_DELTA) A1_STATUS_DELTA=$(A1_STATUS_DELTA) A1_MAPPING=$(A1_MAPPING)
+
+# A0's A1 binds the new logic by the change's own search; a derived level
+# names its binding in a mapping file of its own
+A1_MAPPING ?=
+
+# The start must be the layout that was released. Its final DEF and the base
+# layers of its GDS are held to the digests in runs/released_bases.txt, and
+# every A1 target stops on a mismatch.
+RELEASED_BASES ?= runs/released_bases.txt
+A1_BASE_LEVEL  ?= plu
+A1_LEVEL       ?= plu_a1
+BASE_DIGEST     = timeout 900 $(PYTHON_EXE) flow/base_digest.py --layer-map $(A1_LAYER_MAP) --free $(A1_FREE_LAYERS) \
+                  --table $(RELEASED_BASES) --threads $(THREADS)
+
+.PHONY: a1-base a1-base-selftest a1-released
+a1-base: $(A1_PNR_DIR)/base/checked.log
+
+$(A1_PNR_DIR)/base/checked.inputs: $(A0_PNR_DIR)/6_final.def $(A0_PNR_DIR)/6_final.gds $(RELEASED_BASES) flow/base_digest.py FORCE
+	$(call content_stamp,$(A1_BASE_LEVEL) $(A1_LAYER_MAP) $(A1_FREE_LAYERS))
+$(A1_PNR_DIR)/base/checked.log: $(A1_PNR_DIR)/base/checked.inputs
+	rm -f $@
+	$(BASE_DIGEST) --level $(A1_BASE_LEVEL) --def $(A0_PNR_DIR)/6_final.def --gds $(A0_PNR_DIR)/6_final.gds > $@.new 2>&1; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# one cell moved by a site in a copy of the start, in its DEF and then in its GDS: both must fail
+A1_BASE_TEST_DIR ?= $(A1_PNR_DIR)/base/selftest
+a1-base-selftest: a1-base
+	rm -rf $(A1_BASE_TEST_DIR)
+	mkdir -p $(A1_BASE_TEST_DIR)
+	$(PYTHON_EXE) tests/base_digest/move_cell.py --def $(A0_PNR_DIR)/6_final.def --gds $(A0_PNR_DIR)/6_final.gds \
+	  --out $(A1_BASE_TEST_DIR)
+	for kind in def gds; do \
+	  if [ $$kind = def ]; then def=$(A1_BASE_TEST_DIR)/moved.def; gds=$(A0_PNR_DIR)/6_final.gds; \
+	  else def=$(A0_PNR_DIR)/6_final.def; gds=$(A1_BASE_TEST_DIR)/moved.gds; fi; \
+	  if $(BASE_DIGEST) --level $(A1_BASE_LEVEL) --def $$def --gds $$gds > $(A1_BASE_TEST_DIR)/$$kind.log 2>&1; then \
+	    cat $(A1_BASE_TEST_DIR)/$$kind.log; echo "a start with one cell moved in its $$kind passed"; exit 1; fi; \
+	  grep -h '^FAIL\|^PASS' $(A1_BASE_TEST_DIR)/$$kind.log; \
+	  grep -q "^FAIL $(A1_BASE_LEVEL) $$(echo $$kind | sed 's/gds/gds_base/'):" $(A1_BASE_TEST_DIR)/$$kind.log \
+	    || { echo "the moved cell was not seen in the $$kind"; exit 1; }; \
+	done
+	@echo "a1-base-selftest: a start with one cell moved fails in its DEF and in its GDS base layers"
+
+# where the level was released, its final DEF must be the released one
+a1-released: $(A1_PNR_DIR)/6_final.def
+	@released=$$(awk '$$1 == "$(A1_LEVEL)" && $$2 == "def" { print $$3, $$4 }' $(RELEASED_BASES)); \
+	  [ -n "$$released" ] || { echo "FAIL $(A1_LEVEL): no released DEF digest in $(RELEASED_BASES)"; exit 1; }; \
+	  digest=$$(sha256sum < $< | cut -d' ' -f1); \
+	  if [ "$$digest" = "$${released#* }" ]; then echo "PASS $(A1_LEVEL) def: equals release $${released%% *}"; \
+	  else echo "FAIL $(A1_LEVEL) def: $$digest is not release $${released%% *}'s $${released#* }"; exit 1; fi
 
 .PHONY: a1-layout a1-final-timing a1-count a1-count-selftest a1-picture
 a1-layout: $(A1_PNR_DIR)/6_final.gds
@@ -34,7 +83,7 @@ $(A1_FORCE_DELTA) $(A1_STATUS_DELTA) &: $(A1_DELTA_DIR)/delta.inputs
 # the change, its checks and its timing
 A1_SCRIPTS = flow/a1_eco.tcl flow/scan_procs.tcl flow/report.tcl $(A1_FUNC_SDC) $(STAGE_SCRIPTS) $(PNR_A1_HOOKS)
 $(A1_PNR_DIR)/6_final.inputs: $(A0_PNR_DIR)/6_final.odb $(A0_PNR_DIR)/6_final.spef $(SPARE_MAP) \
-                              $(A1_FORCE_DELTA) $(A1_STATUS_DELTA) $(A1_SCRIPTS) FORCE
+                              $(A1_FORCE_DELTA) $(A1_STATUS_DELTA) $(A1_SCRIPTS) $(A1_MAPPING) $(A1_PNR_DIR)/base/checked.log FORCE
 	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ECO_DETAIL_ROUTE_ARGS) $(PNR_VERSION))
 $(A1_PNR_DIR)/6_final.odb: $(A1_PNR_DIR)/6_final.inputs
 	rm -f $@
@@ -58,12 +107,20 @@ $(A1_PNR_DIR)/6_final_%.rpt: $(A1_PNR_DIR)/6_final_timing.inputs
 	  -exit flow/final_timing.tcl > $(A1_PNR_DIR)/6_final_$*_timing.log 2>&1 || { tail -20 $(A1_PNR_DIR)/6_final_$*_timing.log; exit 1; }
 	cat $@ $(A1_PNR_DIR)/reports/6_final_$*.named
 
+# every net that the change routed again, and lookup_ready into the core, one corner a session
+.PHONY: a1-change-timing
+a1-change-timing: $(A1_PNR_DIR)/6_final_change_ss.rpt $(A1_PNR_DIR)/6_final_change_ff.rpt
+$(A1_PNR_DIR)/6_final_change_%.rpt: $(A1_PNR_DIR)/6_final_timing.inputs flow/a1_paths.tcl
+	PNR_DIR=$(A1_PNR_DIR) FUNC_SDC=$(A1_FUNC_SDC) STAGE_CORNER=$* timeout 1800 openroad -no_splash -threads $(THREADS) \
+	  -exit flow/a1_paths.tcl > $(A1_PNR_DIR)/6_final_change_$*.log 2>&1 || { tail -20 $(A1_PNR_DIR)/6_final_change_$*.log; exit 1; }
+	head -5 $@
+
 # cells of each change, against the limit of 30
 A1_CHANGES = --change 'write priority=u_eco_ready.u_gate/B' \
   --change 'write-forced status=u_ctrl.u_slave.u_eco_status.u_gate/B,u_ctrl.u_spare_sync.stage1*/D'
 A1_COUNT_TEST_DIR ?= $(BUILD)/a1/count_selftest
 
-a1-count: $(A1_PNR_DIR)/6_final.v
+a1-count: a1-base $(A1_PNR_DIR)/6_final.v
 	python3 flow/a1_count.py $(A0_PNR_DIR)/6_final.v $(A1_PNR_DIR)/6_final.v $(A1_CHANGES)
 
 a1-count-selftest:
@@ -73,7 +130,7 @@ a1-count-selftest:
 # select for compare-signoff without moving A0's stage rules onto A1's folder
 A1_SIGNOFF_OUT ?= $(BUILD)/signoff/a1-slack
 .PHONY: a1-compare-signoff
-a1-compare-signoff:
+a1-compare-signoff: a1-base
 	$(PYTHON_EXE) flow/compare_named.py --flow $(A1_PNR_DIR) --signoff $(A1_SIGNOFF_OUT)
 
 # the nets that the change routed again, over the macro field

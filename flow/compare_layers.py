@@ -1,10 +1,10 @@
 import argparse
-import re
 import sys
 import time
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+
+from layer_map import layer_names, read_layout
 
 parser = argparse.ArgumentParser(description="XOR two GDS files layer by layer and list the layers that differ.")
 parser.add_argument("reference")
@@ -15,18 +15,7 @@ parser.add_argument("--list", required=True, help="file for the layers that diff
 parser.add_argument("--threads", type=int, default=1)
 args = parser.parse_args()
 
-# layer names
-# The .lyp names each GDS layer as "19 / 0 M1 drawing", so the word after the numbers is the mask.
-names = {}
-for entry in ElementTree.parse(args.layer_map).iter("properties"):
-    source = entry.findtext("source") or ""
-    label = entry.findtext("name") or ""
-    found = re.match(r"\s*(\d+)/(\d+)", source)
-    named = re.match(r"\s*\d+\s*/\s*\d+\s+(\S+)\s*(.*)", label)
-    if found and named:
-        names[(int(found.group(1)), int(found.group(2)))] = (named.group(1), named.group(2).strip())
-if not names:
-    sys.exit(f"no layer names read from {args.layer_map}")
+names = layer_names(args.layer_map)
 
 # Base layers are all that a metal-only change must leave alone, which is every layer
 # whose mask name is not among --free (wells, fins, gate, gate cut, active, implants,
@@ -43,17 +32,9 @@ def describe(key):
 
 
 # both layouts
-def load(path):
-    layout = db.Layout()
-    layout.read(path)
-    if len(layout.top_cells()) != 1:
-        sys.exit(f"{path}: expected one top cell, found {len(layout.top_cells())}")
-    return layout
-
-
 started = time.time()
-reference = load(args.reference)
-revision = load(args.revision)
+reference = read_layout(args.reference)
+revision = read_layout(args.revision)
 if reference.dbu != revision.dbu:
     sys.exit(f"database units differ: {reference.dbu} and {revision.dbu}")
 reference_top = reference.top_cell()

@@ -13,4 +13,6 @@ route-cuts:
 	timeout 300 $(PYTHON_EXE) flow/congestion_map.py $(ROUTE_CUTS_DIR)/reports/5_route_gcells.csv \
 	  $(ROUTE_CUTS_DIR)/5_route_congestion.png > $(ROUTE_CUTS_DIR)/5_route_congestion.log 2>&1 \
 	  || { tail -20 $(ROUTE_CUTS_DIR)/5_route_congestion.log; rm -f $(ROUTE_CUTS_DIR)/5_route_congestion.png; exit 1; }
+	timeout 300 $(PYTHON_EXE) flow/edge_demand.py $(ROUTE_CUTS_DIR)/reports/5_route_gcells.csv \
+	  >> $(ROUTE_CUTS_DIR)/reports/5_route_cuts.rpt
 	cat $(ROUTE_CUTS_DIR)/reports/5_route_cuts.rpt
