@@ -30,7 +30,7 @@ perl -e 'my ($$report, $$synth, $$netlist) = @ARGV; \
   print $$text' $(A1_ECO_REPORT) $(A1_SYNTH_DIR)/plu.v $(1) > $(2)
 endef
 
-a1-equivalence: a1-synth
+a1-equivalence: a1-base a1-synth
 	test -f $(A1_NETLIST) -a -f $(A1_ECO_REPORT) || { echo "no A1 layout netlist or report: $(A1_NETLIST), $(A1_ECO_REPORT)"; exit 1; }
 	mkdir -p $(A1_EQ_DIR)
 	@$(call a1_named_netlist,$(A1_NETLIST),$(A1_EQ_DIR)/final_named.v)
