@@ -130,7 +130,7 @@ equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_final.v
 
 a1-build: a1-base
-	$(MAKE) --no-print-directory a1-layout a1-picture a1-final-timing a1-change-timing a1-synth
+	$(MAKE) --no-print-directory a1-layout a1-picture a1-final-timing a1-change-timing a1-net-layers a1-synth
 
 A1_SIGNOFF_CONFIG ?= signoff/plu_a1.toml
 a1-signoff-run: a1-base

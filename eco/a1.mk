@@ -45,6 +45,8 @@ a1-bench-a0: a1-rtl
 A1_BROKEN_DIR     ?= $(BUILD)/a1-broken
 A1_BROKEN_PATCHES ?= tests/a1_broken
 A1_BROKEN         := $(basename $(notdir $(wildcard $(A1_BROKEN_PATCHES)/*.patch)))
+# the folder of the A1 copy that the design file names, which a derived level's copy replaces
+A1_JSON_DIR       ?= build/a1
 
 .PHONY: a1-broken a1-broken-selftest $(addprefix a1-broken-,$(A1_BROKEN))
 
@@ -53,9 +55,11 @@ $(addprefix a1-broken-,$(A1_BROKEN)): a1-broken-%: a1-rtl
 	mkdir -p $(A1_BROKEN_DIR)/$*/bench
 	cp -r $(A1_DIR)/rtl $(A1_DIR)/tb $(A1_BROKEN_DIR)/$*/
 	patch -p1 --forward --batch -d $(A1_BROKEN_DIR)/$* < $(A1_BROKEN_PATCHES)/$*.patch
-	$(A1_VERILATOR) --top-module $$($(A1_QUERY) $(A1_JSON) 'd["bench"]["top"]') --Mdir $(A1_BROKEN_DIR)/$*/bench -o Vplu_tb \
-	  $$($(A1_QUERY) $(A1_JSON) '" ".join(d["files"] + d["bench"]["files"])' | sed 's|$(A1_DIR)/|$(A1_BROKEN_DIR)/$*/|g') \
-	  sim/asap7_cells.sv sim/fakeram_256x64.sv > $(A1_BROKEN_DIR)/$*/bench/verilator.log 2>&1 \
+	files=$$($(A1_QUERY) $(A1_JSON) '" ".join(d["files"] + d["bench"]["files"])' | sed 's|$(A1_JSON_DIR)/|$(A1_BROKEN_DIR)/$*/|g'); \
+	  case " $$files " in *" $(A1_BROKEN_DIR)/$*/rtl/plu_write_force.sv "*) ;; \
+	    *) echo "the bench would not read the altered copy in $(A1_BROKEN_DIR)/$*"; exit 1;; esac; \
+	  $(A1_VERILATOR) --top-module $$($(A1_QUERY) $(A1_JSON) 'd["bench"]["top"]') --Mdir $(A1_BROKEN_DIR)/$*/bench -o Vplu_tb \
+	  $$files sim/asap7_cells.sv sim/fakeram_256x64.sv > $(A1_BROKEN_DIR)/$*/bench/verilator.log 2>&1 \
 	  || { tail -40 $(A1_BROKEN_DIR)/$*/bench/verilator.log; exit 1; }
 	@($(call a1_runs,$(A1_JSON),$(A1_BROKEN_DIR)/$*/bench)) > $(A1_BROKEN_DIR)/$*/runs.txt || true
 	cat $(A1_BROKEN_DIR)/$*/runs.txt

@@ -115,6 +115,15 @@ $(A1_PNR_DIR)/6_final_change_%.rpt: $(A1_PNR_DIR)/6_final_timing.inputs flow/a1_
 	  -exit flow/a1_paths.tcl > $(A1_PNR_DIR)/6_final_change_$*.log 2>&1 || { tail -20 $(A1_PNR_DIR)/6_final_change_$*.log; exit 1; }
 	head -5 $@
 
+# layers of the rerouted nets, a moved neighbour beside its wires in the start
+.PHONY: a1-net-layers
+a1-net-layers: $(A1_PNR_DIR)/6_final_rerouted_layers.txt
+$(A1_PNR_DIR)/6_final_rerouted_layers.txt: $(A1_PNR_DIR)/6_final.def flow/net_layers.py
+	timeout 600 $(PYTHON_EXE) flow/net_layers.py $< --nets $(A1_PNR_DIR)/6_final_rerouted.txt \
+	  --reference $(A0_PNR_DIR)/6_final.def > $@.new
+	mv $@.new $@
+	tail -1 $@
+
 # cells of each change, against the limit of 30
 A1_CHANGES = --change 'write priority=u_eco_ready.u_gate/B' \
   --change 'write-forced status=u_ctrl.u_slave.u_eco_status.u_gate/B,u_ctrl.u_spare_sync.stage1*/D'
