@@ -197,3 +197,38 @@ A review of the derivative's plan, its limits and the released floorplan, pin, g
      - low
      - The plan uses placed area (about 4,300 um2 in the band).
      - run C0's cut report: 4,134 um2 of cells in the 53.4 um band, density 0.39
+
+Review of the derivative's A1 plan
+----------------------------------
+
+A review of the plan for cutting A1's change on the derivative (level ``plu_compact_a1``) against the derivative's release 1.2 layout, A1's scripts and sign-off's frozen check found four cases, each kept here with the run or check that covers it. It found no fault in the die against the 29,000 um2 goal, the cell limit, the A1 workload of 15.5 lookups per cycle, the spare flops (88, 4 on ``hclk``, against 6 and 2 needed) and gates, scan chains kept through the spare flops' output nets, the reserve spent by ``lookup_ready_reserve = 0``, the status level against one ``hclk`` period, the frozen layer list, FF hold met by spare delay, or recording only the new level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CA1
+     - The plan expected ``lookup_ready`` to meet 330 ps with about 58 ps to spare by adding A0's A1 cost to the derivative's 65.1 ps beyond its reserve. That slack belongs to the early ready path into the kept gate's first input, A1's worst path runs from the pending lanes through the write issue logic into its second input, and the derivative's write issue logic was repaired anew, so the margin could be near zero with no fix, since A1 may not resize, move or add a cell.
+     - high
+     - A trial cut on a copy of the released database comes first, timed at SS to the port and into the core. If short, only the write issue copy that the change taps and the spare groups may change.
+     - run D1 (trial): ``lookup_ready`` 109.9 ps at SS against the full 330 ps by sign-off (flow 102.0 ps), into the grant 149.8 ps and the accept gates 179.7 ps, new paths' FF hold at least 18.9 ps with no buffer; the figure is in the plan (Revision A1 of the compact derivative)
+   * - CA2
+     - ``make signoff`` rebuilds the derivative, and the frozen check and layer comparison accept whatever the rebuild gives as start, so an edit to a file its build reads or another thread count would pass unseen. Tuning A0's A1 scripts for the derivative would silently change A0's released A1.
+     - high
+     - Digests of the released starts (the final DEF and the GDS base layers of A0 at 1.0 and of the derivative at 1.2) in ``runs/released_bases.txt``, checked before every A1 target. The derivative has its own mapping and delta folder, A0's A1 keeps its own binding search, and A0's A1 is held to its release 1.0 DEF.
+     - ``make a1-base`` and ``make compact-a1-base`` (PASS on both starts), ``make a1-base-selftest`` and ``make compact-a1-base-selftest`` (a start with one cell moved fails in its DEF and in its GDS base layers), ``make a1-released`` (A0's A1 DEF equals release 1.0's); run D3
+   * - CA3
+     - The plan required the router to touch only the change's nets. The ECO route may reroute neighbours whose pins it must clear, and ``write_valid`` from the west write buffer and the level to the synchronizer beside the slave cross the band's northwest quarter whatever the mapping. The room that matters is the west cut and the west pin wall, not the east cut.
+     - medium
+     - The reroute is judged by the router's checks, the frozen check and the sign-off timing of every rerouted net. Moved neighbours are listed by name and layer. The west cut and pin wall are read in the trial.
+     - run D1: 62 edited nets and 2 moved neighbours (``_05689_``, ``_21804_``) listed with their layers and slack; no router or antenna violation; west cut M4 538 to 541 of 742; no gcell over its free tracks within 2.28 um of the west edge
+   * - CA4
+     - Figures. A1's cost of about 67 ps was sign-off's reading of the whole A1 term (73 ps by the flow), and the derivative section kept pre-run figures for the band height, the free M4 and M6 tracks and the clock tree.
+     - low
+     - Figures taken from runs C0, C1 and A1's record.
+     - plan (Compact derivative, Revision A1 of the compact derivative); run D1 measures the derivative's A1 cost at 15.2 ps by sign-off

@@ -157,6 +157,13 @@ The spread is measured over a grid of points 2 um apart on the rows, leaving out
 
 The spare map gives each group its clock, ``clk`` or ``hclk`` (Chameleon-PLU scan and spare cells, Spare cells). A spare flop is on a leaf of the tree when its clock pin is on a clock net, driven by a buffer or inverter whose path leads back to the port of that clock. A flop on the other clock fails ``spare_clock``, and so does a map with fewer than two flops on ``hclk``, which revision A1 needs beside the register slave. A flop is on its chain when the chain listing holds it on a chain of its clock, its ``SI`` is driven (through buffers and inverters only) by the flop or scan input listed before it, and its ``QN`` drives the ``SI`` of the flop listed after it, or the scan output. The values on the tie nets and the hold timing of the spare flops are not checked.
 
+Released start of a metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only revision is cut on the layout that was released, and ``make signoff`` rebuilds that layout from its sources first. ``make a1-base`` (``make compact-a1-base`` on the derivative) compares the rebuilt start with ``runs/released_bases.txt``: the SHA-256 of the final DEF, and a digest of the GDS base layers, taken on every layer whose mask is not among M1 to M7 and V1 to V6, flattened, merged and sorted, with its texts. The GDS itself carries a time stamp, so it is not compared whole. Every A1 target runs the check first and stops on a mismatch, a missing file or a table without the level's rows. ``make a1-released`` holds A0's A1 DEF to its release 1.0 digest. The derivative's A1 has no released digest yet. ``make ci-released-bases`` only reads the table and requires the rows of ``plu``, ``plu_a1`` and ``plu_compact``, because CI builds no routed layout.
+
+``make a1-base-selftest`` (``compact-a1-base-selftest``) writes a copy of the start's DEF and of its GDS with one standard cell moved by a site and requires the check to fail on the DEF's digest with the moved DEF and on the base layers' digest with the moved GDS.
+
 Reset simulation
 ~~~~~~~~~~~~~~~~
 

@@ -308,3 +308,76 @@ Closure
 ~~~~~~~
 
 Run C1 took C0's global route on through repair, detailed routing and the final database, unchanged. The router started from 5,914 markers (A0 4,702) and ended at none after the same five passes. The flow reads 45.6 ps of setup at SS and 9.1 ps of hold at FF, and the whole sign-off gives the figures in the runs table. The run record is titled Compact derivative, runs C0 to C3.
+
+Revision A1 of the compact derivative
+-------------------------------------
+
+Level ``plu_compact_a1`` cuts A1's change on the derivative's routed database as a metal-only revision. Its RTL and testbench are A1's (A0's sources with the patches in ``eco/``), its constraints are A0's with ``lookup_ready_reserve = 0``, so that ``lookup_ready`` is timed to the full 330 ps, and its limits are the derivative's locked limits. ``signoff/plu_compact_a1.toml`` takes the derivative's final DEF as the frozen start, keeps the base layers, placement, clock tree, ports, pins, pin order and outline and the layers V0 and V7 to V9, and sets goals of no added, removed, resized or moved cell.
+
+Released start
+~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds every level from its sources, and the frozen check and the layer comparison take the rebuilt derivative as start. The start must be the layout that was released, so ``runs/released_bases.txt`` holds the digest of the final DEF and of the GDS base layers (every layer but M1 to M7 and V1 to V6, flattened and merged) of A0 as released in 1.0 and of the derivative as released in 1.2, written by ``flow/base_digest.py`` from fresh clones of the release commits. Every A1 target of either level (``a1-*`` and ``compact-a1-*``) first runs ``a1-base``, which compares its start with these digests and stops on a mismatch. ``make a1-base-selftest`` moves one cell by a site in a copy of the start, once in the DEF and once in the GDS, and both copies fail. The check reruns only when the start's content changes.
+
+The derivative's change has its own mapping (``flow/plu_compact_a1_mapping.txt``), its own delta netlists in its build folder and its own settings in ``flow/levels.mk``. A0's A1 keeps its binding search and its delta, and ``make a1-released`` holds A0's A1 DEF to its release 1.0 digest. A0's A1 built from the release 1.0 commit and from the current sources gave the same DEF.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The derivative keeps A0's 44 spare groups, the kept gates ``u_eco_ready.u_gate`` and ``u_ctrl.u_slave.u_eco_status.u_gate``, the spare synchronizer beside the register slave and the group beside the grant. The groups stand on an 18.1 um grid, so a group number names a different place than in A0. The change's binding search takes each cell to a free spare of its master near the taps and kept cells of its side and then moves and swaps cells to shorten the new wires, with the links into ``lookup_ready`` counted eight times. The binding of the trial (run D1) is written to the mapping file and read back as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - groups (cells)
+     - place of the groups (um)
+     - kept cells and taps it joins
+   * - write priority, 17 cells (3 flops)
+     - ``spare_g018`` (6), ``spare_g017`` (6), ``spare_g016`` (3), ``spare_g012`` (2)
+     - y 96.3 to 97.1 at x 12.8, 33.0 and 53.0; ``spare_g012`` at (27.4, 75.7) in the second channel
+     - write issue copies at (26.2, 94.8) and (51.2, 93.7), ``write_valid`` at (22.3, 95.9), ``u_eco_ready.u_gate`` at (67.8, 105.8)
+   * - write-forced status, ``clk`` side, 10 cells (3 flops)
+     - ``spare_g016`` (4), ``spare_g018`` (3), ``spare_g017`` (3)
+     - as above
+     - the reset copy at (22.6, 95.3), the synchronizer at (10.5, 116.6)
+   * - write-forced status, ``hclk`` side, 12 cells (2 flops)
+     - ``spare_g024`` (9), ``spare_g025`` (1), ``spare_g034`` (2)
+     - ``spare_g024`` at (13.0, 117.5), ``spare_g034`` at (13.4, 138.6)
+     - the STATUS gate at (10.9, 114.2), the bus decode at (3.5 to 11.1, 114.3)
+
+Counted from the two netlists, write priority takes 17 cells and the write-forced status 22, against a limit of 30 each, as on A0. The two inverters in ``spare_g034`` delay ``hresetn`` into the two new ``hclk`` flops, as on A0. The two spare gates into the kept gate's second input (``spare_g018_nor1``, ``spare_g018_inv1``) take the earliest copy of ``write_issue`` and stand 27 um from it and 24 um from the kept gate.
+
+Nets, layers and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change edits 62 nets, as on A0, and the router moved the wires of two neighbours, ``_05689_`` (in the grant logic, moved by a few tenths of a micron on M4 to M6) and ``_21804_`` (on a path from ``lookup_mask[0]`` into the grant, one via more). The rerouted nets carry 165 um of M2, 92 um of M3, 281 um of M4, 115 um of M5, 170 um of M6 and 56 um of M7 (``6_final_rerouted_layers.txt``). The layer comparison against the derivative's GDS lists 12 changed masks, M2 to M7 and V1 to V6, and no base layer. M1 keeps its shapes.
+
+All nets of the change lie in the band's northwest quarter, and none crosses the middle or the east cut. At the west cut (x 51.9 um) M4 carries 541 guides against 742 free tracks (538 before the change), M2 323 against 1,187 (317) and M6 349 against 714 (349). Along the west pin wall no gcell within 2.28 um of the edge has more demand than free tracks on any layer before or after the change, and within 5.7 um the M3 gcells over their free tracks fell from 24 to 22.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, sign-off (flow)
+     - A0's A1 (run E2)
+     - derivative's A1 (run D1)
+   * - ``lookup_ready`` at SS against the full 330 ps
+     - 49.3 ps (37.6)
+     - 109.9 ps (102.0)
+   * - the same path's slack before A1, beyond the 60 ps reserve
+     - 56.4 ps (50.8)
+     - 65.1 ps (60.4)
+   * - cost of the A1 term, as the difference of the two slacks
+     - 67 ps (73)
+     - 15.2 ps (18.4)
+   * - ``lookup_ready`` into the grant and the accept gates at SS, flow
+     - not reported
+     - 149.8 ps and 179.7 ps
+   * - worst setup at SS and hold at FF, whole block
+     - 35.2 ps and 6.5 ps
+     - 51.8 ps and 9.0 ps
+
+The worst ``lookup_ready`` path runs from ``u_grant.pending[11]`` through the write issue logic to ``_26952_`` and then through the two spare gates into the kept gate. The cost of the A1 term is the difference between the slack of that path and that of the early ready path into the gate's first input, which was the worst before the change, so it is not a gate delay and it differs between the layouts. The margin of 109.9 ps needs no other write issue copy or spare group. At FF no new path needed a buffer: the paths into the new flops hold by at least 18.9 ps (a scan link) and 23.4 ps (a D input), and the worst hold through any rerouted net is 16.9 ps, on A0's path from ``hresetn`` into the register slave whose net now also feeds the spare inverters. The level from the new ``clk`` flop into the synchronizer crosses to ``hclk`` and is not timed. The run record is titled Derivative's A1, runs D1 to D3.

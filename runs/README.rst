@@ -186,5 +186,25 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,016
      - ``plu_compact_1.rst``
+   * - D1
+     - A1's change on a copy of the derivative's release 1.2 layout (C3), the change's own binding
+     - trial: ``lookup_ready`` 109.9 ps at SS against the full 330 ps (sign-off, on D2's identical layout), 62 nets edited and 2 neighbours moved, all in the band's northwest quarter; binding kept as the derivative's mapping
+     - 51.8 (flow 46.4)
+     - 0
+     - 9.0 (flow 9.0)
+     - 0
+     - 0
+     - 16,016
+     - ``plu_compact_a1_1.rst``
+   * - D2
+     - the derivative's A1 from its committed mapping (same DEF as D1)
+     - whole sign-off without a record row: every check passes but the record; own checks, counts (17 and 22), layer comparison (12 masks, no base layer) and equivalence pass
+     - 51.8 (flow 46.4)
+     - 0
+     - 9.0 (flow 9.0)
+     - 0
+     - 0
+     - 16,016
+     - ``plu_compact_a1_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.
