@@ -1,12 +1,12 @@
 Chameleon-PLU integration
 =========================
 
-Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The speed grade ``plu_1200`` runs A0's function with ``clk`` at 833 ps in that same outline, with the same pins in the same order (see Speed grade plu_1200). The derivative ``plu_compact`` is A0's function laid out again in a shorter outline of 202.986 x 142.830 um, with A0's pins in A0's order (see Compact derivative plu_compact). The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
+Chameleon-PLU is delivered to the chip as the hardened block ``plu``, one flat ASAP7 layout of 202.986 x 169.830 um with sixteen ``fakeram_256x64`` SRAMs, clocked by ``clk`` at 943 ps and ``hclk`` at 2.5 ns. It comes in two revisions. A0 is the base layout. A1 changes only metal and connects spare cells placed in A0 (see Revision A1). Both revisions have the same outline, pins and supply grid. The speed grade ``plu_1200`` runs A0's function with ``clk`` at 833 ps in that same outline, with the same pins in the same order (see Speed grade plu_1200). The derivative ``plu_compact`` is A0's function laid out again in a shorter outline of 202.986 x 142.830 um, with A0's pins in A0's order (see Compact derivative plu_compact). A1's metal change is also cut on the derivative as ``plu_compact_a1`` (see Revision A1 of the derivative). The ports and their behaviour are specified in the interface page (Chameleon-PLU interface).
 
 Views
 -----
 
-``make handoff`` writes and checks the views of both revisions, the grade and the derivative, A0 into ``build/handoff/a0``, A1 into ``build/handoff/a1``, the grade into ``build/handoff/plu_1200`` and the derivative into ``build/handoff/plu_compact``. ``make handoff-a0``, ``make handoff-a1``, ``make handoff-plu_1200`` and ``make handoff-plu_compact`` do one each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``, the grade from ``build/plu_1200/pnr`` with its own spare list ``build/plu_1200/scan/spares.csv``, and the derivative from ``build/plu_compact/pnr`` with ``build/plu_compact/scan/spares.csv``. The layouts are copied as they stand and never rebuilt from here, so ``make handoff-a1`` fails while any A1 file is missing or the layer list is older than the A1 GDS. The checks of A1, the grade and the derivative hold their pins to A0's abstract, so each of them also writes ``build/handoff/a0/plu.lef`` from A0's layout. Each session runs again only when the content of its inputs changes.
+``make handoff`` writes and checks the views of every level, A0 into ``build/handoff/a0``, A1 into ``build/handoff/a1``, the grade into ``build/handoff/plu_1200``, the derivative into ``build/handoff/plu_compact`` and the derivative's A1 into ``build/handoff/plu_compact_a1``. ``make handoff-a0``, ``make handoff-a1``, ``make handoff-plu_1200``, ``make handoff-plu_compact`` and ``make handoff-plu_compact_a1`` do one each. A0 is taken from the routed layout in ``build/pnr`` and the spare list of placement, A1 from ``build/a1/pnr`` with its spare use ``a1_spares.csv`` and the layer list of ``make a1-layers``, the grade from ``build/plu_1200/pnr`` with its own spare list ``build/plu_1200/scan/spares.csv``, the derivative from ``build/plu_compact/pnr`` with ``build/plu_compact/scan/spares.csv``, and the derivative's A1 from ``build/plu_compact/a1/pnr`` with its ``a1_spares.csv`` and the layer list of ``make compact-a1-layers``. The layouts are copied as they stand and never rebuilt from here, so the hand-off of either A1 fails while any of its files is missing or its layer list is older than its GDS. The checks of A1, the grade and the derivative hold their pins to A0's abstract, and the check of the derivative's A1 to the derivative's, so each of them also writes that abstract (``build/handoff/a0/plu.lef`` or ``build/handoff/plu_compact/plu.lef``). Each session runs again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Views
    * - ``plu_spares.csv``
      - every spare cell with master, lower left corner (um), clock and the change that uses it (``unused`` for the others)
    * - ``plu_layers.txt``
-     - A0, the grade and the derivative: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0
+     - A0, the grade and the derivative: the layers of ``plu.gds`` (layer, datatype, name, shapes over all cells, each cell counted once). A1: the layers whose masks differ from A0. The derivative's A1: the layers whose masks differ from the derivative
    * - ``plu_clocks.rpt``
      - clock arrivals at the register clock pins at each corner
    * - ``check.log``
@@ -45,7 +45,7 @@ The views are read as follows:
 - Flat timing reads ``plu.v`` with ``plu.spef`` for the instance, at any corner. The tap and filler cells of the netlist have no timing view and are linked as empty cells with a warning.
 - ``plu_func.sdc`` and ``plu_shift.sdc`` time the block alone, with the port budgets below. They name ports and leaf pins only.
 
-The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin. The grade keeps them too, and its clock figures are given under Speed grade plu_1200. The derivative has an outline and supply grid of its own, given under Compact derivative plu_compact.
+The outline, pins, supplies and clock figures below are those of A0. A1 keeps the outline, the pins and the supply grid, since it changes no base layer and no pin. The grade keeps them too, and its clock figures are given under Speed grade plu_1200. The derivative has an outline and supply grid of its own, given under Compact derivative plu_compact, and its A1 keeps them.
 
 Outline and pins
 ----------------
@@ -175,7 +175,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
    * - ports
      - clock
      - direction
-     - A0, A1, ``plu_compact``
+     - A0, A1, ``plu_compact``, ``plu_compact_a1``
      - ``plu_1200``
    * - ``lookup_valid``, ``lookup_mask``, ``lookup_index``
      - ``clk``
@@ -213,9 +213,9 @@ The budgets give the time taken outside the block, counted from the mean clock a
      - a fifth of the period
      - a fifth of the period
 
-The grade keeps A0's share of the ``clk`` period at each port, rounded to the picosecond. ``lookup_ready`` keeps 60 ps of its path in reserve in A0 for the gate that A1 adds, and A1's constraints release it. The grade has no metal revision and keeps no reserve. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
+The grade keeps A0's share of the ``clk`` period at each port, rounded to the picosecond. ``lookup_ready`` keeps 60 ps of its path in reserve in A0 and the derivative for the gate that A1 adds, and the constraints of A1 and of the derivative's A1 release it. The grade has no metal revision and keeps no reserve. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
-The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction:
+The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction. The figures of ``plu_compact_a1`` come from the trial build of the derivative's A1:
 
 .. list-table::
    :header-rows: 1
@@ -225,21 +225,25 @@ The hand-off check times each level with its own ``plu_func.sdc`` on its netlist
      - A1
      - ``plu_1200``
      - ``plu_compact``
+     - ``plu_compact_a1``
    * - worst setup at SS
      - 30.1
      - 30.0
      - 31.8
+     - 46.4
      - 46.4
    * - ``lookup_ready`` at SS, beyond its budget
      - 50.6, beyond the 60 ps reserve
      - 37.4, with no reserve
      - 43.4, with no reserve
      - 59.6, beyond the 60 ps reserve
+     - 102.0, with no reserve
    * - worst hold at FF
      - 6.5
      - 6.5
      - 7.4
      - 9.1
+     - 9.0
 
 Constraints
 -----------
@@ -281,6 +285,9 @@ The clocks of the scan ports, which the block's constraints trace through the ne
    * - ``plu_compact``
      - 60 ps
      - A1's change is to be cut on the derivative later as a metal revision
+   * - ``plu_compact_a1``
+     - 0
+     - the A1 gate is built on the derivative
 
 The block's constraints take the ``clk`` period and the port budgets as Tcl variables with defaults, which the grade sets before it sources A0's file. The hand-off constraints carry their values as numbers instead, because a default left in Tcl would take the value of a variable of the same name in the reader's session. The first line of each file names the command that wrote it and the files it was written from.
 
@@ -818,15 +825,118 @@ The block's own derated late arrival is at most 1.0604 times the model's (``tabl
 
 The derates are A0's. The setup margin at TT is 1 ps larger than A0's, and the hold margins at SS and TT 2 ps and 1 ps larger.
 
+Revision A1 of the derivative
+-----------------------------
+
+``plu_compact_a1`` is A1's change cut in metal on the routed layout of the derivative. It has A1's RTL and connects spare cells placed in the derivative in the same way as A1 does in A0, so it adds write priority and the write-forced status with A1's behaviour (see Revision A1, and Chameleon-PLU interface, Revision A1). The outline, the pins, the supply grid and every base layer stay as in the derivative, and its ``plu.lef`` is identical to the derivative's, so a chip laid out for the derivative takes it without a change to the floorplan. ``clk`` runs at 943 ps with A0's port budgets, and ``lookup_ready`` keeps no reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``plu_compact``
+     - ``plu_compact_a1``
+   * - ``lookup_ready``
+     - as in the interface page (Lookup ready)
+     - as in A1, also low while a forced write waits and the active stage holds a pending lane
+   * - STATUS bit 1, WRITE_FORCED
+     - reads 0, writes to STATUS are ignored
+     - set when a write has been forced, cleared by writing 1 to it
+   * - ``lookup_ready`` output delay in ``plu_func.sdc``
+     - 390 ps (330 ps and the 60 ps reserve)
+     - 330 ps
+   * - spare cells in ``plu_spares.csv``
+     - all ``unused``
+     - 39 used, 17 by write priority (3 flops, 14 gates) and 22 by the write-forced status (5 flops, 17 gates), and 621 left
+
+The figures below come from ``make handoff-plu_compact_a1`` and its comparison on the trial build of the derivative's A1. The masks are those of the layer comparison of that build's GDS with the derivative's, the list that ``make compact-a1-layers`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``plu_compact_a1``
+   * - masks that differ from the derivative
+     - M2 to M7 and V1 to V6 (12 masks), no base layer
+   * - clock arrivals
+     - the derivative's within 0.1 ps at every corner and clock
+   * - reference registers
+     - the same as the derivative's for ``clk`` and ``hclk``
+   * - ``lookup_ready`` at SS
+     - 102.0 ps of slack against the 330 ps budget, so the added gates cost 17.6 ps of the 60 ps kept in the derivative
+   * - worst setup at SS, worst hold at FF
+     - 46.4 ps and 9.0 ps of slack
+   * - model margins
+     - within 0.2 ps of the derivative's, except at ``lookup_ready``
+   * - derates and margins for integration
+     - as for the derivative
+
+The arcs of ``lookup_ready`` in the models, at the table point nearest the driver's slew and the 4 fF load, and their margins against the block's own timing, made as under Timing models (``build/handoff/plu_compact_a1/arcs.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lookup_ready``
+     - arc
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``plu_compact``
+     - late, early
+     - 684.4, 473.5
+     - 515.8, 357.7
+     - 418.1, 287.4
+   * - ``plu_compact_a1``
+     - late, early
+     - 701.3, 425.0
+     - 516.2, 315.4
+     - 418.4, 250.1
+   * - ``plu_compact_a1``, margin
+     - late, early
+     - 44.3, 20.7
+     - 25.4, 16.1
+     - 20.5, 12.9
+
+The late arc grows by 16.9 ps at SS and by less than 0.5 ps at TT and FF. The early arc is 37 to 49 ps shorter, because the earliest path to ``lookup_ready`` now starts at a spare flop of the change. At SS the model's late arc is 8.8 ps earlier than the plain timing. It is the farthest of the 4,244 clock-to-output arcs, as on A1 (8.5 ps), while the derivative's farthest is 6.0 ps. The block's derated late arrival is then 1.0631 times the model's, which the late cell derate of 1.07 still covers.
+
+The comparison of the masks counts, per layer, the polygons of the exclusive-or of the two layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - polygons
+     - area (um2)
+   * - M2, V1
+     - 1057, 196
+     - 2.52, 0.06
+   * - M3, V2
+     - 806, 353
+     - 2.08, 0.11
+   * - M4, V3
+     - 435, 184
+     - 7.17, 0.08
+   * - M5, V4
+     - 312, 102
+     - 3.04, 0.06
+   * - M6, V5
+     - 128, 63
+     - 4.56, 0.05
+   * - M7, V6
+     - 34, 23
+     - 1.51, 0.02
+
+The hand-off measures no IR drop and runs no sign-off, so neither is given here for the derivative's A1.
+
 Sanity check
 ------------
 
-``make handoff`` fails unless every view of each level passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a functional SDC with the grade's table write budget, a functional SDC whose ``clk`` period is a Tcl default, a functional SDC whose comment on the reserve names no reserve over A0's 60 ps, one whose comment gives no reason, a check with the derivative's die against an A0 abstract in which ``lookup_valid`` lies 1 um further east and ``hsel`` and ``hwrite`` have changed places, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
+``make handoff`` fails unless every view of each level passes the check below and the comparison under Timing models. ``make handoff-selftest`` runs both on copies of the A0 views, and the check on a copy of the views of the derivative's A1, with one fault each and expects each copy to fail on its own fault: a LEF without ``lookup_valid``, a functional SDC whose ``clk`` reference register is not in the netlist, a shift SDC that sources the sign-off helper, a functional SDC without the output delays of the result ports, a functional SDC with the grade's table write budget, a functional SDC whose ``clk`` period is a Tcl default, a functional SDC whose comment on the reserve names no reserve over A0's 60 ps, one whose comment gives no reason, a check with the derivative's die against an A0 abstract in which ``lookup_valid`` lies 1 um further east and ``hsel`` and ``hwrite`` have changed places, a check of the views of the derivative's A1 with A0's die, against A0's abstract and with a layer list whose command names A0's GDS in place of the derivative's, a typical model without the clock-to-output arcs of ``lookup_ready``, and a slow model with every delay and requirement 5% larger.
 
-- The database, DEF, netlist, parasitics and GDS equal the level's routed layout, and the die is the level's (202.986 x 169.830 um, 202.986 x 142.830 um in the derivative).
-- The LEF's size equals the die, every port is a LEF pin with its direction on the die edge, ``clk`` and ``hclk`` are clocks, and the obstructions are as described above. The LEF of A1 and of the grade has the size, pins and obstructions of A0's. In the derivative every signal pin has A0's edge and layer, the pins of each edge keep A0's order, and the north and south pins keep A0's x positions.
+- The database, DEF, netlist, parasitics and GDS equal the level's routed layout, and the die is the level's (202.986 x 169.830 um, 202.986 x 142.830 um in the derivative and its A1).
+- The LEF's size equals the die, every port is a LEF pin with its direction on the die edge, ``clk`` and ``hclk`` are clocks, and the obstructions are as described above. The LEF of A1 and of the grade has the size, pins and obstructions of A0's, and the LEF of the derivative's A1 those of the derivative's. In the derivative every signal pin has A0's edge and layer, the pins of each edge keep A0's order, and the north and south pins keep A0's x positions.
 - OpenSTA reads the three models, in which every port is a pin, ``clk`` and ``hclk`` are the only clocks, and the ``clk`` insertion falls from SS to TT to FF.
 - Neither SDC sources a file, names the sign-off helper or takes a default from the reader's session (``info exists``). OpenSTA (``sta``, at TT, with the netlist and parasitics) reads each with the sign-off installation covered by an empty file system, so that a source of the helper fails. It must read each without an error or a warning (an object that matches nothing is a warning), find no unconstrained endpoint, unclocked register or loop (``check_setup``), find the clocks at their periods, time every port but the clocks, ``scan_en`` and the hold of ``rst_n``, and find each reference register within 2 ps of its clock's mean arrival. The functional SDC clocks ``clk`` at the level's period and times ``lookup_ready`` with the level's output budget and reserve outside the block, and the first port of each name in the other ``clk`` groups (``lookup_valid``, ``lookup_mask[0]``, ``lookup_index[0]`` and so on) with the group's budget. It sets ``lookup_ready_reserve`` once, to the level's value. The comment directly above it must name that value and no other figure, as a figure in ps or as no reserve, and give its reason with "because", "since" or "so". No other comment of the file may name another reserve.
 - OpenSTA links the netlist, with every port and the 16 SRAMs, and reads the parasitics for every driver that has a load. It also reads the functional SDC at SS and FF, for the slacks under Port budgets.
 - The spare map holds the cells of the level's spare list, each in the netlist with its master, inside the die, with the list's clock and change.
-- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0, the grade and the derivative the layer list gives exactly the layers and shapes of the GDS, and in A1 every line reads as a line of the base-layer comparison, with no base layer among them.
+- The GDS has the one top cell ``plu``, the die's outline and the 16 SRAM instances. In A0, the grade and the derivative the layer list gives exactly the layers and shapes of the GDS. In A1 and the derivative's A1 the command on the list's first line compares the base's GDS (A0's or the derivative's) with the level's own, and every line reads as a line of the base-layer comparison, with no base layer among them.

@@ -37,7 +37,7 @@ parser = argparse.ArgumentParser(description="Sanity checks of the hand-off view
 parser.add_argument("views", type=Path, help="folder with the views")
 parser.add_argument("--layout", type=Path, required=True, help="folder of the routed layout (6_final.*)")
 parser.add_argument("--spares", type=Path, required=True, help="spare list of the level")
-parser.add_argument("--level", required=True, help="a0, a1, plu_1200 or plu_compact")
+parser.add_argument("--level", required=True, help="a0, a1, plu_1200, plu_compact or plu_compact_a1")
 parser.add_argument("--reserve", type=float, required=True, help="lookup_ready reserve of the level (ps)")
 parser.add_argument("--core", type=float, nargs=4, required=True, metavar=("PERIOD", "LOOKUP", "TABLE", "OUTPUT"),
                     help="clk period and the budgets outside the block of the lookup inputs, the table inputs and "
@@ -45,11 +45,12 @@ parser.add_argument("--core", type=float, nargs=4, required=True, metavar=("PERI
 parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
                     help="the level's die (um)")
 parser.add_argument("--pins", choices=("same", "edges"),
-                    help="the LEF equals A0's abstract, or its signal pins keep A0's edges, layers and order, "
-                         "and the north and south pins A0's x positions")
-parser.add_argument("--pins-of", type=Path, help="A0's abstract, for --pins")
+                    help="the LEF equals the base's abstract, or its signal pins keep the base's edges, layers and "
+                         "order, and the north and south pins its x positions")
+parser.add_argument("--pins-of", type=Path, help="the base's abstract, for --pins")
 parser.add_argument("--layer-list", choices=("gds", "comparison"), required=True,
                     help="the GDS's own layers, or the base-layer comparison")
+parser.add_argument("--layers-against", type=Path, help="the base's GDS, for --layer-list comparison")
 parser.add_argument("--platform", type=Path, required=True)
 parser.add_argument("--work", type=Path, required=True, help="folder for the OpenSTA scripts and logs")
 parser.add_argument("--threads", default="4")
@@ -59,6 +60,8 @@ parser.add_argument("--hide", type=Path, nargs="*",
 args = parser.parse_args()
 if bool(args.pins) != bool(args.pins_of):
     parser.error("--pins and --pins-of go together")
+if (args.layer_list == "comparison") != bool(args.layers_against):
+    parser.error("--layers-against goes with --layer-list comparison, and only there")
 period, lookup_budget, table_budget, output_budget = args.core
 MODES = {"func": (period, 2500.0), "shift": (10000.0, 10000.0)}
 
@@ -226,7 +229,7 @@ open_layers = [layer for layer in BLOCKED if layer not in covered]
 check(not open_layers, f"the LEF blocks the whole die on M1 to M7{': not ' + some(open_layers) if open_layers else ''}")
 check(not any(layer == "M9" for layer, rect in obstructions), "the LEF has no obstruction on M9, where the straps are pins")
 
-# pins against A0's abstract
+# pins against the base's abstract
 if args.pins == "same":
     reference_size, reference_pins, reference_obstructions = read_lef(args.pins_of)
     mine = {name: (pin["direction"], pin["use"], sorted(pin["shapes"])) for name, pin in pins.items()}
@@ -538,8 +541,8 @@ if sram and sram.is_empty():
     print(f"note  {SRAM} is an empty cell in the GDS, to be filled with the SRAM's own layout")
 
 # layer list
-rows = [line.split() for line in (views / "plu_layers.txt").read_text().splitlines()
-        if line.strip() and not line.startswith("#")]
+listing = (views / "plu_layers.txt").read_text().splitlines()
+rows = [line.split() for line in listing if line.strip() and not line.startswith("#")]
 if args.layer_list == "gds":
     header, rows = (rows[0] if rows else []), rows[1:]
     listed = {(int(row[0]), int(row[1])): int(row[3]) for row in rows if len(row) == 4 and all(
@@ -557,12 +560,20 @@ if args.layer_list == "gds":
     check(not differ, f"plu_layers.txt lists the {len(drawn)} layers of the GDS with their shapes"
           + (f": not {some(differ)}" if differ else ""))
 else:
+    # The first line is the comparison's command, which names the two layouts in the order base, revision.
+    command = listing[0].lstrip("#").split() if listing and listing[0].startswith("#") else []
+    compared = [Path(word) for word in command if word.endswith(".gds")]
+    expected = [args.layers_against, args.layout / "6_final.gds"]
+    matched = (bool(command) and command[0].endswith("compare_layers.py") and len(compared) == 2
+               and all(a.is_file() and b.is_file() and a.samefile(b) for a, b in zip(compared, expected)))
+    check(matched, f"plu_layers.txt compares {expected[0]} with {expected[1]}"
+          + ("" if matched else f" (its command compares {' with '.join(map(str, compared)) or 'nothing'})"))
     odd = [" ".join(row) for row in rows if len(row) != 7 or row[3] not in ("base", "free")]
     base = [row[0] for row in rows if len(row) == 7 and row[3] == "base"]
     check(not odd, "every line of plu_layers.txt reads as a layer of the base-layer comparison"
           + (f": not {odd[0]}" if odd else ""))
-    check(not base, f"plu_layers.txt lists {len(rows)} layers that differ from A0, none of them a base layer"
-          + (f": {some(base)} differ" if base else ""))
+    check(not base, f"plu_layers.txt lists {len(rows)} layers that differ from {args.layers_against},"
+          f" none of them a base layer" + (f": {some(base)} differ" if base else ""))
 
 print(f"{len(failures)} failed" if failures else "every check passed")
 sys.exit(1 if failures else 0)

@@ -1,7 +1,7 @@
 HANDOFF_DIR        ?= $(BUILD)/handoff
 HANDOFF_SCRATCH    ?= $(BUILD)/handoff-scratch
 HANDOFF_CORNERS     = SS TT FF
-HANDOFF_LEVELS      = a0 a1 plu_1200 plu_compact
+HANDOFF_LEVELS      = a0 a1 plu_1200 plu_compact plu_compact_a1
 
 # A0
 HANDOFF_LAYOUT_a0       ?= $(PNR_DIR)
@@ -11,9 +11,11 @@ HANDOFF_SDC_a0           = constraints/plu_func.sdc
 HANDOFF_CORE_a0          = 943 380 470 330
 HANDOFF_DIE_a0           = 202.986 169.83
 HANDOFF_LAYERS_a0        = gds
-# Pins are held to A0's abstract as the same LEF, or as edges, where each edge keeps
-# A0's pin order and the north and south pins keep A0's x positions.
+# Pins are held to the abstract of the level named as base, as the same LEF, or as
+# edges, where each edge keeps the base's pin order and the north and south pins
+# keep its x positions. A layer comparison must be made against the base's GDS.
 HANDOFF_PINS_a0          =
+HANDOFF_BASE_a0          =
 # lookup_ready reserve (ps), and its reason as the hand-off SDC writes it above the value
 HANDOFF_RESERVE_a0       = 60
 HANDOFF_RESERVE_NOTE_a0  = A1 adds a gate to lookup_ready and may not resize a cell, so 60 ps of the path are kept in reserve for that gate.
@@ -21,12 +23,14 @@ HANDOFF_RESERVE_NOTE_a0  = A1 adds a gate to lookup_ready and may not resize a c
 # A1, the metal revision of A0
 HANDOFF_LAYOUT_a1       ?= $(BUILD)/a1/pnr
 HANDOFF_SPARES_a1       ?= $(HANDOFF_LAYOUT_a1)/a1_spares.csv
-HANDOFF_A1_LAYERS       ?= $(A1_LAYER_LIST)
+HANDOFF_LAYER_LIST_a1   ?= $(A1_LAYER_LIST)
+HANDOFF_LAYER_RULE_a1    = a1-layers
 HANDOFF_SDC_a1           = $(HANDOFF_SDC_a0)
 HANDOFF_CORE_a1          = $(HANDOFF_CORE_a0)
 HANDOFF_DIE_a1           = $(HANDOFF_DIE_a0)
 HANDOFF_LAYERS_a1        = comparison
 HANDOFF_PINS_a1          = same
+HANDOFF_BASE_a1          = a0
 HANDOFF_RESERVE_a1       = 0
 HANDOFF_RESERVE_NOTE_a1  = The A1 gate is built, so lookup_ready keeps no reserve.
 
@@ -39,6 +43,7 @@ HANDOFF_CORE_plu_1200         = 833 336 415 292
 HANDOFF_DIE_plu_1200          = $(HANDOFF_DIE_a0)
 HANDOFF_LAYERS_plu_1200       = gds
 HANDOFF_PINS_plu_1200         = same
+HANDOFF_BASE_plu_1200         = a0
 HANDOFF_RESERVE_plu_1200      = 0
 HANDOFF_RESERVE_NOTE_plu_1200 = The grade has no planned metal revision, so lookup_ready keeps no reserve.
 
@@ -50,8 +55,23 @@ HANDOFF_CORE_plu_compact         = $(HANDOFF_CORE_a0)
 HANDOFF_DIE_plu_compact          = 202.986 142.83
 HANDOFF_LAYERS_plu_compact       = gds
 HANDOFF_PINS_plu_compact         = edges
+HANDOFF_BASE_plu_compact         = a0
 HANDOFF_RESERVE_plu_compact      = 60
 HANDOFF_RESERVE_NOTE_plu_compact = A1's change is to be cut on this layout later as a metal revision, so lookup_ready keeps 60 ps in reserve for its gate.
+
+# A1's metal revision on the compact derivative
+HANDOFF_LAYOUT_plu_compact_a1      ?= $(BUILD)/plu_compact/a1/pnr
+HANDOFF_SPARES_plu_compact_a1      ?= $(HANDOFF_LAYOUT_plu_compact_a1)/a1_spares.csv
+HANDOFF_LAYER_LIST_plu_compact_a1  ?= $(BUILD)/plu_compact/a1-layers/layers.txt
+HANDOFF_LAYER_RULE_plu_compact_a1   = compact-a1-layers
+HANDOFF_SDC_plu_compact_a1          = $(HANDOFF_SDC_a0)
+HANDOFF_CORE_plu_compact_a1         = $(HANDOFF_CORE_a0)
+HANDOFF_DIE_plu_compact_a1          = $(HANDOFF_DIE_plu_compact)
+HANDOFF_LAYERS_plu_compact_a1       = comparison
+HANDOFF_PINS_plu_compact_a1         = same
+HANDOFF_BASE_plu_compact_a1         = plu_compact
+HANDOFF_RESERVE_plu_compact_a1      = 0
+HANDOFF_RESERVE_NOTE_plu_compact_a1 = The A1 gate is built on the derivative, so lookup_ready keeps no reserve.
 
 -include tools/pnr_handoff.mk
 
@@ -60,7 +80,6 @@ HANDOFF_FILES  = plu.odb plu.def plu.gds plu.lef plu.v plu.spef plu_func.sdc plu
 HANDOFF_STAGE  = flow/open_stage.tcl flow/settings.tcl $(PNR_HANDOFF_HOOKS)
 HANDOFF_CHECK  = $(PYTHON_EXE) flow/check_handoff.py --platform $(PLATFORM_DIR) --threads $(THREADS)
 HANDOFF_ARCS   = $(PYTHON_EXE) flow/handoff_arcs.py --platform $(PLATFORM_DIR) --threads $(THREADS)
-HANDOFF_A0_LEF = $(HANDOFF_DIR)/a0/plu.lef
 
 .PHONY: handoff handoff-selftest
 
@@ -129,12 +148,13 @@ $(HANDOFF_DIR)/$(1)/plu_%.lib: $(HANDOFF_SCRATCH)/$(1)/model.inputs
 	HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$* HANDOFF_MODEL_SDC=$(HANDOFF_SCRATCH)/$(1)/plu_model.sdc \
 	  $$(call handoff_session,flow/handoff_model.tcl,$(HANDOFF_SCRATCH)/$(1)/model_$$*.log)
 
-# sanity check of the views, with the pins held to A0's abstract where the level names a rule
+# sanity check of the views, with the pins held to the base's abstract where the level names a rule
 $(HANDOFF_DIR)/$(1)/check.log: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES)) flow/check_handoff.py flow/handoff_sta.py \
-                               $(if $(HANDOFF_PINS_$(1)),$(HANDOFF_A0_LEF))
+                               $(if $(HANDOFF_PINS_$(1)),$(HANDOFF_DIR)/$(HANDOFF_BASE_$(1))/plu.lef)
 	$(HANDOFF_CHECK) --layout $(HANDOFF_LAYOUT_$(1)) --spares $(HANDOFF_SPARES_$(1)) --level $(1) \
 	  --reserve $(HANDOFF_RESERVE_$(1)) --core $(HANDOFF_CORE_$(1)) --die $(HANDOFF_DIE_$(1)) \
-	  --layer-list $(HANDOFF_LAYERS_$(1)) $(if $(HANDOFF_PINS_$(1)),--pins $(HANDOFF_PINS_$(1)) --pins-of $(HANDOFF_A0_LEF)) \
+	  --layer-list $(HANDOFF_LAYERS_$(1)) $(if $(HANDOFF_PINS_$(1)),--pins $(HANDOFF_PINS_$(1)) --pins-of $(HANDOFF_DIR)/$(HANDOFF_BASE_$(1))/plu.lef) \
+	  $(if $(filter comparison,$(HANDOFF_LAYERS_$(1))),--layers-against $(HANDOFF_LAYOUT_$(HANDOFF_BASE_$(1)))/6_final.gds) \
 	  --work $(HANDOFF_SCRATCH)/$(1)/check $(HANDOFF_DIR)/$(1) > $$@.new 2>&1; status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
 # model arcs against the block's own timing
@@ -146,20 +166,31 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# layers: those of the GDS, or in A1 the base-layer comparison against A0
+# layers: those of the GDS, or in a metal revision the base-layer comparison against its base
 HANDOFF_GDS_LAYERS = $(foreach level,$(HANDOFF_LEVELS),$(if $(filter gds,$(HANDOFF_LAYERS_$(level))),$(HANDOFF_DIR)/$(level)/plu_layers.txt))
 $(HANDOFF_GDS_LAYERS): $(HANDOFF_DIR)/%/plu_layers.txt: $(HANDOFF_DIR)/%/plu.gds flow/handoff_layers.py
 	$(PYTHON_EXE) flow/handoff_layers.py $< --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --command "make handoff-$*" -o $@
-$(HANDOFF_DIR)/a1/plu_layers.txt: $(HANDOFF_DIR)/a1/plu.gds FORCE
-	@[ -n "$(HANDOFF_A1_LAYERS)" ] || { echo "hand-off of a1: no layer list, since A1_LAYER_LIST is not set"; exit 1; }
-	@[ -s "$(HANDOFF_A1_LAYERS)" ] || { echo "hand-off of a1: the layer list $(HANDOFF_A1_LAYERS) is missing (make a1-layers)"; exit 1; }
-	@[ "$(HANDOFF_A1_LAYERS)" -nt $(HANDOFF_LAYOUT_a1)/6_final.gds ] \
-	  || { echo "hand-off of a1: the layer list $(HANDOFF_A1_LAYERS) is older than the A1 GDS (make a1-layers)"; exit 1; }
-	@cmp -s $(HANDOFF_A1_LAYERS) $@ || cp $(HANDOFF_A1_LAYERS) $@
 
-handoff-selftest: $(HANDOFF_DIR)/a0/check.log
+# $(1) level
+# The list is named only when the recipe runs, because A1_LAYER_LIST is set by a later include.
+define handoff_comparison
+$(HANDOFF_DIR)/$(1)/plu_layers.txt: $(HANDOFF_DIR)/$(1)/plu.gds FORCE
+	@[ -n "$$(HANDOFF_LAYER_LIST_$(1))" ] || { echo "hand-off of $(1): no layer list, since HANDOFF_LAYER_LIST_$(1) is empty"; exit 1; }
+	@[ -s "$$(HANDOFF_LAYER_LIST_$(1))" ] || { echo "hand-off of $(1): the layer list $$(HANDOFF_LAYER_LIST_$(1)) is missing (make $(HANDOFF_LAYER_RULE_$(1)))"; exit 1; }
+	@[ "$$(HANDOFF_LAYER_LIST_$(1))" -nt $(HANDOFF_LAYOUT_$(1))/6_final.gds ] \
+	  || { echo "hand-off of $(1): the layer list $$(HANDOFF_LAYER_LIST_$(1)) is older than $(HANDOFF_LAYOUT_$(1))/6_final.gds (make $(HANDOFF_LAYER_RULE_$(1)))"; exit 1; }
+	@cmp -s $$(HANDOFF_LAYER_LIST_$(1)) $$@ || cp $$(HANDOFF_LAYER_LIST_$(1)) $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(if $(filter comparison,$(HANDOFF_LAYERS_$(level))),$(eval $(call handoff_comparison,$(level)))))
+
+# A0's views, and those of A1 on the derivative, which must fail against A0's die, abstract and GDS
+handoff-selftest: $(HANDOFF_DIR)/a0/check.log $(HANDOFF_DIR)/plu_compact_a1/check.log
 	HANDOFF_VIEWS=$(HANDOFF_DIR)/a0 HANDOFF_WORK=$(HANDOFF_SCRATCH)/selftest HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_a0) \
 	  HANDOFF_SPARES=$(HANDOFF_SPARES_a0) HANDOFF_CORE="$(HANDOFF_CORE_a0)" HANDOFF_DIE="$(HANDOFF_DIE_a0)" \
-	  HANDOFF_RESERVE=$(HANDOFF_RESERVE_a0) HANDOFF_OTHER_DIE="$(HANDOFF_DIE_plu_compact)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HANDOFF_RESERVE=$(HANDOFF_RESERVE_a0) HANDOFF_OTHER_DIE="$(HANDOFF_DIE_plu_compact)" \
+	  HANDOFF_REVISION_VIEWS=$(HANDOFF_DIR)/plu_compact_a1 HANDOFF_REVISION_LAYOUT=$(HANDOFF_LAYOUT_plu_compact_a1) \
+	  HANDOFF_REVISION_SPARES=$(HANDOFF_SPARES_plu_compact_a1) HANDOFF_REVISION_RESERVE=$(HANDOFF_RESERVE_plu_compact_a1) \
+	  HANDOFF_REVISION_BASE_GDS=$(HANDOFF_LAYOUT_plu_compact)/6_final.gds PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) tests/handoff/run.sh

@@ -10,27 +10,38 @@ core=${HANDOFF_CORE:-943 380 470 330}
 die=${HANDOFF_DIE:-202.986 169.83}
 reserve=${HANDOFF_RESERVE:-60}
 other_die=${HANDOFF_OTHER_DIE:-202.986 142.83}
+revision_views=$(cd "${HANDOFF_REVISION_VIEWS:-$root/build/handoff/plu_compact_a1}" && pwd)
+revision_layout=${HANDOFF_REVISION_LAYOUT:-$root/build/plu_compact/a1/pnr}
+revision_spares=${HANDOFF_REVISION_SPARES:-$revision_layout/a1_spares.csv}
+revision_reserve=${HANDOFF_REVISION_RESERVE:-0}
+revision_base_gds=${HANDOFF_REVISION_BASE_GDS:-$root/build/plu_compact/pnr/6_final.gds}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 python=${PYTHON_EXE:-python3}
 threads=${THREADS:-4}
 
-if [[ ! -s $views/check.log ]]; then
-  echo "no checked views at $views"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+for folder in "$views" "$revision_views"; do
+  if [[ ! -s $folder/check.log ]]; then
+    echo "no checked views at $folder"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
 rm -rf "$work"
 mkdir -p "$work"
 
-# copy: the views as links, but for the files named
-copy() {
-  local folder=$work/$1
-  shift
+# copy_from VIEWS NAME [FILES]: the views as links, but for the files named
+copy_from() {
+  local source=$1 folder=$work/$2
+  shift 2
   mkdir -p "$folder"
-  for view in "$views"/plu*; do
+  for view in "$source"/plu*; do
     local name=${view##*/}
     [[ " $* " == *" $name "* ]] || ln -s "$view" "$folder/$name"
   done
+}
+
+copy() {
+  copy_from "$views" "$@"
 }
 
 # check NAME [OPTIONS]: the check on the copy NAME, the options given after A0's own
@@ -131,6 +142,18 @@ status=$?
 expect outline_die $status "$work/outline/check.log" "^FAIL .*the die is the level's ${other_die/ / x } um"
 expect outline_x $status "$work/outline/check.log" '^FAIL .*north and south pins keep their x positions.*: not lookup_valid$'
 expect outline_order $status "$work/outline/check.log" '^FAIL .*162 pins of the west edge keep the order.*: pin [0-9]* is hsel, not hwrite'
+
+# A1 on the derivative checked with A0's die, against A0's abstract, and with a
+# layer list that was compared against A0's GDS in place of the derivative's.
+copy_from "$revision_views" revision plu_layers.txt
+awk -v gds="$layout/6_final.gds" 'NR == 1 { for (i = 1; i <= NF; i++) if ($i ~ /\.gds$/) { $i = gds; break } } { print }' \
+  "$revision_views/plu_layers.txt" > "$work/revision/plu_layers.txt"
+check revision --layout "$revision_layout" --spares "$revision_spares" --level plu_compact_a1 --reserve "$revision_reserve" \
+  --layer-list comparison --layers-against "$revision_base_gds" --pins same --pins-of "$views/plu.lef"
+status=$?
+expect revision_die $status "$work/revision/check.log" "^FAIL .*the die is the level's ${die/ / x } um"
+expect revision_pins $status "$work/revision/check.log" "^FAIL .*pins and obstructions are those of $views/plu.lef"
+expect revision_layers $status "$work/revision/check.log" "^FAIL .*plu_layers.txt compares $revision_base_gds with"
 
 # a typical model without the clock-to-output arcs of lookup_ready
 copy no_arcs plu_TT.lib
