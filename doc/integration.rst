@@ -215,7 +215,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
 
 The grade keeps A0's share of the ``clk`` period at each port, rounded to the picosecond. ``lookup_ready`` keeps 60 ps of its path in reserve in A0 and the derivative for the gate that A1 adds, and the constraints of A1 and of the derivative's A1 release it. The grade has no metal revision and keeps no reserve. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
-The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction. The figures of ``plu_compact_a1`` come from the trial build of the derivative's A1:
+The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction. The figures of ``plu_compact_a1`` come from the build of runs D2 and D3:
 
 .. list-table::
    :header-rows: 1
@@ -836,40 +836,53 @@ Revision A1 of the derivative
    * - item
      - ``plu_compact``
      - ``plu_compact_a1``
+     - A1 on A0
    * - ``lookup_ready``
      - as in the interface page (Lookup ready)
-     - as in A1, also low while a forced write waits and the active stage holds a pending lane
+     - also low while a forced write waits and the active stage holds a pending lane
+     - the same as ``plu_compact_a1``
    * - STATUS bit 1, WRITE_FORCED
      - reads 0, writes to STATUS are ignored
      - set when a write has been forced, cleared by writing 1 to it
+     - the same as ``plu_compact_a1``
    * - ``lookup_ready`` output delay in ``plu_func.sdc``
      - 390 ps (330 ps and the 60 ps reserve)
+     - 330 ps
      - 330 ps
    * - spare cells in ``plu_spares.csv``
      - all ``unused``
      - 39 used, 17 by write priority (3 flops, 14 gates) and 22 by the write-forced status (5 flops, 17 gates), and 621 left
+     - the same counts, in A0's spare groups
 
-The figures below come from ``make handoff-plu_compact_a1`` and its comparison on the trial build of the derivative's A1. The masks are those of the layer comparison of that build's GDS with the derivative's, the list that ``make compact-a1-layers`` writes.
+The figures below come from ``make handoff-plu_compact_a1`` and its comparison on the build of runs D2 and D3 (one final DEF), and for A1 on A0 from ``make handoff-a1`` (Revision A1). The masks are those of the layer comparison of each level's GDS with its base's, the lists that ``make compact-a1-layers`` and ``make a1-layers`` write. Sign-off reads ``lookup_ready`` at 109.9 ps on the derivative's A1 and 49.3 ps on A1, each against the full 330 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``plu_compact_a1``
-   * - masks that differ from the derivative
+     - A1 on A0
+   * - masks that differ from the base
+     - M2 to M7 and V1 to V6 (12 masks), no base layer
      - M2 to M7 and V1 to V6 (12 masks), no base layer
    * - clock arrivals
      - the derivative's within 0.1 ps at every corner and clock
+     - equal to A0's at every corner and clock
    * - reference registers
      - the same as the derivative's for ``clk`` and ``hclk``
+     - the same as A0's for ``clk`` and ``hclk``
    * - ``lookup_ready`` at SS
      - 102.0 ps of slack against the 330 ps budget, so the added gates cost 17.6 ps of the 60 ps kept in the derivative
+     - 37.4 ps of slack against the 330 ps budget, so the added gates cost 73.2 ps against the 60 ps kept in A0
    * - worst setup at SS, worst hold at FF
      - 46.4 ps and 9.0 ps of slack
+     - 30.0 ps and 6.5 ps of slack
    * - model margins
      - within 0.2 ps of the derivative's, except at ``lookup_ready``
+     - within 0.7 ps of A0's, except at ``lookup_ready``
    * - derates and margins for integration
      - as for the derivative
+     - as for A0
 
 The arcs of ``lookup_ready`` in the models, at the table point nearest the driver's slew and the 4 fF load, and their margins against the block's own timing, made as under Timing models (``build/handoff/plu_compact_a1/arcs.txt``):
 
@@ -899,32 +912,46 @@ The arcs of ``lookup_ready`` in the models, at the table point nearest the drive
 
 The late arc grows by 16.9 ps at SS and by less than 0.5 ps at TT and FF. The early arc is 37 to 49 ps shorter, because the earliest path to ``lookup_ready`` now starts at a spare flop of the change. At SS the model's late arc is 8.8 ps earlier than the plain timing. It is the farthest of the 4,244 clock-to-output arcs, as on A1 (8.5 ps), while the derivative's farthest is 6.0 ps. The block's derated late arrival is then 1.0631 times the model's, which the late cell derate of 1.07 still covers.
 
-The comparison of the masks counts, per layer, the polygons of the exclusive-or of the two layouts:
+The comparison of the masks counts, per layer, the polygons of the exclusive-or of each level's layout and its base's:
 
 .. list-table::
    :header-rows: 1
 
    * - mask
-     - polygons
-     - area (um2)
+     - polygons, ``plu_compact_a1``
+     - area (um2), ``plu_compact_a1``
+     - polygons, A1 on A0
+     - area (um2), A1 on A0
    * - M2, V1
      - 1057, 196
      - 2.52, 0.06
+     - 655, 185
+     - 1.99, 0.06
    * - M3, V2
      - 806, 353
      - 2.08, 0.11
+     - 526, 230
+     - 3.56, 0.07
    * - M4, V3
      - 435, 184
      - 7.17, 0.08
+     - 325, 135
+     - 5.86, 0.06
    * - M5, V4
      - 312, 102
      - 3.04, 0.06
+     - 212, 78
+     - 5.30, 0.04
    * - M6, V5
      - 128, 63
      - 4.56, 0.05
+     - 102, 38
+     - 4.50, 0.03
    * - M7, V6
      - 34, 23
      - 1.51, 0.02
+     - 45, 30
+     - 1.81, 0.03
 
 The hand-off measures no IR drop and runs no sign-off, so neither is given here for the derivative's A1.
 
