@@ -51,7 +51,7 @@ ci-compact-a1-signoff:
 # CI builds no routed layout, so it reads the table of released starts and requires
 # every row that an A1 target compares with; make signoff compares the rebuilt starts
 ci-released-bases:
-	for level in plu plu_a1 plu_compact; do \
+	for level in plu plu_a1 plu_compact plu_compact_a1; do \
 	  $(PYTHON_EXE) flow/base_digest.py --level $$level --table $(RELEASED_BASES) --table-only || exit 1; done
 
 ci-rules:
@@ -103,7 +103,7 @@ GRADE_STEPS = grade-signoff-build grade-signoff-run grade-own-checks grade-reset
   grade-equivalence-final grade-compare-signoff
 COMPACT_STEPS = compact-signoff-build compact-signoff-run compact-own-checks compact-reset-x compact-scan-shift \
   compact-equivalence-final compact-compare-signoff
-COMPACT_A1_STEPS = compact-a1-build compact-a1-signoff-run-recorded compact-a1-own compact-a1-equivalence \
+COMPACT_A1_STEPS = compact-a1-build compact-a1-released compact-a1-signoff-run-recorded compact-a1-own compact-a1-equivalence \
   compact-a1-equivalence-synth compact-a1-count compact-a1-layers compact-a1-compare-signoff compact-a1-broken \
   compact-a1-base-selftest
 SIGNOFF_STEPS = $(A0_STEPS) $(A1_STEPS) $(GRADE_STEPS) $(COMPACT_STEPS) $(COMPACT_A1_STEPS) handoff

@@ -160,7 +160,7 @@ The spare map gives each group its clock, ``clk`` or ``hclk`` (Chameleon-PLU sca
 Released start of a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only revision is cut on the layout that was released, and ``make signoff`` rebuilds that layout from its sources first. ``make a1-base`` (``make compact-a1-base`` on the derivative) compares the rebuilt start with ``runs/released_bases.txt``: the SHA-256 of the final DEF, and a digest of the GDS base layers, taken on every layer whose mask is not among M1 to M7 and V1 to V6, flattened, merged and sorted, with its texts. The GDS itself carries a time stamp, so it is not compared whole. Every A1 target runs the check first and stops on a mismatch, a missing file or a table without the level's rows. ``make a1-released`` holds A0's A1 DEF to its release 1.0 digest. The derivative's A1 has no released digest yet. ``make ci-released-bases`` only reads the table and requires the rows of ``plu``, ``plu_a1`` and ``plu_compact``, because CI builds no routed layout.
+A metal-only revision is cut on the layout that was released, and ``make signoff`` rebuilds that layout from its sources first. ``make a1-base`` (``make compact-a1-base`` on the derivative) compares the rebuilt start with ``runs/released_bases.txt``: the SHA-256 of the final DEF, and a digest of the GDS base layers, taken on every layer whose mask is not among M1 to M7 and V1 to V6, flattened, merged and sorted, with its texts. The GDS itself carries a time stamp, so it is not compared whole. Every A1 target runs the check first and stops on a mismatch, a missing file or a table without the level's rows. ``make a1-released`` holds A0's A1 DEF to its release 1.0 digest, and ``make compact-a1-released`` the derivative's A1 DEF to its release 1.3 digest, written from run D3's build. ``make ci-released-bases`` only reads the table and requires the rows of ``plu``, ``plu_a1``, ``plu_compact`` and ``plu_compact_a1``, because CI builds no routed layout.
 
 ``make a1-base-selftest`` (``compact-a1-base-selftest``) writes a copy of the start's DEF and of its GDS with one standard cell moved by a site and requires the check to fail on the DEF's digest with the moved DEF and on the base layers' digest with the moved GDS.
 

@@ -206,5 +206,15 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,016
      - ``plu_compact_a1_1.rst``
+   * - D3
+     - all five levels from a clean checkout of 95d2b4c (``make signoff SIGNOFF_ARGS=--release``)
+     - whole sign-off of all five: PASS (A0, A1, the grade and the derivative with the release bars and their records, the derivative's A1 recorded); starts match the released digests; every own check passes (45 steps); hand-off of all five; the derivative's A1 is D1's DEF byte for byte
+     - 51.8 (flow 46.4)
+     - 0
+     - 9.0 (flow 9.0)
+     - 0
+     - 0
+     - 16,016
+     - ``plu_compact_a1_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.

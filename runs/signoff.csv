@@ -63,3 +63,19 @@ plu_compact,setup_slack_ns,0.051142
 plu_compact,synth_cells,25075
 plu_compact,timed_endpoints,20768
 plu_compact,wire_length_um,553836
+plu_compact_a1,bench_lookups_per_cycle,15.5
+plu_compact_a1,bench_workload_from_ns,508.7
+plu_compact_a1,bench_workload_to_ns,3526.3
+plu_compact_a1,cell_area_um2,4656.11
+plu_compact_a1,core_area_um2,27517.2
+plu_compact_a1,die_area_um2,28992.5
+plu_compact_a1,excepted_endpoints,568
+plu_compact_a1,exceptions,8
+plu_compact_a1,hold_slack_ns,0.008981
+plu_compact_a1,max_delays_ns,0.943
+plu_compact_a1,period_ns,0.943
+plu_compact_a1,power_mw,94.979
+plu_compact_a1,setup_slack_ns,0.051784
+plu_compact_a1,synth_cells,24945
+plu_compact_a1,timed_endpoints,20786
+plu_compact_a1,wire_length_um,554459
