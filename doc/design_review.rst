@@ -216,12 +216,12 @@ A review of the plan for cutting A1's change on the derivative (level ``plu_comp
      - The plan expected ``lookup_ready`` to meet 330 ps with about 58 ps to spare by adding A0's A1 cost to the derivative's 65.1 ps beyond its reserve. That slack belongs to the early ready path into the kept gate's first input, A1's worst path runs from the pending lanes through the write issue logic into its second input, and the derivative's write issue logic was repaired anew, so the margin could be near zero with no fix, since A1 may not resize, move or add a cell.
      - high
      - A trial cut on a copy of the released database comes first, timed at SS to the port and into the core. If short, only the write issue copy that the change taps and the spare groups may change.
-     - run D1 (trial): ``lookup_ready`` 109.9 ps at SS against the full 330 ps by sign-off (flow 102.0 ps), into the grant 149.8 ps and the accept gates 179.7 ps, new paths' FF hold at least 18.9 ps with no buffer; the figure is in the plan (Revision A1 of the compact derivative)
+     - run D1 (trial): ``lookup_ready`` 109.9 ps at SS against the full 330 ps by sign-off (flow 102.0 ps), into the grant 149.8 ps and the accept gates 179.7 ps, every rerouted net's worst FF hold path at least 16.9 ps with no buffer; the figure is in the plan (Revision A1 of the compact derivative)
    * - CA2
      - ``make signoff`` rebuilds the derivative, and the frozen check and layer comparison accept whatever the rebuild gives as start, so an edit to a file its build reads or another thread count would pass unseen. Tuning A0's A1 scripts for the derivative would silently change A0's released A1.
      - high
      - Digests of the released starts (the final DEF and the GDS base layers of A0 at 1.0 and of the derivative at 1.2) in ``runs/released_bases.txt``, checked before every A1 target. The derivative has its own mapping and delta folder, A0's A1 keeps its own binding search, and A0's A1 is held to its release 1.0 DEF.
-     - ``make a1-base`` and ``make compact-a1-base`` (PASS on both starts), ``make a1-base-selftest`` and ``make compact-a1-base-selftest`` (a start with one cell moved fails in its DEF and in its GDS base layers), ``make a1-released`` (A0's A1 DEF equals release 1.0's); run D3
+     - ``make a1-base`` and ``make compact-a1-base`` (PASS on both starts), ``make a1-base-selftest`` and ``make compact-a1-base-selftest`` (a start with one cell moved fails in its DEF and in its GDS base layers), ``make a1-released`` (A0's A1 DEF equals release 1.0's); run D3 (every start matched its digest in a clean checkout, the derivative's A1 rebuilt to D1's DEF, now held to release 1.3 by ``make compact-a1-released``)
    * - CA3
      - The plan required the router to touch only the change's nets. The ECO route may reroute neighbours whose pins it must clear, and ``write_valid`` from the west write buffer and the level to the synchronizer beside the slave cross the band's northwest quarter whatever the mapping. The room that matters is the west cut and the west pin wall, not the east cut.
      - medium

@@ -208,7 +208,7 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - ``plu_compact_a1_1.rst``
    * - D3
      - all five levels from a clean checkout of 95d2b4c (``make signoff SIGNOFF_ARGS=--release``)
-     - whole sign-off of all five: PASS (A0, A1, the grade and the derivative with the release bars and their records, the derivative's A1 recorded); starts match the released digests; every own check passes (45 steps); hand-off of all five; the derivative's A1 is D1's DEF byte for byte
+     - whole sign-off of all five: PASS (A0, A1, the grade and the derivative with the release bars and their records, the derivative's A1 recorded); starts match the released digests; every own check passes (45 steps); hand-off of all five; the derivative's A1 is D1's DEF byte for byte; its release run: PASS (at 4f6c1b3)
      - 51.8 (flow 46.4)
      - 0
      - 9.0 (flow 9.0)

@@ -128,7 +128,47 @@ The whole sign-off without a record row passed every check but the missing recor
 
 Its slack check reads ``lookup_ready`` 109.9 ps at SS, its IR drop 1.41% on VDD and 1.25% on VSS, and its mutants 29 of 30 and 16 of 20 (A1's survivors). ``make compact-a1-own`` passed the own checks 87 of 87 (``clk`` insertion 275.7 ps and skew 22.5 ps at SS, SLVT 11.5%, outline, pins at A0's x positions), the scan shift 16 of 16 chains and the spare map (17 and 22 of 660 spares, as the netlists count them). The final netlist was proved equal to A1's RTL, and A1's resynthesis too. ``make compact-a1-compare-signoff`` holds the flow within 11.7 ps of sign-off in setup (grant loop) and 3.7 ps in hold.
 
-Run D3: clean checkout
-----------------------
+Run D3: all five levels from a clean checkout
+---------------------------------------------
 
-To be run.
+``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of 95d2b4c, beside the locked limits and with an empty build folder on a newly installed machine, built and signed off A0, A1, the grade, the derivative and the derivative's A1 in turn, and ended with ``make handoff``. A0, A1, the grade and the derivative ran with the release bars against their recorded rows, and the derivative's A1 alone with ``--record``::
+
+   SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       13 of 13 items passed, 403 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... setup_slack_ns=0.051784 hold_slack_ns=0.008981 ...
+   SIGNOFF PASS plu_compact_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The rebuilt starts matched the released digests before every A1 target::
+
+   PASS plu def: equals release 1.0
+   PASS plu gds_base: equals release 1.0
+   PASS plu_a1 def: equals release 1.0
+   PASS plu_compact def: equals release 1.2
+   PASS plu_compact gds_base: equals release 1.2
+
+and the check failed on the derivative's start with one cell moved (``make compact-a1-base-selftest``)::
+
+   FAIL plu_compact def: 8fca2112... is not release 1.2's 904f5f66...
+   FAIL plu_compact gds_base: 9301ae02... is not release 1.2's 01d5c063...
+
+The final DEF of the derivative's A1 is D1's and D2's byte for byte (SHA-256 6bdc6bd7...), so every figure of D2 stands: the counts 17 cells (3 flops) and 22 cells (5 flops) against 30, the layer comparison (``compared 45 layers in 366 s: 12 differ, 0 of them base layers``, masks M2 to M7 and V1 to V6), the own checks 87 of 87, the scan shift 16 of 16 chains, the spare map (17 and 22 of 660), the final netlist and A1's resynthesis proved equal to A1's RTL, and the flow within 11.7 ps of sign-off in setup (grant loop) and 3.7 ps in hold. The altered A1 copies failed the bench: ``force_after_five`` and ``ready_without_pending`` in 12 of 12 runs, ``sticky_without_clear`` in 2 of 12 (the forced-write and bus runs, as on A0). The hand-off wrote and checked the views of all five levels, and every step passed (``signoff: 45 passed, 0 failed``, 3 hours 54 minutes at 6 threads, the derived levels at 8). Its digests were written into ``runs/released_bases.txt`` as release 1.3's, and ``make compact-a1-released`` compares a rebuild with them.
+
+CI (``.ci/run``) passed 15 of 15 steps in a fresh clone of 95d2b4c with an empty HOME, in 21.1 minutes beside this run.
+
+The row was committed as 4f6c1b3, with the level's digests as release 1.3's. In the same clone at that commit::
+
+   PASS  frozen       13 of 13 items passed, 502 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS plu_compact_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS plu_compact_a1 def: equals release 1.3
+
+CI passed 15 of 15 steps in a fresh clone of 4f6c1b3 with an empty HOME, in 22.2 minutes beside that run. The change's picture drawn in D3's build (``make compact-a1-picture``) is byte for byte D1's picture above.
+
+Not checked
+-----------
+
+The cut report's free tracks take off the supply shapes at minimum spacing only, and global route guides only approximate wire demand. Sign-off's DRC deck samples 63 of 315 windows. SRAM paths, power and IR drop rest on the macro's typical-only view and stated power, so they are estimates. The hand-off timing models carry no OCV derate.
