@@ -166,7 +166,7 @@ The row was committed as 4f6c1b3, with the level's digests as release 1.3's. In 
    SIGNOFF PASS plu_compact_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    PASS plu_compact_a1 def: equals release 1.3
 
-CI passed 15 of 15 steps in a fresh clone of 4f6c1b3 with an empty HOME, in 22.2 minutes beside that run. The change's picture drawn in D3's build (``make compact-a1-picture``) is byte for byte D1's picture above.
+CI passed 15 of 15 steps in a fresh clone of 4f6c1b3 with an empty HOME, in 22.2 minutes beside that run. At ee3c342 in the same clone, ``signoff run --release`` on the other four configurations, one at a time, gave ``SIGNOFF PASS`` on ``plu`` (29 passed), ``plu_a1`` (30), ``plu_1200`` (30) and ``plu_compact`` (30), each with its record item 18 of 18. The change's picture drawn in D3's build (``make compact-a1-picture``) is byte for byte D1's picture above.
 
 Not checked
 -----------

@@ -41,7 +41,7 @@ Paths through the SRAM, power and IR drop rest on the macro's typical-only view 
 
 ## Release 1.3
 
-Release 1.3 is commit 4f6c1b3, which carries the recorded row of the derivative's A1. It adds `plu_compact_a1`, A1's metal-only change cut on the derivative's release 1.2 layout, and keeps A0, A1, the grade and the derivative as released. `make signoff THREADS=6 SIGNOFF_ARGS=--release` in a fresh clone of commit 95d2b4c, beside the locked limits and with an empty build folder, built A0, A1, the grade, the derivative and the derivative's A1 in turn, ran the project's own checks of each and ended with `make handoff` (run D3, `signoff: 45 passed, 0 failed`). Sign-off with the release bars gave **SIGNOFF PASS** on `plu` (29 passed), `plu_a1` (30 passed), `plu_1200` (30 passed) and `plu_compact` (30 passed), each with its record item 18 of 18 against its row, and on `plu_compact_a1` (29 passed) with `--record`. After the row was committed, `signoff run signoff/plu_compact_a1.toml --release` in the same clone at 4f6c1b3 gave **SIGNOFF PASS** (30 passed, record 18 of 18), and `make compact-a1-released` there found the DEF equal to release 1.3's digest. The rebuilt starts matched the released digests (A0's final DEF and GDS base layers of release 1.0 and the derivative's of release 1.2), and A0's A1 DEF equals its release 1.0 DEF. The final DEF of the derivative's A1 equals that of runs D1 and D2 byte for byte, and its digest is committed as release 1.3's. CI (`.ci/run`, now with the lock of the derivative's A1 and the digest table) passed 15 of 15 steps with an empty HOME in fresh clones of 95d2b4c, in 21.1 minutes beside run D3, and of 4f6c1b3, in 22.2 minutes beside the release run.
+Release 1.3 is commit 4f6c1b3, which carries the recorded row of the derivative's A1. It adds `plu_compact_a1`, A1's metal-only change cut on the derivative's release 1.2 layout, and keeps A0, A1, the grade and the derivative as released. `make signoff THREADS=6 SIGNOFF_ARGS=--release` in a fresh clone of commit 95d2b4c, beside the locked limits and with an empty build folder, built A0, A1, the grade, the derivative and the derivative's A1 in turn, ran the project's own checks of each and ended with `make handoff` (run D3, `signoff: 45 passed, 0 failed`). Sign-off with the release bars gave **SIGNOFF PASS** on `plu` (29 passed), `plu_a1` (30 passed), `plu_1200` (30 passed) and `plu_compact` (30 passed), each with its record item 18 of 18 against its row, and on `plu_compact_a1` (29 passed) with `--record`. After the row was committed, `signoff run signoff/plu_compact_a1.toml --release` in the same clone at 4f6c1b3 gave **SIGNOFF PASS** (30 passed, record 18 of 18), and `make compact-a1-released` there found the DEF equal to release 1.3's digest. At ee3c342 in the same clone, the other four release runs of `make release` were run again one at a time, each alone: **SIGNOFF PASS** on `plu` (29 passed), `plu_a1` (30 passed), `plu_1200` (30 passed) and `plu_compact` (30 passed), each with its record item 18 of 18. The rebuilt starts matched the released digests (A0's final DEF and GDS base layers of release 1.0 and the derivative's of release 1.2), and A0's A1 DEF equals its release 1.0 DEF. The final DEF of the derivative's A1 equals that of runs D1 and D2 byte for byte, and its digest is committed as release 1.3's. CI (`.ci/run`, now with the lock of the derivative's A1 and the digest table) passed 15 of 15 steps with an empty HOME in fresh clones of 95d2b4c, in 21.1 minutes beside run D3, and of 4f6c1b3, in 22.2 minutes beside the release run.
 
 Closed in this release:
 
@@ -91,7 +91,7 @@ Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. `sign
 - The proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (`tools/README.rst`). It compares the module's two outputs only, so a scan shift through the spare flops, which would tell the two apart, is outside it.
 - The cut report counts free tracks with the supply shapes at minimum spacing only, and global route guides only approximate wire demand.
 - CI is above its 20-minute aim beside a whole sign-off: 21.1 minutes in a fresh clone of 95d2b4c and 22.2 minutes in one of 4f6c1b3, each with an empty HOME (15 of 15 passed) beside a whole sign-off. It was not timed alone on this machine. The derivative's floorplan check and early sign-off take about 7 minutes of it. The function checks of the derivative and of its A1 are those of A0 and A1 and run once, under A0's and A1's configurations.
-- The runs of the earlier levels with the release bars in releases 1.2 and 1.3 were made inside `make signoff` (`SIGNOFF_ARGS=--release`), not by a separate `make release`.
+- Release 1.2's runs of A0, A1 and the grade with the release bars were made inside `make signoff` (`SIGNOFF_ARGS=--release`), not by a separate `make release`. In release 1.3 `make release` was not run as one command; its five sign-off runs were run one at a time (see Release 1.3).
 - CI builds no routed layout, so its released-bases step only reads the digest table and requires each level's rows. The digests themselves are compared in `make signoff` and before every A1 target.
 - The four-state reset simulation is locked with `clk` at 943 ps and runs so for the grade too. Its netlists carry no delays, so the period changes nothing in it.
 
