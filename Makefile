@@ -16,19 +16,42 @@ include tools/tools.mk
 -include flow/levels.mk
 -include flow/route_cuts.mk
 
+# jobs side by side: flow/run_jobs.py runs each job's make targets in turn
+RUN_JOBS = $(PYTHON_EXE) flow/run_jobs.py --make "$(MAKE)"
+comma := ,
+empty :=
+space := $(empty) $(empty)
+job_targets = $(subst $(space),$(comma),$(strip $(1)))
+
 # checks of every landing: sign-off's function group, the flow through placement,
-# equivalence of the placed netlist, the early sign-off and the floorplan targets
+# equivalence of the placed netlist, the early sign-off and the floorplan targets.
+# Four jobs of flow/run_jobs.py side by side within the machine's threads, each
+# target at its job's thread count: A0's placement and the checks on it, the
+# derivative's placement and early sign-off (at its pinned count), sign-off's
+# function checks of the levels, and the table and rule checks.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS = tools-check ci-signoff ci-a1-signoff ci-grade-signoff ci-compact-signoff ci-compact-a1-signoff ci-released-bases \
-  ci-rules ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-selftest ci-compact-floorplan ci-compact-early
+CI_CORES           ?= $(shell nproc)
+CI_THREADS_PLACE   ?= 8
+CI_THREADS_CHECKS  ?= 5
+CI_THREADS_TABLES  ?= 2
+CI_LOGS            ?= $(BUILD)/ci-logs
+CI_PLACE_STEPS     = ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-selftest
+CI_COMPACT_STEPS   = ci-compact-floorplan ci-compact-early
+CI_FUNCTION_STEPS  = ci-signoff ci-a1-signoff ci-grade-signoff ci-compact-signoff ci-compact-a1-signoff
+CI_TABLE_STEPS     = tools-check ci-released-bases ci-run-jobs-selftest ci-rules
+CI_STEPS = $(CI_PLACE_STEPS) $(CI_COMPACT_STEPS) $(CI_FUNCTION_STEPS) $(CI_TABLE_STEPS)
+CI_JOBS = \
+  --job ci-tables $(CI_THREADS_TABLES) - $(call job_targets,$(CI_TABLE_STEPS)) \
+  --job ci-function $(CI_THREADS_CHECKS) - $(call job_targets,$(CI_FUNCTION_STEPS)) \
+  --job ci-place $(CI_THREADS_PLACE) - $(call job_targets,$(CI_PLACE_STEPS)) \
+  --job ci-compact $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(CI_COMPACT_STEPS))
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@$(RUN_JOBS) --cores $(CI_CORES) --logs $(CI_LOGS) --tally ci --set-threads THREADS $(CI_JOBS)
+
+ci-run-jobs-selftest:
+	PYTHON_EXE=$(PYTHON_EXE) RUN_JOBS_DIR=$(BUILD)/run_jobs_selftest tests/run_jobs/run.sh
 
 ci-signoff:
 	signoff run signoff/plu.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
@@ -86,42 +109,67 @@ check-floorplan: $(PNR_DIR)/3_place.def
 check-floorplan-selftest: $(PNR_DIR)/3_place.def
 	PNR_DIR=$(PNR_DIR) tests/floorplan_check/run.sh
 
-# every stage from a clean build folder to GDS for A0, then A1's metal-only
-# change on it, then the 1,200 MHz grade, the compact derivative and the
-# derivative's A1, each followed by the sign-off command and the project's own
-# checks, and at the end the hand-off views of every level; every step runs, and
-# the tally says which failed. Only the derivative's A1 is recorded: the others
+# every stage from a clean build folder to GDS for A0, A1's metal-only change
+# on it, the 1,200 MHz grade, the compact derivative and the derivative's A1,
+# each followed by the sign-off command and the project's own checks, and at the
+# end the hand-off views of every level. Each level is two jobs of
+# flow/run_jobs.py: its layout, at the level's pinned thread count (A0 and A1 at
+# THREADS, the grade and the derivatives at LEVEL_THREADS_*), because a layout
+# repeats exactly only at a fixed count; then its sign-off run and own checks,
+# which read the layout and rebuild nothing, at SIGNOFF_CHECK_THREADS. A job
+# starts once the jobs that it waits for have ended and its threads fit in
+# SIGNOFF_CORES beside the running ones. A1 starts from A0's layout and the
+# derivative's A1 from the derivative's; every level's own checks read A0's final
+# DEF, whose pin positions they compare with. Every target runs, the tally says
+# which failed, and each level writes one log in SIGNOFF_LOGS. All five levels
 # are held to their recorded rows.
 SIGNOFF_CONFIG ?= signoff/plu.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff/plu
 A1_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_a1
 COMPACT_A1_SIGNOFF_ARGS ?= --record
-A0_STEPS = signoff-build signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff rules-selftest
-A1_STEPS = a1-build a1-released a1-signoff-run a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-compare-signoff \
+SIGNOFF_CORES  ?= $(shell nproc)
+SIGNOFF_CHECK_THREADS ?= 3
+SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
+
+A0_LAYOUT_STEPS = signoff-build
+A0_STEPS = signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff rules-selftest
+A1_LAYOUT_STEPS = a1-build
+A1_STEPS = a1-released a1-signoff-run a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-compare-signoff \
   a1-mutant13-proof a1-mutant13-selftest a1-base-selftest
-GRADE_STEPS = grade-signoff-build grade-signoff-run grade-own-checks grade-reset-x grade-scan-shift \
-  grade-equivalence-final grade-compare-signoff
-COMPACT_STEPS = compact-signoff-build compact-signoff-run compact-own-checks compact-reset-x compact-scan-shift \
-  compact-equivalence-final compact-compare-signoff
-COMPACT_A1_STEPS = compact-a1-build compact-a1-released compact-a1-signoff-run-recorded compact-a1-own compact-a1-equivalence \
+GRADE_LAYOUT_STEPS = grade-signoff-build
+GRADE_STEPS = grade-signoff-run grade-own-checks grade-reset-x grade-scan-shift grade-equivalence-final grade-compare-signoff
+COMPACT_LAYOUT_STEPS = compact-signoff-build
+COMPACT_STEPS = compact-signoff-run compact-own-checks compact-reset-x compact-scan-shift compact-equivalence-final \
+  compact-compare-signoff
+COMPACT_A1_LAYOUT_STEPS = compact-a1-build
+COMPACT_A1_STEPS = compact-a1-released compact-a1-signoff-run compact-a1-own compact-a1-equivalence \
   compact-a1-equivalence-synth compact-a1-count compact-a1-layers compact-a1-compare-signoff compact-a1-broken \
   compact-a1-base-selftest
-SIGNOFF_STEPS = $(A0_STEPS) $(A1_STEPS) $(GRADE_STEPS) $(COMPACT_STEPS) $(COMPACT_A1_STEPS) handoff
+# in order of precedence: the layouts on the longest chains first
+SIGNOFF_JOBS = \
+  --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
+  --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
+  --job plu_compact_a1.layout $(LEVEL_THREADS_plu_compact) plu_compact.layout $(call job_targets,$(COMPACT_A1_LAYOUT_STEPS)) \
+  --job plu_a1.layout $(THREADS) plu.layout $(call job_targets,$(A1_LAYOUT_STEPS)) \
+  --job plu_1200.layout $(LEVEL_THREADS_plu_1200) - $(call job_targets,$(GRADE_LAYOUT_STEPS)) \
+  --job plu_compact_a1 $(SIGNOFF_CHECK_THREADS) plu_compact_a1.layout+plu.layout $(call job_targets,$(COMPACT_A1_STEPS)) \
+  --job plu_a1 $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_STEPS)) \
+  --job plu $(SIGNOFF_CHECK_THREADS) plu.layout $(call job_targets,$(A0_STEPS)) \
+  --job plu_compact $(SIGNOFF_CHECK_THREADS) plu_compact.layout+plu.layout $(call job_targets,$(COMPACT_STEPS)) \
+  --job plu_1200 $(SIGNOFF_CHECK_THREADS) plu_1200.layout+plu.layout $(call job_targets,$(GRADE_STEPS)) \
+  --job handoff $(SIGNOFF_CHECK_THREADS) plu+plu_a1+plu_1200+plu_compact+plu_compact_a1 handoff
 
 # no .PHONY for the derived levels' steps, because make skips the pattern rule for a phony target
-.PHONY: signoff $(A0_STEPS) $(A1_STEPS) compact-a1-signoff-run-recorded
+.PHONY: signoff $(A0_LAYOUT_STEPS) $(A0_STEPS) $(A1_LAYOUT_STEPS) $(A1_STEPS) compact-a1-signoff-run-recorded
 signoff:
-	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@$(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) --tally signoff \
+	  --set-threads THREADS --set-threads LEVEL_THREADS_plu_compact --set-threads LEVEL_THREADS_plu_1200 $(SIGNOFF_JOBS)
 
 signoff-build:
 	$(MAKE) --no-print-directory gds picture floorplan-picture final-timing
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 compact-a1-signoff-run-recorded:
 	$(MAKE) --no-print-directory compact-a1-signoff-run SIGNOFF_ARGS=$(COMPACT_A1_SIGNOFF_ARGS)
@@ -134,16 +182,21 @@ a1-build: a1-base
 
 A1_SIGNOFF_CONFIG ?= signoff/plu_a1.toml
 a1-signoff-run: a1-base
-	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run $(A1_SIGNOFF_CONFIG) -j $(THREADS) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# the release bars on every level, after make signoff has built them and the
-# record of the derivative's A1 is committed; sign-off refuses --record together with --release
-.PHONY: release
+# the release bars on every level, after make signoff has built them: the five
+# runs side by side, RELEASE_THREADS each, within SIGNOFF_CORES; sign-off
+# refuses --record together with --release
+RELEASE_LEVELS  = plu plu_a1 plu_1200 plu_compact plu_compact_a1
+RELEASE_THREADS ?= 5
+RELEASE_LOGS    ?= $(BUILD)/release-logs
+.PHONY: release $(RELEASE_LEVELS:%=release-%)
 release:
-	@status=0; \
-	signoff run signoff/plu.toml --release --out $(BUILD)/signoff/release-a0 $(RELEASE_ARGS) || status=1; \
-	signoff run signoff/plu_a1.toml --release --out $(BUILD)/signoff/release-a1 $(RELEASE_ARGS) || status=1; \
-	signoff run signoff/plu_1200.toml --release --out $(BUILD)/signoff/release-plu_1200 $(RELEASE_ARGS) || status=1; \
-	signoff run signoff/plu_compact.toml --release --out $(BUILD)/signoff/release-plu_compact $(RELEASE_ARGS) || status=1; \
-	signoff run signoff/plu_compact_a1.toml --release --out $(BUILD)/signoff/release-plu_compact_a1 $(RELEASE_ARGS) || status=1; \
-	exit $$status
+	@status=0; $(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(RELEASE_LOGS) --tally release \
+	  $(foreach level,$(RELEASE_LEVELS),--job $(level) $(RELEASE_THREADS) - release-$(level)) || status=1; \
+	for level in $(RELEASE_LEVELS); do \
+	  echo "$$level: $$(grep -h '^SIGNOFF ' $(RELEASE_LOGS)/$$level.log | tail -1 || echo 'no sign-off result line')"; \
+	done; exit $$status
+
+$(RELEASE_LEVELS:%=release-%): release-%:
+	signoff run signoff/$*.toml --release -j $(RELEASE_THREADS) --out $(BUILD)/signoff/release-$* $(RELEASE_ARGS)

@@ -8,12 +8,19 @@ A1_VERILATOR  = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --ti
 
 .PHONY: a1-rtl a1-bench a1-bench-a0
 
+# The copy is made in a folder of its own and replaces the last one only where
+# it differs, one level at a time (flock), so that levels running side by side
+# never see it half written.
 a1-rtl:
-	rm -rf $(A1_DIR)/rtl $(A1_DIR)/tb
 	mkdir -p $(A1_DIR)
-	cp -r rtl tb $(A1_DIR)/
-	patch -p1 --forward --batch -d $(A1_DIR) < eco/a1_rtl.patch
-	patch -p1 --forward --batch -d $(A1_DIR) < eco/a1_bench.patch
+	new=$$(mktemp -d $(A1_DIR)/copy.XXXXXX) && cp -r rtl tb $$new/ \
+	  && patch -s -p1 --forward --batch -d $$new < eco/a1_rtl.patch \
+	  && patch -s -p1 --forward --batch -d $$new < eco/a1_bench.patch \
+	  || { rm -rf $$new; exit 1; }; \
+	flock $(A1_DIR)/.copy.lock bash -c 'for part in rtl tb; do \
+	  if diff -r -q $$0/$$part $(A1_DIR)/$$part > /dev/null 2>&1; then echo "$(A1_DIR)/$$part: unchanged"; \
+	  else rm -rf $(A1_DIR)/$$part && mv $$0/$$part $(A1_DIR)/$$part && echo "$(A1_DIR)/$$part: written"; fi; \
+	done' $$new; status=$$?; rm -rf $$new; exit $$status
 
 # each run's last line must be BENCH PASS, as the sign-off judges it
 define a1_runs

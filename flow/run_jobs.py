@@ -1,0 +1,196 @@
+"""Run make targets in jobs side by side within a thread budget.
+
+A job is a chain of make targets that run one after another at a fixed thread
+count. A job starts once the jobs that it names have ended (passed or failed)
+and its threads fit beside the jobs that are running; the sum of the running
+jobs' threads never exceeds --cores. Every target of every job runs, and the
+tally at the end counts each target as passed or failed, so a failed target
+fails the whole run. Jobs of one level (the part of a job's name before the
+first dot) write one log, LOGS/LEVEL.log. Each target's start, end and result
+go to LOGS/times.csv.
+
+    run_jobs.py --cores 15 --logs build/signoff-logs --tally signoff \\
+        --job plu 6 - signoff-build,signoff-run \\
+        --job plu_a1 6 plu a1-build,a1-signoff-run
+"""
+import argparse
+import csv
+import os
+import shlex
+import signal
+import subprocess
+import sys
+import time
+
+parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+parser.add_argument("--cores", type=int, required=True, help="threads that may run at once")
+parser.add_argument("--logs", required=True, help="folder for one log per level and times.csv")
+parser.add_argument("--tally", default="jobs", help="name on the tally line")
+parser.add_argument("--make", default=os.environ.get("MAKE", "make"))
+parser.add_argument("--job", nargs=4, action="append", required=True,
+                    metavar=("NAME", "THREADS", "AFTER", "TARGETS"),
+                    help="AFTER: jobs joined by '+', or '-'; TARGETS: make targets joined by ','")
+parser.add_argument("--set-threads", metavar="VAR", action="append", default=[],
+                    help="give each target VAR=N on make's command line, N being its job's thread count (repeatable)")
+parser.add_argument("--poll", type=float, default=2.0, help="seconds between looks at the running jobs")
+args = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"run_jobs: {message}")
+
+
+if args.cores < 1:
+    fail(f"--cores must be at least 1, not {args.cores}")
+jobs = {}
+order = []
+for name, threads, after, targets in args.job:
+    if name in jobs:
+        fail(f"job {name} is given twice")
+    if not threads.isdigit() or int(threads) < 1:
+        fail(f"job {name}: thread count '{threads}' is not a positive integer")
+    if int(threads) > args.cores:
+        fail(f"job {name}: {threads} threads can never fit in {args.cores}")
+    steps = [target for target in targets.split(",") if target]
+    if not steps:
+        fail(f"job {name} has no target")
+    jobs[name] = {"threads": int(threads), "after": [] if after == "-" else after.split("+"),
+                  "steps": steps, "level": name.split(".")[0]}
+    order.append(name)
+for name, job in jobs.items():
+    for other in job["after"]:
+        if other not in jobs:
+            fail(f"job {name} waits for {other}, which is not a job")
+# a job that waits for itself through others would never start
+state = {}
+
+
+def visit(name, path):
+    if state.get(name) == "done":
+        return
+    if state.get(name) == "open":
+        fail("jobs wait for each other in a loop: " + " -> ".join(path + [name]))
+    state[name] = "open"
+    for other in jobs[name]["after"]:
+        visit(other, path + [name])
+    state[name] = "done"
+
+
+for name in order:
+    visit(name, [])
+
+os.makedirs(args.logs, exist_ok=True)
+for level in {job["level"] for job in jobs.values()}:
+    open(os.path.join(args.logs, level + ".log"), "w").close()
+times = open(os.path.join(args.logs, "times.csv"), "w", newline="")
+table = csv.writer(times)
+table.writerow(["job", "threads", "target", "start_utc", "end_utc", "seconds", "result"])
+
+began = time.time()
+running = {}   # name -> {"process", "step", "start", "log"}
+ended = {}     # name -> (start, end)
+first_start = {}
+results = []   # (job, target, passed)
+peak = 0
+
+
+def stamp(moment):
+    return time.strftime("%H:%M:%S", time.gmtime(moment))
+
+
+def elapsed(seconds):
+    seconds = int(round(seconds))
+    return f"{seconds // 3600} h {seconds % 3600 // 60:02d} min" if seconds >= 3600 else \
+        f"{seconds // 60} min {seconds % 60:02d} s"
+
+
+def in_use():
+    return sum(jobs[name]["threads"] for name in running)
+
+
+def start_step(name, index):
+    job = jobs[name]
+    target = job["steps"][index]
+    log = open(os.path.join(args.logs, job["level"] + ".log"), "a")
+    log.write(f"== {target} (job {name}, {job['threads']} threads) {stamp(time.time())} UTC\n")
+    log.flush()
+    command = shlex.split(args.make) + ["--no-print-directory", target]
+    command += [f"{variable}={job['threads']}" for variable in args.set_threads]
+    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
+                               start_new_session=True)
+    running[name] = {"process": process, "index": index, "start": time.time(), "log": log}
+
+
+def stop_all(signum, frame):
+    for entry in running.values():
+        try:
+            os.killpg(entry["process"].pid, signal.SIGTERM)
+        except ProcessLookupError:
+            pass
+    print(f"run_jobs: stopped by signal {signum}; the running targets were ended", flush=True)
+    sys.exit(128 + signum)
+
+
+signal.signal(signal.SIGTERM, stop_all)
+signal.signal(signal.SIGINT, stop_all)
+
+while len(ended) < len(jobs):
+    # targets that have ended: record them, then go on with the job's next target
+    for name in list(running):
+        entry = running[name]
+        code = entry["process"].poll()
+        if code is None:
+            continue
+        job = jobs[name]
+        target = job["steps"][entry["index"]]
+        now = time.time()
+        passed = code == 0
+        results.append((name, target, passed))
+        entry["log"].write(f"== {target} {'passed' if passed else f'FAILED (exit {code})'} "
+                           f"in {elapsed(now - entry['start'])}\n")
+        entry["log"].close()
+        table.writerow([name, job["threads"], target, stamp(entry["start"]), stamp(now), int(round(now - entry["start"])),
+                        "passed" if passed else "failed"])
+        times.flush()
+        print(f"{stamp(now)} {name}: {target} {'passed' if passed else 'FAILED'} ({elapsed(now - entry['start'])})",
+              flush=True)
+        if entry["index"] + 1 < len(job["steps"]):
+            start_step(name, entry["index"] + 1)
+        else:
+            del running[name]
+            ended[name] = (first_start[name], now)
+            print(f"{stamp(now)} end of {name} after {elapsed(now - first_start[name])}; "
+                  f"{in_use()} of {args.cores} threads in use", flush=True)
+    # jobs whose waits are over, in the order given, wherever their threads fit
+    for name in order:
+        if name in running or name in ended:
+            continue
+        job = jobs[name]
+        if any(other not in ended for other in job["after"]):
+            continue
+        if in_use() + job["threads"] > args.cores:
+            continue
+        first_start[name] = time.time()
+        start_step(name, 0)
+        peak = max(peak, in_use())
+        print(f"{stamp(first_start[name])} start of {name}: {len(job['steps'])} target{'s' if len(job['steps']) != 1 else ''} at {job['threads']} threads; "
+              f"{in_use()} of {args.cores} threads in use", flush=True)
+    if len(ended) < len(jobs):
+        time.sleep(args.poll)
+
+times.close()
+passed = sum(1 for result in results if result[2])
+failed = len(results) - passed
+print(f"wall time {elapsed(time.time() - began)} on {args.cores} threads, at most {peak} in use at once")
+levels = {}
+for name, (start, end) in ended.items():
+    level = jobs[name]["level"]
+    low, high = levels.get(level, (start, end))
+    levels[level] = (min(low, start), max(high, end))
+for level, (start, end) in sorted(levels.items(), key=lambda item: item[1][0]):
+    print(f"  {level}: {stamp(start)} to {stamp(end)} UTC, {elapsed(end - start)}")
+for name, target, ok in results:
+    if not ok:
+        print(f"FAILED: {target} (job {name}, log {os.path.join(args.logs, jobs[name]['level'] + '.log')})")
+print(f"{args.tally}: {passed} passed, {failed} failed")
+sys.exit(0 if failed == 0 else 1)

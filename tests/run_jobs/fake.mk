@@ -1,0 +1,15 @@
+# targets for the job runner's self-test: wN_NAME holds N threads for a moment
+# and keeps the largest sum of held threads in $(LEDGER).max; fail_NAME fails
+LEDGER ?= /tmp/run_jobs_ledger
+w%:
+	@threads=$$(echo $* | cut -d_ -f1); \
+	( flock 9; now=$$(( $$(cat $(LEDGER) 2>/dev/null || echo 0) + threads )); echo $$now > $(LEDGER); \
+	  top=$$(cat $(LEDGER).max 2>/dev/null || echo 0); [ $$now -gt $$top ] && echo $$now > $(LEDGER).max; \
+	  echo "start $*" >> $(LEDGER).order ) 9>$(LEDGER).lock; \
+	sleep 1; \
+	( flock 9; echo $$(( $$(cat $(LEDGER)) - threads )) > $(LEDGER); echo "end $*" >> $(LEDGER).order ) 9>$(LEDGER).lock
+fail_%:
+	@echo "failing on purpose: $*"; exit 3
+# show_NAME notes the THREADS that it was given
+show_%:
+	@echo "threads $* $(THREADS)" >> $(LEDGER).order
