@@ -29,8 +29,9 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(SYNTH_TOP)" -a -n "$(RTL_FILES)" -a -n "$(SYNTH_SDC)" \
 	  || { echo "$(SYNTH_DESIGN) names no top, RTL files or constraints"; exit 1; }
-	@{ sha256sum $(SYNTH_INPUTS) && $(SYNTH) --version && echo $(SYNTH_TOP) $(RTL_INCLUDES) $(SYNTH_SDC) $(SYNTH_LIBS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	  { sha256sum $(SYNTH_INPUTS) && $(SYNTH) --version && echo $(SYNTH_TOP) $(RTL_INCLUDES) $(SYNTH_SDC) $(SYNTH_LIBS); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_STAGES) $@
