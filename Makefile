@@ -120,7 +120,7 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def
 # starts once the jobs that it waits for have ended and its threads fit in
 # SIGNOFF_CORES beside the running ones. A1 starts from A0's layout and the
 # derivative's A1 from the derivative's; every level's own checks read A0's final
-# DEF, whose pin positions they compare with. Every target runs, the tally says
+# DEF, whose pin positions they compare with (A1's through A1's layout). Every target runs, the tally says
 # which failed, and each level writes one log in SIGNOFF_LOGS. All five levels
 # are held to their recorded rows.
 SIGNOFF_CONFIG ?= signoff/plu.toml
@@ -132,20 +132,24 @@ SIGNOFF_CHECK_THREADS ?= 3
 SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
 
 A0_LAYOUT_STEPS = signoff-build
-A0_STEPS = signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff rules-selftest
+A0_STEPS = signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff
+A0_RULE_STEPS = rules-selftest
 A1_LAYOUT_STEPS = a1-build
-A1_STEPS = a1-released a1-signoff-run a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-compare-signoff \
-  a1-mutant13-proof a1-mutant13-selftest a1-base-selftest
+A1_STEPS = a1-released a1-signoff-run a1-compare-signoff
+A1_CHECK_STEPS = a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-mutant13-proof a1-mutant13-selftest \
+  a1-base-selftest
 GRADE_LAYOUT_STEPS = grade-signoff-build
 GRADE_STEPS = grade-signoff-run grade-own-checks grade-reset-x grade-scan-shift grade-equivalence-final grade-compare-signoff
 COMPACT_LAYOUT_STEPS = compact-signoff-build
 COMPACT_STEPS = compact-signoff-run compact-own-checks compact-reset-x compact-scan-shift compact-equivalence-final \
   compact-compare-signoff
 COMPACT_A1_LAYOUT_STEPS = compact-a1-build
-COMPACT_A1_STEPS = compact-a1-released compact-a1-signoff-run compact-a1-own compact-a1-equivalence \
-  compact-a1-equivalence-synth compact-a1-count compact-a1-layers compact-a1-compare-signoff compact-a1-broken \
-  compact-a1-base-selftest
-# in order of precedence: the layouts on the longest chains first
+COMPACT_A1_STEPS = compact-a1-released compact-a1-signoff-run compact-a1-compare-signoff
+COMPACT_A1_CHECK_STEPS = compact-a1-own compact-a1-equivalence compact-a1-equivalence-synth compact-a1-count \
+  compact-a1-layers compact-a1-broken compact-a1-base-selftest
+# In order of precedence: the layouts first, the derivative's chain (its layout,
+# its A1's layout, its A1's checks) being the longest. The A1 levels' own checks
+# and A0's rule self-test, which read no sign-off result, run beside the sign-off runs.
 SIGNOFF_JOBS = \
   --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
   --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
@@ -153,14 +157,20 @@ SIGNOFF_JOBS = \
   --job plu_a1.layout $(THREADS) plu.layout $(call job_targets,$(A1_LAYOUT_STEPS)) \
   --job plu_1200.layout $(LEVEL_THREADS_plu_1200) - $(call job_targets,$(GRADE_LAYOUT_STEPS)) \
   --job plu_compact_a1 $(SIGNOFF_CHECK_THREADS) plu_compact_a1.layout+plu.layout $(call job_targets,$(COMPACT_A1_STEPS)) \
-  --job plu_a1 $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_STEPS)) \
+  --job plu_compact_a1.checks $(SIGNOFF_CHECK_THREADS) plu_compact_a1.layout+plu.layout \
+    $(call job_targets,$(COMPACT_A1_CHECK_STEPS)) \
   --job plu $(SIGNOFF_CHECK_THREADS) plu.layout $(call job_targets,$(A0_STEPS)) \
+  --job plu_a1 $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_STEPS)) \
+  --job plu_a1.checks $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_CHECK_STEPS)) \
   --job plu_compact $(SIGNOFF_CHECK_THREADS) plu_compact.layout+plu.layout $(call job_targets,$(COMPACT_STEPS)) \
   --job plu_1200 $(SIGNOFF_CHECK_THREADS) plu_1200.layout+plu.layout $(call job_targets,$(GRADE_STEPS)) \
-  --job handoff $(SIGNOFF_CHECK_THREADS) plu+plu_a1+plu_1200+plu_compact+plu_compact_a1 handoff
+  --job plu.rules $(SIGNOFF_CHECK_THREADS) - $(call job_targets,$(A0_RULE_STEPS)) \
+  --job handoff $(SIGNOFF_CHECK_THREADS) \
+    plu+plu.rules+plu_a1+plu_a1.checks+plu_1200+plu_compact+plu_compact_a1+plu_compact_a1.checks handoff
 
 # no .PHONY for the derived levels' steps, because make skips the pattern rule for a phony target
-.PHONY: signoff $(A0_LAYOUT_STEPS) $(A0_STEPS) $(A1_LAYOUT_STEPS) $(A1_STEPS) compact-a1-signoff-run-recorded
+.PHONY: signoff $(A0_LAYOUT_STEPS) $(A0_STEPS) $(A0_RULE_STEPS) $(A1_LAYOUT_STEPS) $(A1_STEPS) $(A1_CHECK_STEPS) \
+  compact-a1-signoff-run-recorded
 signoff:
 	@$(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) --tally signoff \
 	  --set-threads THREADS --set-threads LEVEL_THREADS_plu_compact --set-threads LEVEL_THREADS_plu_1200 $(SIGNOFF_JOBS)

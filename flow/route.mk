@@ -50,10 +50,12 @@ picture: $(PNR_DIR)/6_final.png
 
 # A stage's stamp holds the checksums of its inputs and its settings, and is
 # rewritten only when they change, so a stage reruns on content alone.
+# written to a file of this shell's own and renamed, so that two levels that
+# stamp the same inputs side by side never clash
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(PNR_DIR)/4_cts.inputs: $(PNR_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE

@@ -6,8 +6,10 @@ and its threads fit beside the jobs that are running; the sum of the running
 jobs' threads never exceeds --cores. Every target of every job runs, and the
 tally at the end counts each target as passed or failed, so a failed target
 fails the whole run. Jobs of one level (the part of a job's name before the
-first dot) write one log, LOGS/LEVEL.log. Each target's start, end and result
-go to LOGS/times.csv.
+first dot) write one log, LOGS/LEVEL.log: a running target writes to
+LOGS/running/JOB.TARGET.log, which joins the level's log whole once the target
+ends, so that two jobs of a level never mix their lines. Each target's start,
+end and result go to LOGS/times.csv.
 
     run_jobs.py --cores 15 --logs build/signoff-logs --tally signoff \\
         --job plu 6 - signoff-build,signoff-run \\
@@ -79,7 +81,7 @@ def visit(name, path):
 for name in order:
     visit(name, [])
 
-os.makedirs(args.logs, exist_ok=True)
+os.makedirs(os.path.join(args.logs, "running"), exist_ok=True)
 for level in {job["level"] for job in jobs.values()}:
     open(os.path.join(args.logs, level + ".log"), "w").close()
 times = open(os.path.join(args.logs, "times.csv"), "w", newline="")
@@ -111,14 +113,15 @@ def in_use():
 def start_step(name, index):
     job = jobs[name]
     target = job["steps"][index]
-    log = open(os.path.join(args.logs, job["level"] + ".log"), "a")
-    log.write(f"== {target} (job {name}, {job['threads']} threads) {stamp(time.time())} UTC\n")
+    path = os.path.join(args.logs, "running", f"{name}.{target}.log")
+    log = open(path, "w")
+    log.write(f"== {target} (job {name}, {job['threads']} threads) from {stamp(time.time())} UTC\n")
     log.flush()
     command = shlex.split(args.make) + ["--no-print-directory", target]
     command += [f"{variable}={job['threads']}" for variable in args.set_threads]
     process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
                                start_new_session=True)
-    running[name] = {"process": process, "index": index, "start": time.time(), "log": log}
+    running[name] = {"process": process, "index": index, "start": time.time(), "log": log, "path": path}
 
 
 def stop_all(signum, frame):
@@ -149,6 +152,9 @@ while len(ended) < len(jobs):
         entry["log"].write(f"== {target} {'passed' if passed else f'FAILED (exit {code})'} "
                            f"in {elapsed(now - entry['start'])}\n")
         entry["log"].close()
+        with open(entry["path"]) as part, open(os.path.join(args.logs, job["level"] + ".log"), "a") as whole:
+            whole.write(part.read())
+        os.remove(entry["path"])
         table.writerow([name, job["threads"], target, stamp(entry["start"]), stamp(now), int(round(now - entry["start"])),
                         "passed" if passed else "failed"])
         times.flush()
