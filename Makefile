@@ -32,8 +32,8 @@ job_targets = $(subst $(space),$(comma),$(strip $(1)))
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES           ?= $(shell nproc)
 CI_THREADS_PLACE   ?= 8
-CI_THREADS_CHECKS  ?= 5
-CI_THREADS_TABLES  ?= 2
+CI_THREADS_CHECKS  ?= 6
+CI_THREADS_TABLES  ?= 1
 CI_LOGS            ?= $(BUILD)/ci-logs
 CI_PLACE_STEPS     = ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-selftest
 CI_COMPACT_STEPS   = ci-compact-floorplan ci-compact-early
@@ -132,16 +132,16 @@ SIGNOFF_CHECK_THREADS ?= 3
 SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
 
 A0_LAYOUT_STEPS = signoff-build
-A0_STEPS = signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff
+A0_STEPS = released signoff-run own-checks reset-x scan-shift equivalence-final compare-signoff released-selftest
 A0_RULE_STEPS = rules-selftest
 A1_LAYOUT_STEPS = a1-build
 A1_STEPS = a1-released a1-signoff-run a1-compare-signoff
 A1_CHECK_STEPS = a1-own a1-equivalence a1-equivalence-synth a1-count a1-layers a1-mutant13-proof a1-mutant13-selftest \
   a1-base-selftest
 GRADE_LAYOUT_STEPS = grade-signoff-build
-GRADE_STEPS = grade-signoff-run grade-own-checks grade-reset-x grade-scan-shift grade-equivalence-final grade-compare-signoff
+GRADE_STEPS = grade-released grade-signoff-run grade-own-checks grade-reset-x grade-scan-shift grade-equivalence-final grade-compare-signoff
 COMPACT_LAYOUT_STEPS = compact-signoff-build
-COMPACT_STEPS = compact-signoff-run compact-own-checks compact-reset-x compact-scan-shift compact-equivalence-final \
+COMPACT_STEPS = compact-released compact-signoff-run compact-own-checks compact-reset-x compact-scan-shift compact-equivalence-final \
   compact-compare-signoff
 COMPACT_A1_LAYOUT_STEPS = compact-a1-build
 COMPACT_A1_STEPS = compact-a1-released compact-a1-signoff-run compact-a1-compare-signoff
@@ -198,7 +198,7 @@ a1-signoff-run: a1-base
 # runs side by side, RELEASE_THREADS each, within SIGNOFF_CORES; sign-off
 # refuses --record together with --release
 RELEASE_LEVELS  = plu plu_a1 plu_1200 plu_compact plu_compact_a1
-RELEASE_THREADS ?= 5
+RELEASE_THREADS ?= 3
 RELEASE_LOGS    ?= $(BUILD)/release-logs
 .PHONY: release $(RELEASE_LEVELS:%=release-%)
 release:

@@ -164,6 +164,8 @@ A metal-only revision is cut on the layout that was released, and ``make signoff
 
 ``make a1-base-selftest`` (``compact-a1-base-selftest``) writes a copy of the start's DEF and of its GDS with one standard cell moved by a site and requires the check to fail on the DEF's digest with the moved DEF and on the base layers' digest with the moved GDS.
 
+``make released`` (``grade-released``, ``compact-released``) holds a level's own final DEF, as it stands in its build folder, to its row in ``runs/released_bases.txt``: A0 to release 1.0, the derivative to release 1.2 and the grade to the digest written from run F1. It fails on a missing row or DEF. ``make released-selftest`` gives it a copy of the DEF with one line added, which must fail. ``make signoff`` runs it first in the sign-off job of each of the three levels.
+
 Reset simulation
 ~~~~~~~~~~~~~~~~
 

@@ -55,13 +55,32 @@ a1-base-selftest: a1-base
 	done
 	@echo "a1-base-selftest: a start with one cell moved fails in its DEF and in its GDS base layers"
 
-# where the level was released, its final DEF must be the released one
+# where a level was released, its final DEF must be the released one: $(1) level, $(2) DEF
+define def_released
+released=$$(awk '$$1 == "$(1)" && $$2 == "def" { print $$3, $$4 }' $(RELEASED_BASES)); \
+  [ -n "$$released" ] || { echo "FAIL $(1): no released DEF digest in $(RELEASED_BASES)"; exit 1; }; \
+  [ -s $(2) ] || { echo "FAIL $(1) def: no $(2)"; exit 1; }; \
+  digest=$$(sha256sum < $(2) | cut -d' ' -f1); \
+  if [ "$$digest" = "$${released#* }" ]; then echo "PASS $(1) def: equals release $${released%% *}"; \
+  else echo "FAIL $(1) def: $$digest is not release $${released%% *}'s $${released#* }"; exit 1; fi
+endef
+
 a1-released: $(A1_PNR_DIR)/6_final.def
-	@released=$$(awk '$$1 == "$(A1_LEVEL)" && $$2 == "def" { print $$3, $$4 }' $(RELEASED_BASES)); \
-	  [ -n "$$released" ] || { echo "FAIL $(A1_LEVEL): no released DEF digest in $(RELEASED_BASES)"; exit 1; }; \
-	  digest=$$(sha256sum < $< | cut -d' ' -f1); \
-	  if [ "$$digest" = "$${released#* }" ]; then echo "PASS $(A1_LEVEL) def: equals release $${released%% *}"; \
-	  else echo "FAIL $(A1_LEVEL) def: $$digest is not release $${released%% *}'s $${released#* }"; exit 1; fi
+	@$(call def_released,$(A1_LEVEL),$<)
+
+# a level's own layout (A0, the grade, the derivative), read as it stands; the
+# self-test gives it a copy with one line added, which must fail
+RELEASED_LEVEL ?= plu
+.PHONY: released released-selftest
+released:
+	@$(call def_released,$(RELEASED_LEVEL),$(PNR_DIR)/6_final.def)
+
+released-selftest:
+	@mkdir -p $(PNR_DIR)/released_selftest; \
+	  { cat $(PNR_DIR)/6_final.def; echo '# one line more'; } > $(PNR_DIR)/released_selftest/6_final.def; \
+	  if $(MAKE) --no-print-directory -s released PNR_DIR=$(PNR_DIR)/released_selftest; then \
+	    echo "released-selftest: a DEF with one line added passed"; exit 1; fi; \
+	  echo "released-selftest: a DEF with one line added failed, as it must"
 
 .PHONY: a1-layout a1-final-timing a1-count a1-count-selftest a1-picture
 a1-layout: $(A1_PNR_DIR)/6_final.gds

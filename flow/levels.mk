@@ -3,7 +3,7 @@
 # because a layout repeats exactly only at a fixed count.
 level_vars = BUILD=$(BUILD)/$(1) PNR_DIR=$(BUILD)/$(1)/pnr SYNTH_DESIGN=$(LEVEL_DESIGN_$(1)) \
   FUNC_SDC=$(LEVEL_SDC_$(1)) LEVEL_SETTINGS=flow/$(1).tcl SIGNOFF_OUT=$(BUILD)/signoff/$(1) \
-  SIGNOFF_CONFIG=signoff/$(1).toml THREADS=$(LEVEL_THREADS_$(1)) $(LEVEL_A1_$(1))
+  SIGNOFF_CONFIG=signoff/$(1).toml THREADS=$(LEVEL_THREADS_$(1)) RELEASED_LEVEL=$(1) $(LEVEL_A1_$(1))
 
 # the 1,200 MHz grade: A0's function at 833 ps in A0's outline; run G1 used 8 threads
 GRADE ?= plu_1200
