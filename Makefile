@@ -120,9 +120,10 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def
 # starts once the jobs that it waits for have ended and its threads fit in
 # SIGNOFF_CORES beside the running ones. A1 starts from A0's layout and the
 # derivative's A1 from the derivative's; every level's own checks read A0's final
-# DEF, whose pin positions they compare with (A1's through A1's layout). Every target runs, the tally says
-# which failed, and each level writes one log in SIGNOFF_LOGS. All five levels
-# are held to their recorded rows.
+# DEF, whose pin positions they compare with (A1's through A1's layout). The
+# sign-off job of each level first holds its final DEF to its released digest.
+# Every target runs, the tally says which failed, and each level writes one log
+# in SIGNOFF_LOGS. All five levels are held to their recorded rows.
 SIGNOFF_CONFIG ?= signoff/plu.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff/plu
 A1_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_a1
