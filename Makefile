@@ -48,7 +48,7 @@ CI_JOBS = \
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@$(RUN_JOBS) --cores $(CI_CORES) --logs $(CI_LOGS) --tally ci --set-threads THREADS $(CI_JOBS)
+	@$(RUN_JOBS) --cores $(CI_CORES) --logs $(CI_LOGS) --tally ci --job-memory ci-function 8 --set-threads THREADS $(CI_JOBS)
 
 ci-run-jobs-selftest:
 	PYTHON_EXE=$(PYTHON_EXE) RUN_JOBS_DIR=$(BUILD)/run_jobs_selftest tests/run_jobs/run.sh
@@ -116,9 +116,10 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def
 # flow/run_jobs.py: its layout, at the level's pinned thread count (A0 and A1 at
 # THREADS, the grade and the derivatives at LEVEL_THREADS_*), because a layout
 # repeats exactly only at a fixed count; then its sign-off run and own checks,
-# which read the layout and rebuild nothing, at SIGNOFF_CHECK_THREADS. A job
-# starts once the jobs that it waits for have ended and its threads fit in
-# SIGNOFF_CORES beside the running ones. A1 starts from A0's layout and the
+# which read the layout and rebuild nothing, at SIGNOFF_RUN_THREADS and
+# SIGNOFF_CHECK_THREADS. A job starts once the jobs that it waits for have ended
+# and its threads fit in SIGNOFF_CORES and its memory in the machine's beside the
+# running ones. A1 starts from A0's layout and the
 # derivative's A1 from the derivative's; every level's own checks read A0's final
 # DEF, whose pin positions they compare with (A1's through A1's layout). The
 # sign-off job of each level first holds its final DEF to its released digest.
@@ -129,7 +130,9 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/plu
 A1_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_a1
 COMPACT_A1_SIGNOFF_ARGS ?= --record
 SIGNOFF_CORES  ?= $(shell nproc)
-SIGNOFF_CHECK_THREADS ?= 3
+SIGNOFF_RUN_THREADS   ?= 5
+SIGNOFF_CHECK_THREADS ?= 2
+SIGNOFF_RUN_MEMORY    ?= 14
 SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
 
 A0_LAYOUT_STEPS = signoff-build
@@ -148,32 +151,34 @@ COMPACT_A1_LAYOUT_STEPS = compact-a1-build
 COMPACT_A1_STEPS = compact-a1-released compact-a1-signoff-run compact-a1-compare-signoff
 COMPACT_A1_CHECK_STEPS = compact-a1-own compact-a1-equivalence compact-a1-equivalence-synth compact-a1-count \
   compact-a1-layers compact-a1-broken compact-a1-base-selftest
-# In order of precedence: the layouts first, the derivative's chain (its layout,
-# its A1's layout, its A1's checks) being the longest. The A1 levels' own checks
-# and A0's rule self-test, which read no sign-off result, run beside the sign-off runs.
+# In order of precedence: the layouts, the sign-off jobs, then the A1 levels' own
+# checks and A0's rule self-test, which read no sign-off result. A sign-off run
+# holds up to 14 GB (SIGNOFF_RUN_MEMORY), so no more than three run at once on 47 GB.
 SIGNOFF_JOBS = \
   --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
   --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
   --job plu_compact_a1.layout $(LEVEL_THREADS_plu_compact) plu_compact.layout $(call job_targets,$(COMPACT_A1_LAYOUT_STEPS)) \
   --job plu_a1.layout $(THREADS) plu.layout $(call job_targets,$(A1_LAYOUT_STEPS)) \
   --job plu_1200.layout $(LEVEL_THREADS_plu_1200) - $(call job_targets,$(GRADE_LAYOUT_STEPS)) \
-  --job plu_compact_a1 $(SIGNOFF_CHECK_THREADS) plu_compact_a1.layout+plu.layout $(call job_targets,$(COMPACT_A1_STEPS)) \
+  --job plu $(SIGNOFF_RUN_THREADS) plu.layout $(call job_targets,$(A0_STEPS)) \
+  --job plu_compact_a1 $(SIGNOFF_RUN_THREADS) plu_compact_a1.layout+plu.layout $(call job_targets,$(COMPACT_A1_STEPS)) \
+  --job plu_a1 $(SIGNOFF_RUN_THREADS) plu_a1.layout $(call job_targets,$(A1_STEPS)) \
+  --job plu_compact $(SIGNOFF_RUN_THREADS) plu_compact.layout+plu.layout $(call job_targets,$(COMPACT_STEPS)) \
+  --job plu_1200 $(SIGNOFF_RUN_THREADS) plu_1200.layout+plu.layout $(call job_targets,$(GRADE_STEPS)) \
   --job plu_compact_a1.checks $(SIGNOFF_CHECK_THREADS) plu_compact_a1.layout+plu.layout \
     $(call job_targets,$(COMPACT_A1_CHECK_STEPS)) \
-  --job plu $(SIGNOFF_CHECK_THREADS) plu.layout $(call job_targets,$(A0_STEPS)) \
-  --job plu_a1 $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_STEPS)) \
   --job plu_a1.checks $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_CHECK_STEPS)) \
-  --job plu_compact $(SIGNOFF_CHECK_THREADS) plu_compact.layout+plu.layout $(call job_targets,$(COMPACT_STEPS)) \
-  --job plu_1200 $(SIGNOFF_CHECK_THREADS) plu_1200.layout+plu.layout $(call job_targets,$(GRADE_STEPS)) \
   --job plu.rules $(SIGNOFF_CHECK_THREADS) - $(call job_targets,$(A0_RULE_STEPS)) \
   --job handoff $(SIGNOFF_CHECK_THREADS) \
     plu+plu.rules+plu_a1+plu_a1.checks+plu_1200+plu_compact+plu_compact_a1+plu_compact_a1.checks handoff
+SIGNOFF_MEMORY = $(foreach job,plu plu_a1 plu_1200 plu_compact plu_compact_a1,--job-memory $(job) $(SIGNOFF_RUN_MEMORY)) \
+  --job-memory handoff 6
 
 # no .PHONY for the derived levels' steps, because make skips the pattern rule for a phony target
 .PHONY: signoff $(A0_LAYOUT_STEPS) $(A0_STEPS) $(A0_RULE_STEPS) $(A1_LAYOUT_STEPS) $(A1_STEPS) $(A1_CHECK_STEPS) \
   compact-a1-signoff-run-recorded
 signoff:
-	@$(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) --tally signoff \
+	@$(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(SIGNOFF_LOGS) --tally signoff $(SIGNOFF_MEMORY) \
 	  --set-threads THREADS --set-threads LEVEL_THREADS_plu_compact --set-threads LEVEL_THREADS_plu_1200 $(SIGNOFF_JOBS)
 
 signoff-build:
@@ -196,14 +201,16 @@ a1-signoff-run: a1-base
 	signoff run $(A1_SIGNOFF_CONFIG) -j $(THREADS) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # the release bars on every level, after make signoff has built them: the five
-# runs side by side, RELEASE_THREADS each, within SIGNOFF_CORES; sign-off
+# runs side by side, RELEASE_THREADS and SIGNOFF_RUN_MEMORY each, within SIGNOFF_CORES
+# and the machine's memory; sign-off
 # refuses --record together with --release
 RELEASE_LEVELS  = plu plu_a1 plu_1200 plu_compact plu_compact_a1
-RELEASE_THREADS ?= 3
+RELEASE_THREADS ?= 5
 RELEASE_LOGS    ?= $(BUILD)/release-logs
 .PHONY: release $(RELEASE_LEVELS:%=release-%)
 release:
 	@status=0; $(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(RELEASE_LOGS) --tally release \
+	  --default-memory $(SIGNOFF_RUN_MEMORY) \
 	  $(foreach level,$(RELEASE_LEVELS),--job $(level) $(RELEASE_THREADS) - release-$(level)) || status=1; \
 	for level in $(RELEASE_LEVELS); do \
 	  echo "$$level: $$(grep -h '^SIGNOFF ' $(RELEASE_LOGS)/$$level.log | tail -1 || echo 'no sign-off result line')"; \

@@ -32,6 +32,11 @@ parser.add_argument("--make", default=os.environ.get("MAKE", "make"))
 parser.add_argument("--job", nargs=4, action="append", required=True,
                     metavar=("NAME", "THREADS", "AFTER", "TARGETS"),
                     help="AFTER: jobs joined by '+', or '-'; TARGETS: make targets joined by ','")
+parser.add_argument("--memory-limit", type=float,
+                    help="GB that the running jobs may hold at once (default: the machine's memory less 3 GB)")
+parser.add_argument("--default-memory", type=float, default=4.0, help="GB that a job holds unless --job-memory says")
+parser.add_argument("--job-memory", nargs=2, action="append", default=[], metavar=("NAME", "GB"),
+                    help="GB that a job holds while it runs (repeatable)")
 parser.add_argument("--set-threads", metavar="VAR", action="append", default=[],
                     help="give each target VAR=N on make's command line, N being its job's thread count (repeatable)")
 parser.add_argument("--poll", type=float, default=2.0, help="seconds between looks at the running jobs")
@@ -59,7 +64,19 @@ for name, threads, after, targets in args.job:
     jobs[name] = {"threads": int(threads), "after": [] if after == "-" else after.split("+"),
                   "steps": steps, "level": name.split(".")[0]}
     order.append(name)
+if args.memory_limit is None:
+    with open("/proc/meminfo") as stream:
+        total = next(int(line.split()[1]) for line in stream if line.startswith("MemTotal:"))
+    args.memory_limit = total / 1024 ** 2 - 3
+for job in jobs.values():
+    job["memory"] = args.default_memory
+for name, gigabytes in args.job_memory:
+    if name not in jobs:
+        fail(f"--job-memory names {name}, which is not a job")
+    jobs[name]["memory"] = float(gigabytes)
 for name, job in jobs.items():
+    if job["memory"] > args.memory_limit:
+        fail(f"job {name}: {job['memory']:g} GB can never fit in {args.memory_limit:.1f} GB")
     for other in job["after"]:
         if other not in jobs:
             fail(f"job {name} waits for {other}, which is not a job")
@@ -110,6 +127,10 @@ def in_use():
     return sum(jobs[name]["threads"] for name in running)
 
 
+def memory_held():
+    return sum(jobs[name]["memory"] for name in running)
+
+
 def start_step(name, index):
     job = jobs[name]
     target = job["steps"][index]
@@ -124,12 +145,32 @@ def start_step(name, index):
     running[name] = {"process": process, "index": index, "start": time.time(), "log": log, "path": path}
 
 
+def descendants(root):
+    children = {}
+    for entry in os.listdir("/proc"):
+        if entry.isdigit():
+            try:
+                with open(f"/proc/{entry}/stat") as stream:
+                    parent = int(stream.read().rsplit(")", 1)[1].split()[1])
+            except (OSError, IndexError, ValueError):
+                continue
+            children.setdefault(parent, []).append(int(entry))
+    found, queue = [], [root]
+    while queue:
+        for child in children.get(queue.pop(), []):
+            found.append(child)
+            queue.append(child)
+    return found
+
+
 def stop_all(signum, frame):
+    # timeout puts its command in a process group of its own, so the whole tree is ended
     for entry in running.values():
-        try:
-            os.killpg(entry["process"].pid, signal.SIGTERM)
-        except ProcessLookupError:
-            pass
+        for pid in [entry["process"].pid] + descendants(entry["process"].pid):
+            try:
+                os.kill(pid, signal.SIGTERM)
+            except ProcessLookupError:
+                pass
     print(f"run_jobs: stopped by signal {signum}; the running targets were ended", flush=True)
     sys.exit(128 + signum)
 
@@ -174,20 +215,22 @@ while len(ended) < len(jobs):
         job = jobs[name]
         if any(other not in ended for other in job["after"]):
             continue
-        if in_use() + job["threads"] > args.cores:
+        if in_use() + job["threads"] > args.cores or memory_held() + job["memory"] > args.memory_limit:
             continue
         first_start[name] = time.time()
         start_step(name, 0)
         peak = max(peak, in_use())
-        print(f"{stamp(first_start[name])} start of {name}: {len(job['steps'])} target{'s' if len(job['steps']) != 1 else ''} at {job['threads']} threads; "
-              f"{in_use()} of {args.cores} threads in use", flush=True)
+        count = len(job["steps"])
+        print(f"{stamp(first_start[name])} start of {name}: {count} target{'s' if count != 1 else ''} at "
+              f"{job['threads']} threads and {job['memory']:g} GB; {in_use()} of {args.cores} threads and {memory_held():g} of {args.memory_limit:.0f} GB in use", flush=True)
     if len(ended) < len(jobs):
         time.sleep(args.poll)
 
 times.close()
 passed = sum(1 for result in results if result[2])
 failed = len(results) - passed
-print(f"wall time {elapsed(time.time() - began)} on {args.cores} threads, at most {peak} in use at once")
+print(f"wall time {elapsed(time.time() - began)} on {args.cores} threads and {args.memory_limit:.0f} GB, "
+      f"at most {peak} threads in use at once")
 levels = {}
 for name, (start, end) in ended.items():
     level = jobs[name]["level"]

@@ -13,3 +13,6 @@ fail_%:
 # show_NAME notes the THREADS that it was given
 show_%:
 	@echo "threads $* $(THREADS)" >> $(LEDGER).order
+# hang_NAME waits long under timeout, which gives it a process group of its own
+hang_%:
+	@echo "hang $*" >> $(LEDGER).order; timeout 60 sleep 30

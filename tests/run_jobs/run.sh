@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Self-test of flow/run_jobs.py on fake targets (tests/run_jobs/fake.mk):
-# the thread budget holds, each target gets its job's thread count, a job waits for the jobs it names, a failed target
+# the thread and memory budgets hold, each target gets its job's thread count, a stop ends every process, a job waits for the jobs it names, a failed target
 # fails the run while every other target still runs, and bad job lists stop it.
 set -u
 cd "$(dirname "$0")/../.."
@@ -42,9 +42,26 @@ $py flow/run_jobs.py --cores 8 --logs $out/threads --poll 0.2 --set-threads THRE
 grep -q '^threads a 3$' $LEDGER.order && grep -q '^threads b 5$' $LEDGER.order && ok "targets get THREADS of their job (3, 5)" \
   || bad "targets did not get their job's THREADS: $(grep threads $LEDGER.order | tr '\n' ' ')"
 
-# 4: job lists that can never run stop at once
+# 4: jobs whose memory does not fit together run one after the other
+rm -f $LEDGER $LEDGER.max $LEDGER.order
+$py flow/run_jobs.py --cores 8 --logs $out/memory --poll 0.2 --memory-limit 10 --job-memory a 6 --job-memory b 6 \
+  --job a 2 - w2_a --job b 2 - w2_b > $out/memory.txt 2>&1
+top=$(cat $LEDGER.max)
+[ "$top" -eq 2 ] && ok "memory held apart two jobs of 6 GB in 10 GB" || bad "two jobs of 6 GB ran together in 10 GB"
+
+# 5: a stopped run ends every process of its targets, also those under timeout
+rm -f $LEDGER.order
+$py flow/run_jobs.py --cores 8 --logs $out/stop --poll 0.2 --job a 2 - hang_a > $out/stop.txt 2>&1 &
+runner=$!
+for wait in $(seq 50); do grep -q '^hang a$' $LEDGER.order 2>/dev/null && break; sleep 0.2; done
+sleep 0.5; kill -TERM $runner; wait $runner 2>/dev/null; sleep 0.5
+if pgrep -f 'sleep 30' > /dev/null; then bad "a sleep under timeout outlived the stopped run"; pkill -f 'timeout 60 sleep 30'
+else ok "a stopped run ended the target under timeout"; fi
+
+# 6: job lists that can never run stop at once
 for case in "unknown:--job a 2 z w2_a" "loop:--job a 2 b w2_a --job b 2 a w2_b" "too-wide:--job a 9 - w9_a" \
-            "no-target:--job a 2 - ," "threads:--job a two - w2_a"; do
+            "no-target:--job a 2 - ," "threads:--job a two - w2_a" \
+            "memory:--memory-limit 4 --job-memory a 5 --job a 2 - w2_a"; do
   name=${case%%:*}
   if $py flow/run_jobs.py --cores 8 --logs $out/$name --poll 0.2 ${case#*:} > $out/$name.txt 2>&1; then
     bad "bad job list ($name) ran"; else ok "bad job list ($name) stopped: $(tail -1 $out/$name.txt)"; fi
