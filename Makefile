@@ -132,7 +132,7 @@ COMPACT_A1_SIGNOFF_ARGS ?= --record
 SIGNOFF_CORES  ?= $(shell nproc)
 SIGNOFF_RUN_THREADS   ?= 5
 SIGNOFF_CHECK_THREADS ?= 2
-SIGNOFF_RUN_MEMORY    ?= 14
+SIGNOFF_RUN_MEMORY    ?= 16
 SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
 
 A0_LAYOUT_STEPS = signoff-build
@@ -153,7 +153,7 @@ COMPACT_A1_CHECK_STEPS = compact-a1-own compact-a1-equivalence compact-a1-equiva
   compact-a1-layers compact-a1-broken compact-a1-base-selftest
 # In order of precedence: the layouts, the sign-off jobs, then the A1 levels' own
 # checks and A0's rule self-test, which read no sign-off result. A sign-off run
-# holds up to 14 GB (SIGNOFF_RUN_MEMORY), so no more than three run at once on 47 GB.
+# holds up to 16 GB (SIGNOFF_RUN_MEMORY), so no more than two run at once on 47 GB.
 SIGNOFF_JOBS = \
   --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
   --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
