@@ -169,7 +169,7 @@ SIGNOFF_JOBS = \
     $(call job_targets,$(COMPACT_A1_CHECK_STEPS)) \
   --job plu_a1.checks $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_CHECK_STEPS)) \
   --job plu.rules $(SIGNOFF_CHECK_THREADS) - $(call job_targets,$(A0_RULE_STEPS)) \
-  --job handoff $(SIGNOFF_CHECK_THREADS) \
+  --job handoff $(SIGNOFF_RUN_THREADS) \
     plu+plu.rules+plu_a1+plu_a1.checks+plu_1200+plu_compact+plu_compact_a1+plu_compact_a1.checks handoff
 SIGNOFF_MEMORY = $(foreach job,plu plu_a1 plu_1200 plu_compact plu_compact_a1,--job-memory $(job) $(SIGNOFF_RUN_MEMORY)) \
   --job-memory handoff 6

@@ -216,5 +216,35 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,016
      - ``plu_compact_a1_1.rst``
+   * - F0
+     - A0 and the derivative side by side by hand, from a clean checkout of e507166
+     - sign-off of both: PASS (lock not applicable outside the project's folder); final DEFs equal their released digests; step times
+     - each level's row
+     - 0
+     - each level's row
+     - 0
+     - 0
+     - each level's row
+     - ``side_by_side_1.rst``
+   * - F1
+     - all five levels as jobs side by side from a clean checkout of dd71e09 (``make signoff SIGNOFF_ARGS=--release``)
+     - stopped: A1's sign-off run lost to the out-of-memory killer with five sign-off runs at once; the 23 other targets that ended passed, starts and A1 DEFs equal their released digests
+     - each level's row
+     - 0
+     - each level's row
+     - 0
+     - 0
+     - each level's row
+     - ``side_by_side_1.rst``
+   * - F2
+     - all five levels as jobs side by side from a clean checkout of 6dea48d, memory held to 44 GB (``make signoff SIGNOFF_ARGS=--release``)
+     - @F2ROW@
+     - each level's row
+     - 0
+     - each level's row
+     - 0
+     - 0
+     - each level's row
+     - ``side_by_side_1.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.
