@@ -213,7 +213,7 @@ release:
 	  --default-memory $(SIGNOFF_RUN_MEMORY) \
 	  $(foreach level,$(RELEASE_LEVELS),--job $(level) $(RELEASE_THREADS) - release-$(level)) || status=1; \
 	for level in $(RELEASE_LEVELS); do \
-	  echo "$$level: $$(grep -h '^SIGNOFF ' $(RELEASE_LOGS)/$$level.log | tail -1 || echo 'no sign-off result line')"; \
+	  line=$$(grep -h '^SIGNOFF ' $(RELEASE_LOGS)/$$level.log | tail -1); echo "$$level: $${line:-no sign-off result line}"; \
 	done; exit $$status
 
 $(RELEASE_LEVELS:%=release-%): release-%:
