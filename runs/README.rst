@@ -238,7 +238,7 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - ``side_by_side_1.rst``
    * - F2
      - all five levels as jobs side by side from a clean checkout of 6dea48d, memory held to 44 GB (``make signoff SIGNOFF_ARGS=--release``)
-     - @F2ROW@
+     - whole sign-off of all five with the release bars: PASS, record 18 of 18 each; every own check and the hand-off pass; every final DEF equals its released digest; ``grade-released`` failed for want of the row that this run wrote (49 of 50 targets); 2 h 46 min, the levels in 1 h 48 min
      - each level's row
      - 0
      - each level's row

@@ -64,8 +64,9 @@ The tools below must be installed. `build/` holds every result: it is not commit
 - SRAM paths, power and IR drop are estimates; DRC samples 63 of 315 windows on the derivative (release notes, Open items).
 - CI builds no routed layout, so its released-bases step only reads the digest table (own sign-off checks).
 - The reset simulation runs at 943 ps for the grade too; its netlists carry no delays (own sign-off checks).
-- `make signoff` took @F2WALL@ (run F2), @F2PCT@ of release 1.3's 3 h 54 min, not under half: its five sign-off runs take 35 to 45 minutes each and memory lets only three run at once (release notes, Release 1.4).
-- The jobs' memory figures (14 GB a sign-off run) rest on readings of the free memory and one out-of-memory stop, not on measured peaks (release notes, Release 1.4).
+- `make signoff` took 2 h 46 min (run F2), 71% of release 1.3's 3 h 54 min: the levels were done in 1 h 48 min (46%), but the hand-off then ran at 2 threads beside `make release` for 59 min (release notes, Release 1.4).
+- `make release` lost the grade's run to the out-of-memory killer; the grade passed its release bars in run F2 and in a run of its own (release notes, Release 1.4).
+- The jobs' memory figures (16 GB a sign-off run) rest on readings of the free memory and two out-of-memory stops, not on measured peaks (release notes, Release 1.4).
 
 ## Documents
 
