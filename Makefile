@@ -111,8 +111,8 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def
 
 # every stage from a clean build folder to GDS for A0, A1's metal-only change
 # on it, the 1,200 MHz grade, the compact derivative and the derivative's A1,
-# each followed by the sign-off command and the project's own checks, and at the
-# end the hand-off views of every level. Each level is two jobs of
+# each followed by the sign-off command and the project's own checks, and then
+# by the level's hand-off views (HANDOFF_THREADS). Each level is two jobs of
 # flow/run_jobs.py: its layout, at the level's pinned thread count (A0 and A1 at
 # THREADS, the grade and the derivatives at LEVEL_THREADS_*), because a layout
 # repeats exactly only at a fixed count; then its sign-off run and own checks,
@@ -132,7 +132,9 @@ COMPACT_A1_SIGNOFF_ARGS ?= --record
 SIGNOFF_CORES  ?= $(shell nproc)
 SIGNOFF_RUN_THREADS   ?= 5
 SIGNOFF_CHECK_THREADS ?= 2
-SIGNOFF_RUN_MEMORY    ?= 16
+SIGNOFF_RUN_MEMORY    ?= 14
+HANDOFF_THREADS       ?= 3
+HANDOFF_MEMORY        ?= 6
 SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
 
 A0_LAYOUT_STEPS = signoff-build
@@ -152,8 +154,12 @@ COMPACT_A1_STEPS = compact-a1-released compact-a1-signoff-run compact-a1-compare
 COMPACT_A1_CHECK_STEPS = compact-a1-own compact-a1-equivalence compact-a1-equivalence-synth compact-a1-count \
   compact-a1-layers compact-a1-broken compact-a1-base-selftest
 # In order of precedence: the layouts, the sign-off jobs, then the A1 levels' own
-# checks and A0's rule self-test, which read no sign-off result. A sign-off run
-# holds up to 16 GB (SIGNOFF_RUN_MEMORY), so no more than two run at once on 47 GB.
+# checks and A0's rule self-test, which read no sign-off result, and last each
+# level's hand-off once the level is signed off. A level's hand-off compares its
+# pins with its base's abstract and a metal revision's layers with the list of
+# its layer check, so it also waits for the base's hand-off and the A1 checks.
+# A sign-off run is given 14 GB (SIGNOFF_RUN_MEMORY): run F2 held three at once at
+# that figure; flow/run_jobs.py writes each target's measured peak to times.csv.
 SIGNOFF_JOBS = \
   --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
   --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
@@ -169,10 +175,14 @@ SIGNOFF_JOBS = \
     $(call job_targets,$(COMPACT_A1_CHECK_STEPS)) \
   --job plu_a1.checks $(SIGNOFF_CHECK_THREADS) plu_a1.layout $(call job_targets,$(A1_CHECK_STEPS)) \
   --job plu.rules $(SIGNOFF_CHECK_THREADS) - $(call job_targets,$(A0_RULE_STEPS)) \
-  --job handoff $(SIGNOFF_RUN_THREADS) \
-    plu+plu.rules+plu_a1+plu_a1.checks+plu_1200+plu_compact+plu_compact_a1+plu_compact_a1.checks handoff
+  --job handoff.a0 $(HANDOFF_THREADS) plu handoff-a0 \
+  --job handoff.a1 $(HANDOFF_THREADS) plu_a1+plu_a1.checks+handoff.a0 handoff-a1 \
+  --job handoff.plu_1200 $(HANDOFF_THREADS) plu_1200+handoff.a0 handoff-plu_1200 \
+  --job handoff.plu_compact $(HANDOFF_THREADS) plu_compact+handoff.a0 handoff-plu_compact \
+  --job handoff.plu_compact_a1 $(HANDOFF_THREADS) plu_compact_a1+plu_compact_a1.checks+handoff.plu_compact \
+    handoff-plu_compact_a1
 SIGNOFF_MEMORY = $(foreach job,plu plu_a1 plu_1200 plu_compact plu_compact_a1,--job-memory $(job) $(SIGNOFF_RUN_MEMORY)) \
-  --job-memory handoff 6
+  $(foreach level,a0 a1 plu_1200 plu_compact plu_compact_a1,--job-memory handoff.$(level) $(HANDOFF_MEMORY))
 
 # no .PHONY for the derived levels' steps, because make skips the pattern rule for a phony target
 .PHONY: signoff $(A0_LAYOUT_STEPS) $(A0_STEPS) $(A0_RULE_STEPS) $(A1_LAYOUT_STEPS) $(A1_STEPS) $(A1_CHECK_STEPS) \

@@ -9,7 +9,10 @@ fails the whole run. Jobs of one level (the part of a job's name before the
 first dot) write one log, LOGS/LEVEL.log: a running target writes to
 LOGS/running/JOB.TARGET.log, which joins the level's log whole once the target
 ends, so that two jobs of a level never mix their lines. Each target's start,
-end and result go to LOGS/times.csv.
+end, result and peak memory go to LOGS/times.csv. The peak is the largest sum of
+resident memory over the target's process tree, sampled at every look (--poll),
+so a peak shorter than the poll can be missed; LOGS/memory.csv keeps each running
+target's resident memory every --memory-every seconds.
 
     run_jobs.py --cores 15 --logs build/signoff-logs --tally signoff \\
         --job plu 6 - signoff-build,signoff-run \\
@@ -40,6 +43,9 @@ parser.add_argument("--job-memory", nargs=2, action="append", default=[], metava
 parser.add_argument("--set-threads", metavar="VAR", action="append", default=[],
                     help="give each target VAR=N on make's command line, N being its job's thread count (repeatable)")
 parser.add_argument("--poll", type=float, default=2.0, help="seconds between looks at the running jobs")
+parser.add_argument("--memory-every", type=float, default=30.0, help="seconds between rows of LOGS/memory.csv")
+parser.add_argument("--stagger", type=float, default=0.0,
+                    help="seconds that a job waits after the last job started, so that runs alike do not peak together")
 args = parser.parse_args()
 
 
@@ -103,7 +109,12 @@ for level in {job["level"] for job in jobs.values()}:
     open(os.path.join(args.logs, level + ".log"), "w").close()
 times = open(os.path.join(args.logs, "times.csv"), "w", newline="")
 table = csv.writer(times)
-table.writerow(["job", "threads", "target", "start_utc", "end_utc", "seconds", "result"])
+table.writerow(["job", "threads", "target", "start_utc", "end_utc", "seconds", "result", "peak_gb"])
+memory_file = open(os.path.join(args.logs, "memory.csv"), "w", newline="")
+memory_table = csv.writer(memory_file)
+memory_table.writerow(["utc", "job", "target", "resident_gb"])
+last_memory_row = 0.0
+last_start = None
 
 began = time.time()
 running = {}   # name -> {"process", "step", "start", "log"}
@@ -111,6 +122,8 @@ ended = {}     # name -> (start, end)
 first_start = {}
 results = []   # (job, target, passed)
 peak = 0
+peak_memory = 0.0  # GB, the largest sum over all running targets at one look
+PAGE = os.sysconf("SC_PAGE_SIZE")
 
 
 def stamp(moment):
@@ -142,10 +155,10 @@ def start_step(name, index):
     command += [f"{variable}={job['threads']}" for variable in args.set_threads]
     process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
                                start_new_session=True)
-    running[name] = {"process": process, "index": index, "start": time.time(), "log": log, "path": path}
+    running[name] = {"process": process, "index": index, "start": time.time(), "log": log, "path": path, "peak": 0.0}
 
 
-def descendants(root):
+def process_children():
     children = {}
     for entry in os.listdir("/proc"):
         if entry.isdigit():
@@ -155,6 +168,12 @@ def descendants(root):
             except (OSError, IndexError, ValueError):
                 continue
             children.setdefault(parent, []).append(int(entry))
+    return children
+
+
+def descendants(root, children=None):
+    if children is None:
+        children = process_children()
     found, queue = [], [root]
     while queue:
         for child in children.get(queue.pop(), []):
@@ -175,10 +194,38 @@ def stop_all(signum, frame):
     sys.exit(128 + signum)
 
 
+def resident(pid):
+    try:
+        with open(f"/proc/{pid}/statm") as stream:
+            return int(stream.read().split()[1]) * PAGE
+    except (OSError, IndexError, ValueError):
+        return 0  # the process ended between the listing and the read
+
+
+def sample_memory():
+    global peak_memory, last_memory_row
+    children = process_children()
+    total = 0.0
+    now = time.time()
+    write = now - last_memory_row >= args.memory_every
+    for name, entry in running.items():
+        root = entry["process"].pid
+        held = sum(resident(pid) for pid in [root] + descendants(root, children)) / 1024 ** 3
+        entry["peak"] = max(entry["peak"], held)
+        total += held
+        if write:
+            memory_table.writerow([stamp(now), name, jobs[name]["steps"][entry["index"]], f"{held:.2f}"])
+    if write:
+        memory_file.flush()
+        last_memory_row = now
+    peak_memory = max(peak_memory, total)
+
+
 signal.signal(signal.SIGTERM, stop_all)
 signal.signal(signal.SIGINT, stop_all)
 
 while len(ended) < len(jobs):
+    sample_memory()
     # targets that have ended: record them, then go on with the job's next target
     for name in list(running):
         entry = running[name]
@@ -197,10 +244,10 @@ while len(ended) < len(jobs):
             whole.write(part.read())
         os.remove(entry["path"])
         table.writerow([name, job["threads"], target, stamp(entry["start"]), stamp(now), int(round(now - entry["start"])),
-                        "passed" if passed else "failed"])
+                        "passed" if passed else "failed", f"{entry['peak']:.2f}"])
         times.flush()
-        print(f"{stamp(now)} {name}: {target} {'passed' if passed else 'FAILED'} ({elapsed(now - entry['start'])})",
-              flush=True)
+        print(f"{stamp(now)} {name}: {target} {'passed' if passed else 'FAILED'} ({elapsed(now - entry['start'])}, "
+              f"peak {entry['peak']:.1f} GB)", flush=True)
         if entry["index"] + 1 < len(job["steps"]):
             start_step(name, entry["index"] + 1)
         else:
@@ -217,7 +264,9 @@ while len(ended) < len(jobs):
             continue
         if in_use() + job["threads"] > args.cores or memory_held() + job["memory"] > args.memory_limit:
             continue
-        first_start[name] = time.time()
+        if last_start is not None and time.time() - last_start < args.stagger:
+            break
+        last_start = first_start[name] = time.time()
         start_step(name, 0)
         peak = max(peak, in_use())
         count = len(job["steps"])
@@ -227,10 +276,11 @@ while len(ended) < len(jobs):
         time.sleep(args.poll)
 
 times.close()
+memory_file.close()
 passed = sum(1 for result in results if result[2])
 failed = len(results) - passed
 print(f"wall time {elapsed(time.time() - began)} on {args.cores} threads and {args.memory_limit:.0f} GB, "
-      f"at most {peak} threads in use at once")
+      f"at most {peak} threads in use at once; at most {peak_memory:.1f} GB resident at once (sampled every {args.poll:g} s)")
 levels = {}
 for name, (start, end) in ended.items():
     level = jobs[name]["level"]

@@ -16,3 +16,6 @@ show_%:
 # hang_NAME waits long under timeout, which gives it a process group of its own
 hang_%:
 	@echo "hang $*" >> $(LEDGER).order; timeout 60 sleep 30
+# mem_NAME holds 300 MB in a child process for two seconds
+mem_%:
+	@$(or $(PYTHON_EXE),python3) -c 'import time; block = bytearray(300 * 1024 ** 2); time.sleep(2)'

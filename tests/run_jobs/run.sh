@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Self-test of flow/run_jobs.py on fake targets (tests/run_jobs/fake.mk):
 # the thread and memory budgets hold, each target gets its job's thread count, a stop ends every process, a job waits for the jobs it names, a failed target
-# fails the run while every other target still runs, and bad job lists stop it.
+# fails the run while every other target still runs, each target's peak memory is recorded, starts keep their stagger, and bad job lists stop it.
 set -u
 cd "$(dirname "$0")/../.."
 out=${RUN_JOBS_DIR:-build/run_jobs_selftest}
@@ -58,7 +58,23 @@ sleep 0.5; kill -TERM $runner; wait $runner 2>/dev/null; sleep 0.5
 if pgrep -f 'sleep 30' > /dev/null; then bad "a sleep under timeout outlived the stopped run"; pkill -f 'timeout 60 sleep 30'
 else ok "a stopped run ended the target under timeout"; fi
 
-# 6: job lists that can never run stop at once
+# 6: a target's peak resident memory, summed over its process tree, goes to times.csv
+$py flow/run_jobs.py --cores 8 --logs $out/peak --poll 0.2 --memory-every 0.5 --job a 2 - mem_a > $out/peak.txt 2>&1
+held=$(awk -F, '$3 == "mem_a" {print $8}' $out/peak/times.csv)
+if [ -n "$held" ] && awk -v gb="$held" 'BEGIN {exit !(gb >= 0.25 && gb < 1)}'; then ok "peak memory of a 300 MB target: $held GB"
+else bad "peak memory of a 300 MB target: '${held}' GB, not 0.25 to 1"; fi
+grep -q 'GB resident at once' $out/peak.txt && ok "the summary gives the peak held at once" || bad "no peak in the summary"
+rows=$(awk -F, '$3 == "mem_a" && $4 >= 0.25' $out/peak/memory.csv | wc -l)
+[ "$rows" -ge 2 ] && ok "memory.csv holds $rows rows of mem_a at 0.25 GB or more" || bad "memory.csv holds $rows rows of mem_a, not 2 or more"
+
+# 7: with a stagger of 1.5 s, a job of 1 s ends before the next one starts, though both fit at once
+rm -f $LEDGER $LEDGER.max $LEDGER.order
+$py flow/run_jobs.py --cores 8 --logs $out/stagger --poll 0.2 --stagger 1.5 --job a 2 - w2_a --job b 2 - w2_b > $out/stagger.txt 2>&1
+a_end=$(grep -n '^end 2_a$' $LEDGER.order | cut -d: -f1); b_start=$(grep -n '^start 2_b$' $LEDGER.order | cut -d: -f1)
+[ -n "$a_end" ] && [ -n "$b_start" ] && [ "$b_start" -gt "$a_end" ] && ok "b started 1.5 s after a, once a had ended" \
+  || bad "b started within the stagger: $(tr '\n' ' ' < $LEDGER.order)"
+
+# 8: job lists that can never run stop at once
 for case in "unknown:--job a 2 z w2_a" "loop:--job a 2 b w2_a --job b 2 a w2_b" "too-wide:--job a 9 - w9_a" \
             "no-target:--job a 2 - ," "threads:--job a two - w2_a" \
             "memory:--memory-limit 4 --job-memory a 5 --job a 2 - w2_a"; do
