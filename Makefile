@@ -130,11 +130,12 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/plu
 A1_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_a1
 COMPACT_A1_SIGNOFF_ARGS ?= --record
 SIGNOFF_CORES  ?= $(shell nproc)
-SIGNOFF_RUN_THREADS   ?= 5
+SIGNOFF_RUN_THREADS   ?= 6
 SIGNOFF_CHECK_THREADS ?= 2
-SIGNOFF_RUN_MEMORY    ?= 14
+SIGNOFF_RUN_MEMORY    ?= 19
 HANDOFF_THREADS       ?= 3
-HANDOFF_MEMORY        ?= 6
+HANDOFF_MEMORY        ?= 4
+LAYOUT_MEMORY         ?= 6
 SIGNOFF_LOGS   ?= $(BUILD)/signoff-logs
 
 A0_LAYOUT_STEPS = signoff-build
@@ -158,8 +159,12 @@ COMPACT_A1_CHECK_STEPS = compact-a1-own compact-a1-equivalence compact-a1-equiva
 # level's hand-off once the level is signed off. A level's hand-off compares its
 # pins with its base's abstract and a metal revision's layers with the list of
 # its layer check, so it also waits for the base's hand-off and the A1 checks.
-# A sign-off run is given 14 GB (SIGNOFF_RUN_MEMORY): run F2 held three at once at
-# that figure; flow/run_jobs.py writes each target's measured peak to times.csv.
+# Memory is given by the peaks that run F3 measured (resident memory of each
+# target's processes, sampled every 2 s): a sign-off run 15.4 to 17.6 GB, so 19 GB
+# (SIGNOFF_RUN_MEMORY) and no more than two at once on 47 GB, where three at once
+# could meet their peaks together; a layout up to 5.3 GB, so 6 (LAYOUT_MEMORY); a
+# hand-off 3.2 GB and a check up to 3.1 GB, so 4. Two sign-off runs at 6 threads
+# leave 3 threads for a check or a hand-off beside them.
 SIGNOFF_JOBS = \
   --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
   --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
@@ -182,7 +187,8 @@ SIGNOFF_JOBS = \
   --job handoff.plu_compact_a1 $(HANDOFF_THREADS) plu_compact_a1+plu_compact_a1.checks+handoff.plu_compact \
     handoff-plu_compact_a1
 SIGNOFF_MEMORY = $(foreach job,plu plu_a1 plu_1200 plu_compact plu_compact_a1,--job-memory $(job) $(SIGNOFF_RUN_MEMORY)) \
-  $(foreach level,a0 a1 plu_1200 plu_compact plu_compact_a1,--job-memory handoff.$(level) $(HANDOFF_MEMORY))
+  $(foreach level,a0 a1 plu_1200 plu_compact plu_compact_a1,--job-memory handoff.$(level) $(HANDOFF_MEMORY)) \
+  $(foreach level,plu plu_a1 plu_1200 plu_compact plu_compact_a1,--job-memory $(level).layout $(LAYOUT_MEMORY))
 
 # no .PHONY for the derived levels' steps, because make skips the pattern rule for a phony target
 .PHONY: signoff $(A0_LAYOUT_STEPS) $(A0_STEPS) $(A0_RULE_STEPS) $(A1_LAYOUT_STEPS) $(A1_STEPS) $(A1_CHECK_STEPS) \
@@ -212,10 +218,10 @@ a1-signoff-run: a1-base
 
 # the release bars on every level, after make signoff has built them: the five
 # runs side by side, RELEASE_THREADS and SIGNOFF_RUN_MEMORY each, within SIGNOFF_CORES
-# and the machine's memory; sign-off
+# and the machine's memory (two at once on 47 GB, at 7 threads each); sign-off
 # refuses --record together with --release
 RELEASE_LEVELS  = plu plu_a1 plu_1200 plu_compact plu_compact_a1
-RELEASE_THREADS ?= 5
+RELEASE_THREADS ?= 7
 RELEASE_LOGS    ?= $(BUILD)/release-logs
 .PHONY: release $(RELEASE_LEVELS:%=release-%)
 release:
