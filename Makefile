@@ -132,7 +132,11 @@ COMPACT_A1_SIGNOFF_ARGS ?= --record
 SIGNOFF_CORES  ?= $(shell nproc)
 SIGNOFF_RUN_THREADS   ?= 6
 SIGNOFF_CHECK_THREADS ?= 2
-SIGNOFF_RUN_MEMORY    ?= 19
+# a sign-off run's memory grows with its thread count (see below): GB at N threads
+SIGNOFF_MEMORY_BASE       ?= 9
+SIGNOFF_MEMORY_PER_THREAD ?= 2
+signoff_memory = $(shell echo $$(( $(SIGNOFF_MEMORY_BASE) + $(SIGNOFF_MEMORY_PER_THREAD) * $(1) )))
+SIGNOFF_RUN_MEMORY    ?= $(call signoff_memory,$(SIGNOFF_RUN_THREADS))
 HANDOFF_THREADS       ?= 3
 HANDOFF_MEMORY        ?= 4
 LAYOUT_MEMORY         ?= 6
@@ -159,12 +163,14 @@ COMPACT_A1_CHECK_STEPS = compact-a1-own compact-a1-equivalence compact-a1-equiva
 # level's hand-off once the level is signed off. A level's hand-off compares its
 # pins with its base's abstract and a metal revision's layers with the list of
 # its layer check, so it also waits for the base's hand-off and the A1 checks.
-# Memory is given by the peaks that run F3 measured (resident memory of each
-# target's processes, sampled every 2 s): a sign-off run 15.4 to 17.6 GB, so 19 GB
-# (SIGNOFF_RUN_MEMORY) and no more than two at once on 47 GB, where three at once
-# could meet their peaks together; a layout up to 5.3 GB, so 6 (LAYOUT_MEMORY); a
-# hand-off 3.2 GB and a check up to 3.1 GB, so 4. Two sign-off runs at 6 threads
-# leave 3 threads for a check or a hand-off beside them.
+# Memory is given by measured peaks (resident memory of each target's processes,
+# sampled every 2 s). A sign-off run peaked at 15.4 to 17.6 GB at 5 threads (run
+# F3) and at 18.3 to 21.2 GB at 7 (make release at eaa685b), so it is given 9 GB
+# and 2 GB a thread: 21 GB at 6 threads (SIGNOFF_RUN_MEMORY), no more than two at
+# once on 47 GB, where three at once could meet their peaks together. A layout
+# peaked at 5.3 GB, so 6 (LAYOUT_MEMORY); a hand-off at 3.3 GB and a check at
+# 3.2 GB, so 4. Two sign-off runs at 6 threads leave 3 threads for a check or a
+# hand-off beside them.
 SIGNOFF_JOBS = \
   --job plu_compact.layout $(LEVEL_THREADS_plu_compact) - $(call job_targets,$(COMPACT_LAYOUT_STEPS)) \
   --job plu.layout $(THREADS) - $(call job_targets,$(A0_LAYOUT_STEPS)) \
@@ -217,16 +223,17 @@ a1-signoff-run: a1-base
 	signoff run $(A1_SIGNOFF_CONFIG) -j $(THREADS) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # the release bars on every level, after make signoff has built them: the five
-# runs side by side, RELEASE_THREADS and SIGNOFF_RUN_MEMORY each, within SIGNOFF_CORES
-# and the machine's memory (two at once on 47 GB, at 7 threads each); sign-off
+# runs side by side, RELEASE_THREADS and the memory for that thread count each,
+# within SIGNOFF_CORES and the machine's memory (two at once on 47 GB at 6 threads,
+# 21 GB each; at 7 threads, 23 GB each, only one would fit); sign-off
 # refuses --record together with --release
 RELEASE_LEVELS  = plu plu_a1 plu_1200 plu_compact plu_compact_a1
-RELEASE_THREADS ?= 7
+RELEASE_THREADS ?= 6
 RELEASE_LOGS    ?= $(BUILD)/release-logs
 .PHONY: release $(RELEASE_LEVELS:%=release-%)
 release:
 	@status=0; $(RUN_JOBS) --cores $(SIGNOFF_CORES) --logs $(RELEASE_LOGS) --tally release \
-	  --default-memory $(SIGNOFF_RUN_MEMORY) \
+	  --default-memory $(call signoff_memory,$(RELEASE_THREADS)) \
 	  $(foreach level,$(RELEASE_LEVELS),--job $(level) $(RELEASE_THREADS) - release-$(level)) || status=1; \
 	for level in $(RELEASE_LEVELS); do \
 	  line=$$(grep -h '^SIGNOFF ' $(RELEASE_LOGS)/$$level.log | tail -1); echo "$$level: $${line:-no sign-off result line}"; \
