@@ -3,7 +3,7 @@ Chameleon-PLU targets and results
 
 The targets of the specification against the figures of each level, with the runs that gave them and the source of each figure: the sign-off command, the project's own checks (Chameleon-PLU own sign-off checks) or the testbench. Setup is at SS and hold at FF.
 
-All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of 6dea48d with an empty build folder (run F2, the levels side by side). Their sign-off figures equal their recorded rows, which is what each level's record item checks, and every final DEF equals its released digest, so every figure below stands as its run gave it. The figures were first given by runs S5 and G2 (A0), E2 and G2 (A1), G1 and G2 (the grade), C1 and C3 (the derivative) and D1 and D3 (the derivative's A1), and the build of release 1.3 (run D3) gave them again.
+All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of e9126df with an empty build folder (run F3, the levels side by side; run F2 at 6dea48d before it), and ``make release`` at eaa685b gave SIGNOFF PASS on all five. Their sign-off figures equal their recorded rows, which is what each level's record item checks, and every final DEF equals its released digest, so every figure below stands as its run gave it. The figures were first given by runs S5 and G2 (A0), E2 and G2 (A1), G1 and G2 (the grade), C1 and C3 (the derivative) and D1 and D3 (the derivative's A1), and the build of release 1.3 (run D3) gave them again.
 
 .. list-table::
    :header-rows: 1

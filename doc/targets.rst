@@ -25,9 +25,9 @@ Every target is run from the top of the repository, and every result goes to ``b
    * - ``make a1-mutant13-proof``
      - the proof that A1's mutant 13 is equivalent from reset, and ``a1-mutant13-selftest``, which must find a counterexample
    * - ``make signoff THREADS=6``
-     - every level from a clean build folder to GDS, each followed by the sign-off command and the project's own checks, and at the end ``make handoff``, as jobs side by side (``flow/run_jobs.py``): A0's layout first, with the grade's and the derivative's layouts beside it; A1 once A0's layout stands, the derivative's A1 once the derivative's stands, and each level's own checks once A0's final DEF, whose pins they compare with, stands. A0's and A1's layouts run at ``THREADS``, the grade's and the derivatives' at their pinned 8 threads (``LEVEL_THREADS_*``), the sign-off jobs at ``SIGNOFF_RUN_THREADS`` (5) with ``SIGNOFF_RUN_MEMORY`` (16 GB) and the other checks at ``SIGNOFF_CHECK_THREADS`` (2), and a job waits until its threads fit in ``SIGNOFF_CORES`` (``nproc``) and its memory in the machine's less 3 GB. Every level is held to its recorded row; ``SIGNOFF_ARGS=--release`` adds the release bars. One log per level in ``build/signoff-logs`` and each target's times in ``times.csv`` there
+     - every level from a clean build folder to GDS, each followed by the sign-off command and the project's own checks, and then by the level's hand-off views (``make handoff-LEVEL``), as jobs side by side (``flow/run_jobs.py``): A0's layout first, with the grade's and the derivative's layouts beside it; A1 once A0's layout stands, the derivative's A1 once the derivative's stands, and each level's own checks once A0's final DEF, whose pins they compare with, stands; a level's hand-off once it is signed off and its base's hand-off stands. A0's and A1's layouts run at ``THREADS``, the grade's and the derivatives' at their pinned 8 threads (``LEVEL_THREADS_*``), the sign-off jobs at ``SIGNOFF_RUN_THREADS`` (6) with ``SIGNOFF_RUN_MEMORY`` (9 GB and 2 GB a thread, 21 GB), the hand-offs at ``HANDOFF_THREADS`` (3) and the other checks at ``SIGNOFF_CHECK_THREADS`` (2), and a job waits until its threads fit in ``SIGNOFF_CORES`` (``nproc``) and its memory in the machine's less 3 GB. Every level is held to its recorded row; ``SIGNOFF_ARGS=--release`` adds the release bars. One log per level in ``build/signoff-logs``, each target's times and peak memory in ``times.csv`` and each running target's memory every 30 s in ``memory.csv`` there
    * - ``make release``
-     - the sign-off command with the release bars on all five levels, once ``make signoff`` has built them, as five jobs side by side at ``RELEASE_THREADS`` (5) and 16 GB each within ``SIGNOFF_CORES`` and the machine's memory; it prints each level's result line and fails if any run fails
+     - the sign-off command with the release bars on all five levels, once ``make signoff`` has built them, as five jobs side by side at ``RELEASE_THREADS`` (6) and 9 GB and 2 GB a thread (21 GB) each, so two at once on 47 GB, within ``SIGNOFF_CORES`` and the machine's memory; it prints each level's result line and fails if any run fails
    * - ``make handoff``, ``make handoff-selftest``
      - the hand-off views of A0, A1, the grade, the compact derivative and its A1 in ``build/handoff/a0``, ``a1``, ``plu_1200``, ``plu_compact`` and ``plu_compact_a1``, and their check; the check's self-test on copies of A0's and the derivative's A1 views with one fault each
    * - ``make bench``, ``make bench-sim``, ``make rules``

@@ -246,5 +246,15 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - each level's row
      - ``side_by_side_1.rst``
+   * - F3
+     - all five levels as jobs side by side from a clean checkout of e9126df, each level's hand-off a job of its own, memory measured (``make signoff SIGNOFF_ARGS=--release``)
+     - whole sign-off of all five with the release bars: PASS, record 18 of 18 each; every own check and every hand-off pass; every final DEF equals its released digest (54 of 54 targets); 2 h 03 min; sign-off runs peak at 15.4 to 17.6 GB
+     - each level's row
+     - 0
+     - each level's row
+     - 0
+     - 0
+     - each level's row
+     - ``side_by_side_2.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.
