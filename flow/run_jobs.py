@@ -108,10 +108,10 @@ os.makedirs(os.path.join(args.logs, "running"), exist_ok=True)
 for level in {job["level"] for job in jobs.values()}:
     open(os.path.join(args.logs, level + ".log"), "w").close()
 times = open(os.path.join(args.logs, "times.csv"), "w", newline="")
-table = csv.writer(times)
+table = csv.writer(times, lineterminator="\n")
 table.writerow(["job", "threads", "target", "start_utc", "end_utc", "seconds", "result", "peak_gb"])
 memory_file = open(os.path.join(args.logs, "memory.csv"), "w", newline="")
-memory_table = csv.writer(memory_file)
+memory_table = csv.writer(memory_file, lineterminator="\n")
 memory_table.writerow(["utc", "job", "target", "resident_gb"])
 last_memory_row = 0.0
 last_start = None

@@ -13,9 +13,11 @@ fail_%:
 # show_NAME notes the THREADS that it was given
 show_%:
 	@echo "threads $* $(THREADS)" >> $(LEDGER).order
-# hang_NAME waits long under timeout, which gives it a process group of its own
+# hang_NAME waits long under timeout, which gives it a process group of its own;
+# HANG_SECONDS lets the self-test find its own sleep among the machine's processes
+HANG_SECONDS ?= 30
 hang_%:
-	@echo "hang $*" >> $(LEDGER).order; timeout 60 sleep 30
+	@echo "hang $*" >> $(LEDGER).order; timeout 60 sleep $(HANG_SECONDS)
 # mem_NAME holds 300 MB in a child process for two seconds
 mem_%:
 	@$(or $(PYTHON_EXE),python3) -c 'import time; block = bytearray(300 * 1024 ** 2); time.sleep(2)'

@@ -50,13 +50,16 @@ top=$(cat $LEDGER.max)
 [ "$top" -eq 2 ] && ok "memory held apart two jobs of 6 GB in 10 GB" || bad "two jobs of 6 GB ran together in 10 GB"
 
 # 5: a stopped run ends every process of its targets, also those under timeout
+# a duration of this shell's own, so that no other sleep on the machine is taken for it
 rm -f $LEDGER.order
+export HANG_SECONDS=30.$$
 $py flow/run_jobs.py --cores 8 --logs $out/stop --poll 0.2 --job a 2 - hang_a > $out/stop.txt 2>&1 &
 runner=$!
 for wait in $(seq 50); do grep -q '^hang a$' $LEDGER.order 2>/dev/null && break; sleep 0.2; done
 sleep 0.5; kill -TERM $runner; wait $runner 2>/dev/null; sleep 0.5
-if pgrep -f 'sleep 30' > /dev/null; then bad "a sleep under timeout outlived the stopped run"; pkill -f 'timeout 60 sleep 30'
+if pgrep -fx "sleep $HANG_SECONDS" > /dev/null; then bad "a sleep under timeout outlived the stopped run"; pkill -f "timeout 60 sleep $HANG_SECONDS"
 else ok "a stopped run ended the target under timeout"; fi
+unset HANG_SECONDS
 
 # 6: a target's peak resident memory, summed over its process tree, goes to times.csv
 $py flow/run_jobs.py --cores 8 --logs $out/peak --poll 0.2 --memory-every 0.5 --job a 2 - mem_a > $out/peak.txt 2>&1
