@@ -105,6 +105,11 @@ Each run's record item passed 18 of 18 and its lock item passed. The runs took 2
 
 CI (``.ci/run``) passed 16 of 16 steps in 13 min 28 s (``exit 0 after 808 s``) in a fresh clone of eaa685b with an empty HOME, started at 06:45 beside the release run of ``plu_compact_a1`` at 7 threads, the only release run still going. CI's jobs peaked at 6.0 GB together. The derivative's job, at its pinned 8 threads, waited 7 min 28 s until the placement job's 8 threads were free, and that wait holds the time: CI alone took 9 min 18 s at a1c01f4.
 
+CI alone in a fresh clone of 0ccb551 (this record's documents) failed one step of 16 (``ci: 15 passed, 1 failed``, 786 s): the job runner's self-test found a process ``sleep 300...`` on the machine, a wait of the shell that was watching the runs, and took it for the ``sleep 30`` of its own stopped target (``bad  a sleep under timeout outlived the stopped run``). The test now gives its target a sleep of a duration of its own and looks for that command line exactly; beside an unrelated ``sleep 30`` it passes, and with the runner killed before it can end its targets' processes it still fails (4749d94). CI alone in a fresh clone of 4749d94 with an empty HOME then passed::
+
+   wall time 10 min 26 s on 15 threads and 44 GB, at most 15 threads in use at once; at most 5.5 GB resident at once (sampled every 2 s)
+   ci: 16 passed, 0 failed
+
 Not checked
 -----------
 
