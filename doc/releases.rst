@@ -11,7 +11,7 @@ Release 1.4
 :Built by: run F3, ``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of e9126df, ``signoff: 54 passed, 0 failed``, 2 h 03 min on 15 cores and 47 GB; before it run F2, the same command in a fresh clone of 6dea48d, ``signoff: 49 passed, 1 failed`` (``grade-released``, whose row is written from that run), 2 h 46 min (the five levels in 1 h 48 min, then the hand-off in 59 min at 2 threads beside ``make release``)
 :Sign-off: run F3 and run F2 each: **SIGNOFF PASS** on ``plu`` (29 passed), ``plu_a1`` (30), ``plu_1200`` (30), ``plu_compact`` (30) and ``plu_compact_a1`` (30), each with the release bars and record 18 of 18; ``make release`` as one command at eaa685b in run F3's clone: **SIGNOFF PASS** on ``plu`` (29 passed), ``plu_a1`` (30), ``plu_1200`` (30), ``plu_compact`` (30) and ``plu_compact_a1`` (30), each with record 18 of 18 (``release: 5 passed, 0 failed``, 1 h 31 min, two runs at once at 7 threads); before it, ``make release`` at 005380d in run F2's clone: **SIGNOFF PASS** on ``plu`` (29 passed), ``plu_a1`` (30) and ``plu_compact`` (30) and ``plu_compact_a1`` (30), each with record 18 of 18 (``release: 4 passed, 1 failed``, 1 h 18 min); the grade's run was ended by the out-of-memory killer after 8 min 44 s, and ``make release-plu_1200`` alone in the same clone then gave **SIGNOFF PASS** (30 passed, record 18 of 18)
 :CI: 16 of 16 steps in 10 min 28 s alone (a fresh clone of 4749d94; 9 min 18 s at a1c01f4) and in 13 min 28 s beside a release run (a fresh clone of eaa685b), each with an empty HOME; at 0ccb551 alone 15 of 16, the job runner's self-test having taken an unrelated process for its own (mended at 4749d94)
-:Not run: a whole ``make signoff`` or ``make release`` with the settings that came from the measured memory (sign-off runs at 6 threads and 21 GB, two at once)
+:Not run: a whole ``make signoff`` or ``make release`` with the settings that came from the measured memory (sign-off runs at 6 threads and 21 GB, two at once); of ``make release`` at these settings only the runs of ``plu`` and ``plu_a1`` ran (SIGNOFF PASS on both, peaks 16.8 and 20.0 GB, 4749d94)
 
 Release 1.4 changes no layout, and no row of ``runs/signoff.csv``. Every level's final DEF and GDS base layers are the released ones, as the digest lines of runs F2 and F3 show, and the grade's final DEF digest from run F2 joins ``runs/released_bases.txt``.
 
@@ -111,7 +111,7 @@ At release 1.4.
 - The proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (``tools/README.rst``). It compares the module's two outputs only, so a scan shift through the spare flops, which would tell the two apart, is outside it.
 - The cut report counts free tracks with the supply shapes at minimum spacing only, and global route guides only approximate wire demand.
 - CI took 10.5 minutes alone (4749d94) and 13.5 minutes beside a release run (eaa685b), 16 of 16 steps each; its derivative job waits for the placement job's threads.
-- ``make release`` passed as one command at eaa685b with its runs at 7 threads and 19 GB each, two at once, but the runs peaked at up to 21.2 GB, above what they were given; they now run at 6 threads and 21 GB, which no whole ``make release`` has tried yet. At 005380d the out-of-memory killer had ended the grade's run, three runs having started together at 14 GB each beside run F2's hand-off.
+- ``make release`` passed as one command at eaa685b with its runs at 7 threads and 19 GB each, two at once, but the runs peaked at up to 21.2 GB, above what they were given; they now run at 6 threads and 21 GB, which no whole ``make release`` has tried yet; its first two runs, ``plu`` and ``plu_a1``, passed so at 4749d94 and peaked at 16.8 and 20.0 GB. At 005380d the out-of-memory killer had ended the grade's run, three runs having started together at 14 GB each beside run F2's hand-off.
 - ``make signoff`` took 2 h 03 min in run F3, 53% of run D3's 3 hours 54 minutes, not under half. The sign-off runs decide the time: each takes 34 to 38 minutes at 5 threads, peaks at 15.4 to 17.6 GB, and the machine has 47 GB. Run F3 held three at once at 14 GB each, which could have met their peaks together beyond the machine's memory; it passed, but not by design. A sign-off run is now given 21 GB at 6 threads, two at once, which by F3's durations gives about 2 h 10 min and which no whole ``make signoff`` has tried yet. The layouts of run F3 took 10.8 to 12.8 minutes against 8.2 to 9.7 in run F2 with equal results, so the machine's speed varied between the runs.
 - The job runner starts any job whose threads and memory fit, in the order given, with no look ahead. In run F3 A1's sign-off job waited 35 minutes after its layout while the A1 check jobs and the rule self-test took 2 threads at a time, and A0's hand-off waited 32 minutes for memory. With two sign-off runs at 6 threads and 21 GB, a third cannot start anyway and a check or hand-off has 3 threads beside them, but the runner itself still has no priority beyond the order.
 - Paths through the SRAM, power and IR drop rest on the macro's typical-only view and its stated power, so they are estimates. The DRC deck runs on 72 of the die's 357 windows (63 of 315 on the derivative), as the sign-off command samples them.

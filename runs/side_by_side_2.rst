@@ -110,7 +110,19 @@ CI alone in a fresh clone of 0ccb551 (this record's documents) failed one step o
    wall time 10 min 26 s on 15 threads and 44 GB, at most 15 threads in use at once; at most 5.5 GB resident at once (sampled every 2 s)
    ci: 16 passed, 0 failed
 
+The first two runs of ``make release`` at 6 threads
+----------------------------------------------------
+
+To check the 21 GB that a run at 6 threads is now given, ``make release RELEASE_LEVELS="plu plu_a1"`` ran at 4749d94 in run F3's clone, the first pair that the whole command would run, two at once at 6 threads and 21 GB::
+
+   wall time 29 min 23 s on 15 threads and 44 GB, at most 12 threads in use at once; at most 35.9 GB resident at once (sampled every 2 s)
+   release: 2 passed, 0 failed
+   plu: SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   plu_a1: SIGNOFF PASS plu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each record item passed 18 of 18. The runs took 28.2 and 29.4 minutes and peaked at 16.8 and 20.0 GB, within the 21 GB given; at 7 threads the same two had taken 29.2 and 30.0 minutes and peaked at 18.3 and 21.2 GB.
+
 Not checked
 -----------
 
-No whole ``make signoff`` has run with the settings that came from these measurements (sign-off runs at 6 threads and 21 GB, two at once), and no ``make release`` at 6 threads. Each figure of memory is a sample every 2 seconds of the resident memory of a target's processes, so a shorter peak can be missed.
+No whole ``make signoff`` has run with the settings that came from these measurements (sign-off runs at 6 threads and 21 GB, two at once), and no whole ``make release`` at 6 threads: of the latter only the first two runs ran, above. Each figure of memory is a sample every 2 seconds of the resident memory of a target's processes, so a shorter peak can be missed.

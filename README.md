@@ -65,7 +65,7 @@ The tools below must be installed. `build/` holds every result: it is not commit
 - CI builds no routed layout, so its released-bases step only reads the digest table (own sign-off checks).
 - The reset simulation runs at 943 ps for the grade too; its netlists carry no delays (own sign-off checks).
 - `make signoff` took 2 h 03 min (run F3), 53% of release 1.3's 3 h 54 min, not under half: the sign-off runs peak at up to 17.6 GB at 5 threads, so memory lets two run at once safely, and the settings for that are untried in a whole run (release notes, Release 1.4).
-- `make release` passed all five as one command at 7 threads (1 h 31 min), but its runs peaked above the 19 GB they were given; the 6-thread, 21 GB setting since is untried (release notes, Release 1.4).
+- `make release` passed all five as one command at 7 threads (1 h 31 min), but its runs peaked above the 19 GB they were given; at the 6-thread, 21 GB setting since, only its first two runs have run, peaking at up to 20.0 GB (release notes, Release 1.4).
 - The job runner starts any job whose threads and memory fit, in the order given, so a short check can take the threads of a waiting sign-off run (release notes, Open items).
 
 ## Documents
