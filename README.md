@@ -50,7 +50,7 @@ The tools below must be installed. `build/` holds every result: it is not commit
 | `make release` | the sign-off command with the release bars on all five built levels | one `SIGNOFF PASS` line per level |
 | `make handoff` | the hand-off views of every level and their check | `build/handoff` |
 
-`THREADS` sets A0's and A1's layout threads; the grade and the derivatives are pinned at 8, because a layout repeats exactly only at a fixed count. The sign-off jobs run at 6 threads, the hand-offs at 3 and the other checks at 2. Jobs run side by side, never with more threads than `nproc` or more memory than the machine has less 3 GB; a sign-off run is given 9 GB and 2 GB a thread (21 GB at 6 threads), above its measured peaks of 17.6 GB at 5 threads and 21.2 GB at 7, so two run at once on 47 GB. On this machine's 15 cores and 47 GB, `make signoff` took 2 h 03 min (run F3), `make release` 1 h 31 min, and CI 10.5 minutes alone (4749d94) and 13.5 minutes beside a release run. Every other target is listed in the targets page.
+`THREADS` sets A0's and A1's layout threads; the grade and the derivatives are pinned at 8, because a layout repeats exactly only at a fixed count. The sign-off jobs run at 6 threads, the hand-offs at 3 and the other checks at 2. Jobs run side by side, never with more threads than `nproc` or more memory than the machine has less 3 GB; a sign-off run is given 9 GB and 2 GB a thread (21 GB at 6 threads), above its measured peaks of 17.6 GB at 5 threads and 21.2 GB at 7, so two run at once on 47 GB. On this machine's 15 cores and 47 GB, `make signoff` took 2 h 03 min (run F3), `make release` 1 h 31 min (eaa685b), and CI 10.5 minutes alone (4749d94) and 13.5 minutes beside a release run. Every other target is listed in the targets page.
 
 ## Open items
 
