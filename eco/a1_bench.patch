@@ -96,7 +96,7 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
      clear_prev.delete();
      clear_cur.delete();
      for (longint q = hreset_cycle; q <= cycle + clear_bound; q++) clear_cur.push_back(q);
-@@ -729,14 +768,43 @@
+@@ -729,14 +768,44 @@
      longint first = cycle_at(t - snapshot_hclk * hclk_period * 1ns);
      bit [5:0] allowed = '0;
      if (value == 32'h1 && after_hreset(t)) return;
@@ -119,10 +119,11 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
 +    status_clear_time = t;
 +  endfunction
 +
-+  // the read data was registered half a bus cycle before t, from the bit as it stood one bus edge
-+  // earlier. a forced write's level rises half a clock cycle after it is recorded, and every bus edge
-+  // that samples it high sets the bit two edges later, so the bit is set within three bus edges of the
-+  // rise and no later than two after the fall. a tenth of a bus cycle is allowed for rounding.
++  // the read data was registered half a bus cycle before t, from the bit as that edge leaves it, which
++  // is the bit in the read's data phase. a forced write's level rises half a clock cycle after it is
++  // recorded, and every bus edge that samples it high sets the bit two edges later, so a read registered
++  // more than two bus cycles after the rise sees the bit set, and a clear registered less than two after
++  // the fall may be overridden. a tenth of a bus cycle is allowed for rounding.
 +  function void check_write_forced(logic seen, realtime t);
 +    realtime sampled = t - hclk_period * 0.5ns;
 +    realtime cleared = status_clear_time + hclk_period * 0.5ns;
@@ -131,8 +132,8 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
 +    foreach (forced_at[i]) begin
 +      realtime rise = forced_at[i] + clk_period * 0.5ns;
 +      realtime fall = rise + 4 * clk_period * 1ns;
-+      if (rise + 2.9 * hclk_period * 1ns < sampled && fall + 2.1 * hclk_period * 1ns > cleared) may = 1;
-+      if (!forced_cut[i] && rise > cleared && rise + 3 * hclk_period * 1ns < sampled) must = 1;
++      if (rise + 1.9 * hclk_period * 1ns < sampled && fall + 2.1 * hclk_period * 1ns > cleared) may = 1;
++      if (!forced_cut[i] && rise > cleared && rise + 2 * hclk_period * 1ns < sampled) must = 1;
 +    end
 +    if (seen !== 1'b1 && must) fail("STATUS.WRITE_FORCED reads 0 after a forced write");
 +    if (seen !== 1'b0 && !may) fail("STATUS.WRITE_FORCED reads 1 with no forced write since the last clear");
@@ -205,7 +206,7 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
        case_vector_t v = vectors[0];
        vectors.delete();
        for (int i = 0; i <= 8; i++) begin
-@@ -1641,6 +1661,244 @@
+@@ -1641,6 +1661,256 @@
      check_counters();
    endtask
  
@@ -368,6 +369,18 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
 +    expect_write_forced(expect_forced);
 +  endtask
 +
++  // a STATUS read whose address phase is the data phase of a clear returns the bit as the clear leaves it
++  task automatic clear_then_read();
++    logic [31:0] status;
++    logic [31:0] unused;
++    bit error;
++    int clear = bus_post(1, STATUS_ADDR, 32'h0000_0002);
++    int read = bus_post(0, STATUS_ADDR);
++    bus_wait(clear, unused, error);
++    bus_wait(read, status, error);
++    if (status[1] !== 1'b0) model.fail($sformatf("STATUS reads %h in the cycle after a clear", status));
++  endtask
++
 +  task automatic expect_write_forced(bit value);
 +    logic [31:0] status;
 +    repeat (8) @(posedge hclk);
@@ -400,7 +413,7 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
 +      bus_wait(bus_post(1, STATUS_ADDR, 32'h0000_0002, 3'd1), unused, error);
 +      if (!error) model.fail("halfword write to STATUS got no ERROR response");
 +      expect_write_forced(1);
-+      bus_write(STATUS_ADDR, 32'h0000_0002);
++      clear_then_read();
 +      expect_write_forced(0);
 +    end
 +
@@ -450,7 +463,7 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1654,6 +1912,7 @@
+@@ -1654,6 +1924,7 @@
        "random": test_random();
        "cases": test_cases();
        "case_rounds": test_case_rounds();
@@ -458,7 +471,7 @@ generated with: for f in plu_model.sv plu_tb.sv; do diff -u --label a/tb/$f --la
        default: model.fail({"unknown test ", name});
      endcase
    endtask
-@@ -1710,6 +1969,7 @@
+@@ -1710,6 +1981,7 @@
      model.verbose = $test$plusargs("verbose");
      if (!$value$plusargs("trace=%d", trace_from)) trace_from = 0;
      if (!$value$plusargs("hclk_period_ns=%f", model.hclk_period)) model.hclk_period = 2.5;

@@ -56,24 +56,26 @@
  );
  
    localparam logic [5:0] ADDR_MODE = 6'h00;
-@@ -37,6 +38,10 @@
+@@ -37,6 +38,11 @@
    logic        served;
    logic        mode_write_phase;
    logic        control_write_phase;
 +  logic        status_word;
 +  logic        eco_status_write;
 +  logic        eco_write_forced;
++  logic        write_forced_next;
 +  logic        write_forced_read;
    logic        error_first;
    logic        error_second;
    logic [2:0]  mode_read;
-@@ -60,6 +65,20 @@
+@@ -60,6 +66,21 @@
      end
    end
  
 +  // write-forced status
 +  // the level sets the bit in every cycle that it is high, so it wins over a clear in the same cycle
 +  assign status_word = word == ADDR_STATUS;
++  assign write_forced_next = write_forced || (eco_write_forced && !(eco_status_write && hwdata[1]));
 +
 +  always_ff @(posedge hclk) begin
 +    if (!hresetn) begin
@@ -81,20 +83,21 @@
 +      eco_write_forced <= 1'b0;
 +    end else begin
 +      eco_status_write <= served && hwrite && status_word;
-+      eco_write_forced <= write_forced || (eco_write_forced && !(eco_status_write && hwdata[1]));
++      eco_write_forced <= write_forced_next;
 +    end
 +  end
 +
    // two-cycle error
    always_ff @(posedge hclk) begin
      if (!hresetn) begin
-@@ -107,9 +126,12 @@
+@@ -107,9 +128,13 @@
      endcase
    end
  
 -  // spare gate on bit 1 for STATUS.WRITE_FORCED in the metal-only revision
-+  // STATUS.WRITE_FORCED
-+  assign write_forced_read = status_word && eco_write_forced;
++  // STATUS.WRITE_FORCED, as it stands in the read's data phase: hrdata is registered at the edge at which
++  // the bit takes a clear written in this cycle, as for MODE and MODE_BUSY
++  assign write_forced_read = status_word && write_forced_next;
 +
    plu_eco_or u_eco_status (
      .a (read_value[1]),

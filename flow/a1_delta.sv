@@ -11,6 +11,7 @@ module plu_a1_status_delta (
   // served_write is served && hwrite of the address phase, and status_word its STATUS decode
   logic eco_status_write;
   logic eco_write_forced;
+  logic write_forced_next;
   logic reset_inverted;
   logic reset_late_n;
 
@@ -26,16 +27,19 @@ module plu_a1_status_delta (
     .Y (reset_late_n)
   );
 
+  assign write_forced_next = write_forced || (eco_write_forced && !(eco_status_write && hwdata1));
+
   always_ff @(posedge hclk) begin
     if (!reset_late_n) begin
       eco_status_write <= 1'b0;
       eco_write_forced <= 1'b0;
     end else begin
       eco_status_write <= served_write && status_word;
-      eco_write_forced <= write_forced || (eco_write_forced && !(eco_status_write && hwdata1));
+      eco_write_forced <= write_forced_next;
     end
   end
 
-  assign write_forced_read = status_word && eco_write_forced;
+  // the bit as it stands in the read's data phase, which takes a clear written in this cycle
+  assign write_forced_read = status_word && write_forced_next;
 
 endmodule
