@@ -31,7 +31,7 @@ Clocks and resets
      - in, out
      - sixteen scan chains, stitched in the layout
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles and ``hresetn`` for at least 2 ``hclk`` cycles, with both clocks running. Every port below is sampled and driven on the rising edge of its clock.
+``rst_n`` must be held low for at least 16 ``clk`` cycles and ``hresetn`` for at least 2 ``hclk`` cycles, with both clocks running. ``result_valid`` takes its reset value at the first rising edge of ``clk`` at which ``rst_n`` is low, so at power-up it is undefined until that edge, and a ``result_valid`` already high when ``rst_n`` falls is seen at that edge with its result. Outside reset either clock may stop, and the unit carries on when it runs again. Every port below is sampled and driven on the rising edge of its clock.
 
 Lookup ports
 ------------
@@ -97,7 +97,7 @@ Table write port
      - 64
      - the word, entry a in bits 31 to 0 and entry a+1 in bits 63 to 32
 
-A word is accepted at a rising edge at which ``table_valid`` and ``table_ready`` are both high. The unit stores the 64 bits as given, so software writes word a as entries a and a+1.
+A word is accepted at a rising edge at which ``table_valid`` and ``table_ready`` are both high. ``table_valid`` may be raised and dropped freely, and a word that is not accepted may be changed or withdrawn. The unit stores the 64 bits as given, so software writes word a as entries a and a+1.
 
 Register slave
 --------------
@@ -234,9 +234,9 @@ A transfer with ``hsize`` other than 2, an address with bits 1 to 0 not zero, or
 Mode changes
 ------------
 
-MODE and CONTROL reach the ``clk`` domain in a continuous sequence of rounds of a request and acknowledge handshake. The ``hclk`` side sends a held copy of them that it loads only between rounds, and the ``clk`` side returns a snapshot of STATUS and the counters in the same round. A round takes about 12 ``hclk`` cycles.
+MODE and CONTROL reach the ``clk`` domain in a continuous sequence of rounds of a request and acknowledge handshake. The ``hclk`` side sends a held copy of them that it loads only between rounds, and the ``clk`` side returns a snapshot of STATUS and the counters in the same round. A round takes at most 13 ``hclk`` cycles at the rated clocks.
 
-When the received mode differs from the applied one, the unit drains: ``lookup_ready`` and ``table_ready`` are low until the active stage, the write buffer and the read pipeline are empty. A buffered write issues in the old mode. The received mode is then applied, and the ports open in the next cycle. The table contents are undefined after a mode change until software reloads them. A mode written and then written back within one round may not cause a change, because only the value held at the start of a round crosses.
+When the received mode differs from the applied one, the unit drains: ``lookup_ready`` and ``table_ready`` are low until the active stage and the write buffer are empty, the last result has been loaded and the last bank written. A buffered write issues in the old mode. The received mode is applied at most 3 cycles after it has arrived and the unit is empty, and the ports open in the next cycle. The table contents are undefined after a mode change until software reloads them. A mode written and then written back within one round may not cause a change, because only the value held at the start of a round crosses.
 
 A counter clear written to CONTROL crosses with the next round. In the ``clk`` cycle in which the counters are cleared, an event of that same cycle is not counted.
 
@@ -294,4 +294,4 @@ A1 changes only metal and connects spare cells placed in A0. In A0 the changes b
 
 Write priority. A buffered write that has waited 4 cycles since its acceptance edge without issuing sets a force flag. While the flag is set and the active stage holds a pending lane, ``lookup_ready`` is low. Since ``lookup_ready`` is high only in a cycle that ends a vector, the active stage then empties, and the write issues under the A0 rule in the following cycle, which clears the flag. ``lookup_ready`` is not held low in the issue cycle itself, so a forced write costs one acceptance slot (15.5 lookups per cycle in the sustained workload).
 
-Write-forced status. STATUS.WRITE_FORCED becomes 1 when a write has been forced and is cleared by writing 1 to it. The ``clk`` side sends each forced write as a level that is low after reset and high for four ``clk`` cycles (3.77 ns, longer than one ``hclk`` period). It is synchronized to ``hclk``, where it sets the bit directly. A reset of either domain alone therefore sets no false event. A clear written while the level is still high may be overridden by it.
+Write-forced status. STATUS.WRITE_FORCED becomes 1 when a write has been forced and is cleared by writing 1 to it. The ``clk`` side sends each forced write as a level that is low after reset and high for four ``clk`` cycles (3.77 ns, longer than one ``hclk`` period). It is synchronized to ``hclk``, where it sets the bit directly. A write forced while ``hclk`` is stopped can therefore go unrecorded. A reset of either domain alone therefore sets no false event. A write forced while ``hresetn`` is low, or in the 4 ``hclk`` cycles before it falls, may or may not set the bit after the reset. A clear written while the level is still high may be overridden by it.

@@ -36,7 +36,7 @@ Targets
    * - latency
      - a conflict-free vector returns at most 6 cycles after acceptance
    * - throughput
-     - at least 15 lookups per cycle in 16-copy mode with one table write each 32 cycles
+     - at least 15 lookups per cycle in 16-copy mode with one table write each 32 cycles, with a vector offered in every cycle in A1, and in 31 of 32 cycles in A0, which issues a write only in a cycle without pending lanes
 
 Units
 -----

@@ -35,7 +35,7 @@ Release 1.4 is commit 005380d. Its figures were last rebuilt by run F3 (`make si
 | mutants caught, of 30 and of 20 (bar 14); line and branch coverage | 30, 16; 100% | 29 (13 proved equal), 16; 100% | 30, 16; 100% | 30, 16; 100% | 29, 16; 100% |
 | scan: 16 chains shift (*own*) | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
 | power at TT on the workload (estimate) | 94.2 mW | 94.1 mW | 106.5 mW | 95.0 mW | 95.0 mW |
-| cells after synthesis (limit 50,000) | 25,075 | A0's cells | 25,082 | 25,075 | the derivative's cells |
+| cells after synthesis (limit 96,000; grade and derivative 50,000) | 25,075 | A0's cells | 25,082 | 25,075 | the derivative's cells |
 
 SRAM paths, power and IR drop rest on the macro's typical-only view and stated power. The full table, with every limit and the source of each figure, is in the targets and results page.
 
