@@ -256,5 +256,25 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - each level's row
      - ``side_by_side_2.rst``
+   * - E3
+     - A1 cut again on S5 (rebuilt from an empty build folder, release 1.0's digest), the fixed status read term, the change's own binding
+     - whole sign-off: PASS (30 passed, record 18 of 18 against E2's row), then ``--record``: PASS (29 passed); counts 17 and 23, 63 nets rerouted, 12 masks and no base layer, both equivalence proofs, own checks 87 of 87
+     - 35.2 (flow 30.0)
+     - 0
+     - 6.5 (flow 6.5)
+     - 0
+     - 0
+     - 15,982
+     - ``a1_2.rst``
+   * - D4
+     - the derivative's A1 cut again on C1's layout (release 1.2's digest): trial search of the status side with D1's force lines, then the committed mapping (same DEF)
+     - whole sign-off: PASS (30 passed, record 18 of 18 against D3's row), then ``--record``: PASS (29 passed); counts 17 and 23, 64 nets rerouted by sign-off's count, 12 masks and no base layer, both equivalence proofs
+     - 52.0 (flow 47.4)
+     - 0
+     - 9.0 (flow 9.0)
+     - 0
+     - 0
+     - 16,016
+     - ``a1_2.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.

@@ -42,11 +42,11 @@ plu_a1,exceptions,8
 plu_a1,hold_slack_ns,0.006487
 plu_a1,max_delays_ns,0.943
 plu_a1,period_ns,0.943
-plu_a1,power_mw,94.1454
-plu_a1,setup_slack_ns,0.035218
-plu_a1,synth_cells,24945
+plu_a1,power_mw,94.1457
+plu_a1,setup_slack_ns,0.03521
+plu_a1,synth_cells,24978
 plu_a1,timed_endpoints,20786
-plu_a1,wire_length_um,547125
+plu_a1,wire_length_um,547197
 plu_compact,bench_lookups_per_cycle,15.5
 plu_compact,bench_workload_from_ns,508.7
 plu_compact,bench_workload_to_ns,3526.3
@@ -71,11 +71,11 @@ plu_compact_a1,core_area_um2,27517.2
 plu_compact_a1,die_area_um2,28992.5
 plu_compact_a1,excepted_endpoints,568
 plu_compact_a1,exceptions,8
-plu_compact_a1,hold_slack_ns,0.008981
+plu_compact_a1,hold_slack_ns,0.008993
 plu_compact_a1,max_delays_ns,0.943
 plu_compact_a1,period_ns,0.943
-plu_compact_a1,power_mw,94.979
-plu_compact_a1,setup_slack_ns,0.051784
-plu_compact_a1,synth_cells,24945
+plu_compact_a1,power_mw,94.9793
+plu_compact_a1,setup_slack_ns,0.052027
+plu_compact_a1,synth_cells,24978
 plu_compact_a1,timed_endpoints,20786
-plu_compact_a1,wire_length_um,554459
+plu_compact_a1,wire_length_um,554511
