@@ -20,7 +20,7 @@ The kept gates ``u_eco_ready`` and ``u_ctrl.u_slave.u_eco_status`` keep their in
      - ``eco_write_wait[1:0]``, ``eco_write_force``
      - ``u_eco_ready`` (AND2, tie-high on B)
    * - write-forced status
-     - in ``plu_write_force``, a level held high for four ``clk`` cycles from the edge that sets the force flag. In the slave, a registered STATUS write phase, the sticky bit and its read term on pin B of ``u_eco_status``
+     - in ``plu_write_force``, a level held high for four ``clk`` cycles from the edge that sets the force flag. In the slave, a registered STATUS write phase, the sticky bit and its read term on pin B of ``u_eco_status``, which takes the bit's next value, so that a read in the data phase of a clear returns the bit as the clear leaves it
      - ``eco_forced_level``, ``eco_forced_hold[1:0]`` (``clk``), ``eco_status_write``, ``eco_write_forced`` (``hclk``)
      - ``u_ctrl.u_spare_sync`` (d from the level, q to the sticky bit), ``u_eco_status`` (OR2, tie-low on B)
 
@@ -29,7 +29,7 @@ The force flag implies a buffered write, so ``write_issue`` is low exactly when 
 Bench
 -----
 
-The bench selects the A1 reference model with ``+revision=a1``, because the bench may not override parameters. In A1 the model sets the force flag at the fourth edge after a waiting write's acceptance edge, holds ``lookup_ready`` low while the flag is set and a lane is pending, and compares both ready outputs with that prediction in every cycle of every A1 run. The write still issues under the A0 rule, so the model's table orders it against the vectors around it. The model also checks STATUS.WRITE_FORCED at every read against the times of the forced writes and of the last clear or ``hresetn``. It takes the bit as set within three ``hclk`` edges of the level's rise, and as possibly set until two edges after its fall.
+The bench selects the A1 reference model with ``+revision=a1``, because the bench may not override parameters. In A1 the model sets the force flag at the fourth edge after a waiting write's acceptance edge, holds ``lookup_ready`` low while the flag is set and a lane is pending, and compares both ready outputs with that prediction in every cycle of every A1 run. The write still issues under the A0 rule, so the model's table orders it against the vectors around it. The model also checks STATUS.WRITE_FORCED at every read against the times of the forced writes and of the last clear or ``hresetn``. A read returns the bit as it stands in the read's data phase, so the model takes it as set in a read registered more than two ``hclk`` cycles after the level's rise, and a clear registered less than two cycles after its fall as possibly overridden.
 
 The A1 runs are the A0 runs with the plusarg, less ``random +seed=2`` to stay within twelve runs, and ``test=forced``, which checks the following at the ports:
 
@@ -50,6 +50,8 @@ The A1 runs are the A0 runs with the plusarg, less ``random +seed=2`` to stay wi
      - the bit reads 1 after each of five bursts, and a clear written as soon as the level has fallen holds
    * - write-one-to-clear
      - the bit is kept by a STATUS write with bit 1 low, by a one in bit 1 written to CONTROL or VECTORS, and by a halfword STATUS write (ERROR), and is cleared by writing 1
+   * - a read in the data phase of a clear
+     - in each of three rounds, a STATUS write of 0x2 followed in the next cycle by a STATUS read returns bit 1 clear
    * - a clear during the level
      - a clear written at the first ``hclk`` edge after the force may read back either value, and a second clear must hold
    * - no false event after a reset of one domain
@@ -77,10 +79,10 @@ Spare cells
      - 17
    * - write-forced status
      - 5
-     - 17 (7 INV, 3 NAND2, 3 NOR2, 3 AOI21, 1 OAI21)
-     - 22
+     - 18 (7 INV, 5 NOR2, 3 NAND2, 3 AOI21)
+     - 23
 
-The kept gates ``u_eco_ready.u_gate`` and ``u_ctrl.u_slave.u_eco_status.u_gate`` and the synchronizer flop ``u_ctrl.u_spare_sync.stage1`` are rewired and not counted. Of the 660 spare cells, 39 are used and 621 stay unused. The write priority logic lies in ``spare_g017`` and ``spare_grant``, the group beside the grant logic, with one NOR2 each from ``spare_g023`` and ``spare_g024``. The ``clk`` side of the status uses cells of ``spare_g023`` and ``spare_g017``. Its ``hclk`` side uses nine cells of ``spare_g029``, an inverter of ``spare_g022`` and the two inverters of the other ``hclk`` group ``spare_g030``, which delay ``hresetn`` into the two new ``hclk`` flops for hold. In A0 (run S5) the spare synchronizer ``u_ctrl.u_spare_sync`` is placed beside the register slave, next to ``spare_g029``.
+The kept gates ``u_eco_ready.u_gate`` and ``u_ctrl.u_slave.u_eco_status.u_gate`` and the synchronizer flop ``u_ctrl.u_spare_sync.stage1`` are rewired and not counted. Of the 660 spare cells, 40 are used and 620 stay unused. The write priority logic lies in ``spare_g017`` and ``spare_grant``, the group beside the grant logic, with one NOR2 each from ``spare_g023`` and ``spare_g024``. The ``clk`` side of the status uses cells of ``spare_g023`` and ``spare_g017``. Its ``hclk`` side uses eight cells of ``spare_g029``, the two NOR2 and two INV of the other ``hclk`` group ``spare_g030``, and an inverter of ``spare_g022``. That inverter and ``spare_g029_inv0`` delay ``hresetn`` into the two new ``hclk`` flops for hold. In A0 (run S5) the spare synchronizer ``u_ctrl.u_spare_sync`` is placed beside the register slave, next to ``spare_g029``.
 
 The flops of the eight new registers are as follows:
 
@@ -109,12 +111,12 @@ The flops of the eight new registers are as follows:
      - ``spare_g029_flop1``
      - ``hclk``
 
-The change edits 62 nets, and the router draws those again and no other. Its check reports no violation and no antenna violation (``build/a1/pnr/6_final.rpt``).
+The change edits 63 nets, and the router draws those again and no other. Its check reports no violation and no antenna violation (``build/a1/pnr/6_final.rpt``).
 
 Altered copies
 --------------
 
-Three altered copies of the A1 RTL are kept as patches in ``tests/a1_broken/``. ``make a1-broken`` applies each to a copy in ``build/a1-broken/``, builds it with the A1 bench as ``make a1-bench`` does, runs the twelve A1 runs and writes ``build/a1-broken/summary.txt``. It fails if a copy passes every run or does not complete them. ``make a1-broken-selftest`` runs it on a copy that differs only in a comment (``tests/a1_broken/selftest``), which must make it fail.
+Four altered copies of the A1 RTL are kept as patches in ``tests/a1_broken/``. ``make a1-broken`` applies each to a copy in ``build/a1-broken/``, builds it with the A1 bench as ``make a1-bench`` does, runs the twelve A1 runs and writes ``build/a1-broken/summary.txt``. It fails if a copy passes every run or does not complete them. ``make a1-broken-selftest`` runs it on a copy that differs only in a comment (``tests/a1_broken/selftest``), which must make it fail.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +132,10 @@ Three altered copies of the A1 RTL are kept as patches in ``tests/a1_broken/``. 
      - cycle 509, ``lookup_ready`` 0 where 1 is expected with no lane pending
    * - ``sticky_without_clear``: sticky bit not cleared by writing 1
      - 2 of 12 (``test=forced``, ``test=ahb``)
-     - cycle 684, STATUS.WRITE_FORCED reads 1 with no forced write since the last clear
+     - cycle 660, STATUS.WRITE_FORCED reads 1 with no forced write since the last clear
+   * - ``read_before_clear``: read term from the bit before the edge that takes a clear
+     - 1 of 12 (``test=forced``)
+     - cycle 660, STATUS.WRITE_FORCED reads 1 with no forced write since the last clear, in the read that follows a clear
    * - ``comment_only`` (self-test)
      - 0 of 12
      - none, so ``make a1-broken`` fails with "a broken copy passes every run"
@@ -140,7 +145,7 @@ Every kept copy fails at least one run. The bench does not check a reset that cu
 Function checks
 ---------------
 
-The function checks of A1's recorded sign-off (run E2) give:
+The function checks of A1's recorded sign-off (run E3) give:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +161,7 @@ The function checks of A1's recorded sign-off (run E2) give:
    * - coverage
      - pass, 364 of 364 lines and 120 of 120 branches
    * - mutants
-     - pass, 29 of 30 caught with 1 more proved equivalent (96.7 %, at least 85 %), and 16 of 20 in control logic (80 %, at least 70 %)
+     - pass, 30 of 30 caught with 2 more proved equivalent (mutants 4 and 13; 100 %, at least 85 %), and 16 of 20 in control logic (80 %, at least 70 %)
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +169,6 @@ The function checks of A1's recorded sign-off (run E2) give:
    * - survivor
      - draw
      - mutation
-   * - 13
-     - all
-     - bit 1 of ``u_force.eco_forced_hold`` inverted at the flop output
    * - 90
      - control
      - read-register enable of bank 14 stuck at 1
@@ -180,7 +182,7 @@ The function checks of A1's recorded sign-off (run E2) give:
      - control
      - ``bank_write[4]`` stuck at 0 in the read enable of bank 4
 
-The four control survivors are the same mutations that survive the mutants check on A0. Survivor 13 cannot be seen at the ports. With bit 1 inverted the hold count runs 2, 1, 0, 3 from its reset value, where the RTL runs 0, 1, 2, 3, so the level still falls after four cycles and then returns to the same start. The mutants check lists it as survived, not as proved equivalent, and the score above counts it as a miss. It is proved equivalent below.
+The four control survivors are the same mutations that survive the mutants check on A0. Mutant 13 inverts bit 1 of ``u_force.eco_forced_hold`` at the flop output and cannot be seen at the ports: the hold count runs 2, 1, 0, 3 from its reset value, where the RTL runs 0, 1, 2, 3, so the level still falls after four cycles and then returns to the same start. The mutants check proves it equivalent, and the project's own proof below does too.
 
 Mutant 13 proof
 ~~~~~~~~~~~~~~~
@@ -199,21 +201,21 @@ Mutant 13 is sequentially equivalent to the A1 RTL from reset, for every input s
    * - ``a1-mutant13-proof``
      - proved
      - ABC PDR
-     - unbounded, 0.7 s
+     - unbounded, 0.6 s
    * - ``a1-mutant13-proof``
      - proved
      - k-induction, Yices
-     - induction length 5, 0.8 s
+     - induction length 5, 0.4 s
    * - ``a1-mutant13-selftest``
      - counterexample, as required
      - ABC PDR
-     - step 8 (``forced_level``), 1.2 s
+     - step 8 (``forced_level``), 0.7 s
    * - ``a1-mutant13-selftest``
      - counterexample, as required
      - k-induction, Yices (base case)
-     - step 8 (``forced_level``), 0.8 s
+     - step 8 (``forced_level``), 0.5 s
 
-Sign-off's mutant score stays as the command reports it, 29 of 30 with mutant 13 counted as a survivor, because the command's own analysis did not decide it within its limit.
+Sign-off's mutant score is the command's, which counts mutant 13 as proved equivalent in run E3.
 
 Sign-off configuration
 ----------------------
@@ -257,7 +259,7 @@ The frozen check keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``
 
 The same check with the signal layers listed instead (M1 to M7 and V1 to V6, ``build/signoff/a1-reading/run``) fails on the A1 layout of run E1 with 13 of 20 items failed, one for each listed layer, for example "fail layer/M2: 66 changes: _05930_ (VIA12 new at 35.829 101.871) ...", and compares nothing above M7. That reading would judge the legal change as a failure and a change of the upper grid as a pass, so it is not used.
 
-The frozen check of run E2 passes 13 of 13 items on the A1 layout:
+The frozen check of run E3 passes 13 of 13 items on the A1 layout:
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +269,7 @@ The frozen check of run E2 passes 13 of 13 items on the A1 layout:
    * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
      - 0 each
    * - ``nets_rerouted``
-     - 62
+     - 63
    * - ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline``
      - 0 changes each
    * - ``layer/V0``, ``layer/V7``, ``layer/M8``, ``layer/V8``, ``layer/M9``, ``layer/V9``
@@ -276,7 +278,7 @@ The frozen check of run E2 passes 13 of 13 items on the A1 layout:
 Synthesis and equivalence
 -------------------------
 
-``make a1-synth`` runs the A0 synthesis on the A1 RTL into ``build/syn-a1``. The netlist has 24,945 cells, 4,006 of them flops, against 25,075 and 3,998 for A0 (``build/syn/plu.cells.txt``), which matches the eight new registers. The targets below run the equivalence checker against a reference read from the A1 RTL, with ``scan_en`` held at 0 and the scan outputs left out. Each exits 0 only on a proof.
+``make a1-synth`` runs the A0 synthesis on the A1 RTL into ``build/syn-a1``. The netlist has 24,978 cells, 4,006 of them flops, against 25,075 and 3,998 for A0 (``build/syn/plu.cells.txt``), which matches the eight new registers. The targets below run the equivalence checker against a reference read from the A1 RTL, with ``scan_en`` held at 0 and the scan outputs left out. Each exits 0 only on a proof.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +298,7 @@ Synthesis and equivalence
 
 The checker pairs registers by name before it pairs them by behaviour. On run E1's A1 netlist as written, where the eight new registers are spare flops named ``spare_*``, it found no pairing and gave no answer (exit 2). ``make a1-equivalence`` therefore proves a copy in which each spare flop that holds a new register takes that register's name from ``build/syn-a1/plu.v``, following the mapping in ``build/a1/pnr/6_final.rpt``. Names only guide the search, and the proof leaves registers free. The self-test applies the same names to A0's netlist, which still fails.
 
-The sign-off's logic checks agree. Run E2 passes both:
+The sign-off's logic checks agree. Run E3 passes both:
 
 .. list-table::
    :header-rows: 1
@@ -331,54 +333,54 @@ M1 to M7 and V1 to V6, with all their datatypes, are free. Every other layer is 
      - XOR area (um2)
    * - 20/0
      - M2
-     - 655
-     - 1.991
+     - 627
+     - 2.105
    * - 21/0
      - V1
-     - 185
-     - 0.060
+     - 176
+     - 0.057
    * - 25/0
      - V2
-     - 230
-     - 0.075
+     - 227
+     - 0.074
    * - 30/0
      - M3
-     - 526
-     - 3.560
+     - 538
+     - 3.335
    * - 35/0
      - V3
-     - 135
-     - 0.058
+     - 144
+     - 0.062
    * - 40/0
      - M4
-     - 325
-     - 5.865
+     - 362
+     - 7.571
    * - 45/0
      - V4
-     - 78
-     - 0.045
+     - 92
+     - 0.053
    * - 50/0
      - M5
-     - 212
-     - 5.297
+     - 229
+     - 5.514
    * - 55/0
      - V5
-     - 38
-     - 0.029
+     - 36
+     - 0.028
    * - 60/0
      - M6
-     - 102
-     - 4.495
+     - 96
+     - 4.672
    * - 65/0
      - V6
-     - 30
-     - 0.031
+     - 28
+     - 0.029
    * - 70/0
      - M7
-     - 45
-     - 1.812
+     - 42
+     - 1.603
 
-M1 does not differ, since the new wires join the cell pins through V1. ``make a1-layers-selftest`` compares the A1 GDS with a copy that has a 0.2 x 0.5 um box on the gate layer (7/0), which must exit 1 and list 7/0 as a base layer, and with a copy that has a box on M3, which must exit 0 and list 30/0 alone as free. Both held on the A1 GDS of run E1 (``build/a1-layers/selftest``).
+M1 does not differ, since the new wires join the cell pins through V1. ``make a1-layers-selftest`` compares the A1 GDS with a copy that has a 0.2 x 0.5 um box on the gate layer (7/0), which must exit 1 and list 7/0 as a base layer, and with a copy that has a box on M3, which must exit 0 and list 30/0 alone as free. Both held on the A1 GDS of run E3 (``build/a1-layers/selftest``).
 
 Timing of lookup_ready
 ----------------------
@@ -398,16 +400,16 @@ A1 adds two spare gates (``spare_g017_nor1`` and ``spare_g017_inv0``) before the
      - ``u_grant.pending[13]`` to ``lookup_ready``
    * - TT
      - setup
-     - 203.3 ps
+     - 203.5 ps
      - ``u_grant.pending[13]`` to ``lookup_ready``
    * - FF
      - hold
      - 102.7 ps
      - ``u_rst_sync.rst_sync_n`` to ``lookup_ready``
 
-The path runs through the write issue logic of the grant (up to ``_26952_``), which ``ready_allow`` takes, and then through the two spare gates. In A0 (run S5) the worst ``lookup_ready`` path has 50.8 ps at SS against 390 ps, which is 110.8 ps against 330 ps (``build/pnr/reports/6_final_ss.named``), so the A1 logic takes about 73 ps of it. Setup at FF and hold at SS and TT were not reported for this port. Over all paths the same runs give setup slack of 30.0, 186.9 and 264.0 ps and hold slack of 16.2, 10.9 and 6.5 ps at SS, TT and FF.
+The path runs through the write issue logic of the grant (up to ``_26952_``), which ``ready_allow`` takes, and then through the two spare gates. In A0 (run S5) the worst ``lookup_ready`` path has 50.8 ps at SS against 390 ps, which is 110.8 ps against 330 ps (``build/pnr/reports/6_final_ss.named``), so the A1 logic takes about 73 ps of it. Setup at FF and hold at SS and TT were not reported for this port. Over all paths the same runs give setup slack of 30.0, 186.7 and 264.0 ps and hold slack of 16.2, 10.9 and 6.5 ps at SS, TT and FF.
 
-The sign-off's slack check on A1 (run E2) gives ``lookup_ready`` 49.3 ps at SS against the full 330 ps, where A0 (run S5) has 56.4 ps beyond its 60 ps reserve, so by the sign-off's reading the A1 logic takes about 67 ps. Over all paths run E2 has 35.2 ps of setup slack at SS and 6.5 ps of hold slack at FF, and its slack, clocks and electrical checks pass.
+The sign-off's slack check on A1 (run E3) gives ``lookup_ready`` 48.1 ps at SS against the full 330 ps, where A0 (run S5) has 56.4 ps beyond its 60 ps reserve, so by the sign-off's reading the A1 logic takes about 68 ps. Over all paths run E3 has 35.2 ps of setup slack at SS and 6.5 ps of hold slack at FF, and its slack, clocks and electrical checks pass.
 
 Own checks
 ----------
@@ -422,23 +424,23 @@ Own checks
      - result
    * - ``a1-own-checks``
      - ``own-checks`` on ``build/a1/pnr/6_final.{def,spef,v}``, with A0's floorplan, placement, spare map and chain listing, and the four-state reset simulations of the A1 RTL, ``build/syn-a1/plu.v`` and the A1 layout's netlist
-     - 85 passed, 0 failed
+     - 87 passed, 0 failed
    * - ``a1-own-scan``
      - ``scan-shift`` on the A1 layout's netlist with A0's chain listing
      - 16 of 16 chains shift with no wrong bit
    * - ``a1-own-spare-map``
      - the A1 map against A0's (same cells, masters and clocks), and its count of each change against ``make a1-count``
-     - 17 for write priority and 22 for write-forced status, equal to the netlist count
+     - 17 for write priority and 23 for write-forced status, equal to the netlist count
 
 The cells are A0's, so the spare check reads A0's map, whose columns it requires, and A0's placement. All 660 spare cells are present with their masters, all 88 spare flops hang on a leaf of their clock (4 on ``hclk``) and sit on their chains, the spare area is 1.96 % and the spread 1.17 pitch. The clock tree of ``clk`` has an insertion delay of 271.3 ps and a skew of 18.1 ps at SS, and the SLVT share is 7.7 %. The reset simulations find no unknown output after reset in any of the three designs. ``make a1-own-selftest`` marks one unused spare as used in a copy of the map, which ``a1-own-spare-map`` must fail. The other steps are A0's targets, whose self-tests are ``own-checks-selftest`` and ``scan-shift-selftest``.
 
 Open items
 ----------
 
-The recorded sign-off of A1 (run E2, ``signoff/plu_a1.toml`` with the lock and ``--record``, into ``build/signoff/rec-a1``) passes, with 29 checks passed and antenna, rebuilt, levels, faults and record not applicable. It gives setup slack of 35.2 ps at SS, hold slack of 6.5 ps at FF, 94.15 mW on the A1 workload at TT and a static IR drop of 1.46 % on VDD and 1.25 % on VSS. The release run follows in the runs table.
+The recorded sign-off of A1 (run E3, ``signoff/plu_a1.toml`` with the lock and ``--record``, into ``build/signoff/rec-a1``) passes, with 29 checks passed and antenna, rebuilt, levels, faults and record not applicable. It gives setup slack of 35.2 ps at SS, hold slack of 6.5 ps at FF, 94.15 mW on the A1 workload at TT and a static IR drop of 1.46 % on VDD and 1.25 % on VSS. The release run follows in the runs table.
 
-``make a1-equivalence-selftest`` (not equivalent, exit 1), ``make a1-layers-selftest``, ``make a1-count-selftest`` (10 of 10 cases) and ``make a1-broken-selftest`` were repeated on the layouts of runs S5 and E2 and fail their bad inputs as they must.
+``make a1-equivalence-selftest`` (not equivalent, exit 1), ``make a1-layers-selftest``, ``make a1-count-selftest`` (10 of 10 cases) and ``make a1-broken-selftest`` were repeated on the layouts of runs S5 and E3 and fail their bad inputs as they must.
 
 The naming step of ``make a1-equivalence`` reads the register of each spare flop from the text of the layout change's report. A report without those lines stops the step, and the spare map does not yet carry the register names.
 
-Sign-off counts mutant 13 as a survivor, and ``make a1-mutant13-proof`` proves it equivalent from reset. The gaps of the bench listed under Altered copies remain.
+The gaps of the bench listed under Altered copies remain.

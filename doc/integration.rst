@@ -92,7 +92,7 @@ Supplies
 
 The straps are 1.6 um wide. The M9 straps run the full height of the die. The M8 straps run its full width but are pins only in 0.04 um stubs at the east and west edges, where the chip's M8 straps can abut them. The chip can also lay its own M9 straps over the block's.
 
-The block's static IR drop must stay within 3% of the supply per rail (21 mV at TT, 0.7 V), fed ideally at its M9 pins and counting 1.5 mW for each SRAM. Sign-off run S5 (A0) measured 1.46% (10.2 mV) on VDD and 1.25% (8.7 mV) on VSS on the sustained workload, which drew 94.2 mW at TT, 72.1 mW of it in the SRAMs. Sign-off run E2 (A1) measured the same drop on its own workload, which drew 94.1 mW. The chip's own drop up to the M9 pins comes on top.
+The block's static IR drop must stay within 3% of the supply per rail (21 mV at TT, 0.7 V), fed ideally at its M9 pins and counting 1.5 mW for each SRAM. Sign-off run S5 (A0) measured 1.46% (10.2 mV) on VDD and 1.25% (8.7 mV) on VSS on the sustained workload, which drew 94.2 mW at TT, 72.1 mW of it in the SRAMs. Sign-off run E3 (A1) measured the same drop on its own workload, which drew 94.1 mW. The chip's own drop up to the M9 pins comes on top.
 
 Clocks
 ------
@@ -215,7 +215,7 @@ The budgets give the time taken outside the block, counted from the mean clock a
 
 The grade keeps A0's share of the ``clk`` period at each port, rounded to the picosecond. ``lookup_ready`` keeps 60 ps of its path in reserve in A0 and the derivative for the gate that A1 adds, and the constraints of A1 and of the derivative's A1 release it. The grade has no metal revision and keeps no reserve. In the scan shift mode both clocks run at 10 ns with ``scan_en`` high, and every port has 2 ns outside the block.
 
-The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction. The figures of ``plu_compact_a1`` come from the build of runs D2 and D3:
+The hand-off check times each level with its own ``plu_func.sdc`` on its netlist and the flow's parasitics (OpenSTA, one corner a session), not on sign-off's own extraction. The figures of ``plu_compact_a1`` come from the build of run D4:
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ A1 adds write priority and the write-forced status (Chameleon-PLU interface, Rev
      - 330 ps
    * - spare cells in ``plu_spares.csv``
      - all ``unused``
-     - 39 used, 17 by write priority (3 flops, 14 gates) and 22 by the write-forced status (5 flops, 17 gates), and 621 left
+     - 40 used, 17 by write priority (3 flops, 14 gates) and 23 by the write-forced status (5 flops, 18 gates), and 620 left
 
 ``lookup_ready`` still does not depend on ``lookup_valid`` or on the offered vector. The ``clk`` side sends each forced write to the register slave as a level held for four ``clk`` cycles (3.77 ns), which is synchronized to ``hclk``. A reset of either domain alone sets no false event, and a clear written while the level is still high may be overridden by it.
 
@@ -450,25 +450,25 @@ The comparison of the masks counts, per layer, the polygons of the exclusive-or 
      - polygons
      - area (um2)
    * - M2, V1
-     - 655, 185
-     - 1.99, 0.06
+     - 627, 176
+     - 2.10, 0.06
    * - M3, V2
-     - 526, 230
-     - 3.56, 0.07
+     - 538, 227
+     - 3.33, 0.07
    * - M4, V3
-     - 325, 135
-     - 5.86, 0.06
+     - 362, 144
+     - 7.57, 0.06
    * - M5, V4
-     - 212, 78
-     - 5.30, 0.04
+     - 229, 92
+     - 5.51, 0.05
    * - M6, V5
-     - 102, 38
-     - 4.50, 0.03
+     - 96, 36
+     - 4.67, 0.03
    * - M7, V6
-     - 45, 30
-     - 1.81, 0.03
+     - 42, 28
+     - 1.60, 0.03
 
-The hand-off measures no IR drop and runs no sign-off. The static IR drop of A1 (run E2) is given under Supplies, and its sign-off in Revision A1 (Open items).
+The hand-off measures no IR drop and runs no sign-off. The static IR drop of A1 (run E3) is given under Supplies, and its sign-off in Revision A1 (Open items).
 
 Speed grade plu_1200
 --------------------
@@ -851,10 +851,10 @@ Revision A1 of the derivative
      - 330 ps
    * - spare cells in ``plu_spares.csv``
      - all ``unused``
-     - 39 used, 17 by write priority (3 flops, 14 gates) and 22 by the write-forced status (5 flops, 17 gates), and 621 left
+     - 40 used, 17 by write priority (3 flops, 14 gates) and 23 by the write-forced status (5 flops, 18 gates), and 620 left
      - the same counts, in A0's spare groups
 
-The figures below come from ``make handoff-plu_compact_a1`` and its comparison on the build of runs D2 and D3 (one final DEF), and for A1 on A0 from ``make handoff-a1`` (Revision A1). The masks are those of the layer comparison of each level's GDS with its base's, the lists that ``make compact-a1-layers`` and ``make a1-layers`` write. Sign-off reads ``lookup_ready`` at 109.9 ps on the derivative's A1 and 49.3 ps on A1, each against the full 330 ps.
+The figures below come from ``make handoff-plu_compact_a1`` and its comparison on the build of run D4, and for A1 on A0 from ``make handoff-a1`` (Revision A1). The masks are those of the layer comparison of each level's GDS with its base's, the lists that ``make compact-a1-layers`` and ``make a1-layers`` write. Sign-off reads ``lookup_ready`` at 109.7 ps on the derivative's A1 and 48.1 ps on A1, each against the full 330 ps.
 
 .. list-table::
    :header-rows: 1
@@ -901,7 +901,7 @@ The arcs of ``lookup_ready`` in the models, at the table point nearest the drive
      - 418.1, 287.4
    * - ``plu_compact_a1``
      - late, early
-     - 701.3, 425.0
+     - 701.2, 425.0
      - 516.2, 315.4
      - 418.4, 250.1
    * - ``plu_compact_a1``, margin
@@ -910,7 +910,7 @@ The arcs of ``lookup_ready`` in the models, at the table point nearest the drive
      - 25.4, 16.1
      - 20.5, 12.9
 
-The late arc grows by 16.9 ps at SS and by less than 0.5 ps at TT and FF. The early arc is 37 to 49 ps shorter, because the earliest path to ``lookup_ready`` now starts at a spare flop of the change. At SS the model's late arc is 8.8 ps earlier than the plain timing. It is the farthest of the 4,244 clock-to-output arcs, as on A1 (8.5 ps), while the derivative's farthest is 6.0 ps. The block's derated late arrival is then 1.0631 times the model's, which the late cell derate of 1.07 still covers.
+The late arc grows by 16.8 ps at SS and by less than 0.5 ps at TT and FF. The early arc is 37 to 49 ps shorter, because the earliest path to ``lookup_ready`` now starts at a spare flop of the change. At SS the model's late arc is 8.8 ps earlier than the plain timing. It is the farthest of the 4,244 clock-to-output arcs, as on A1 (8.5 ps), while the derivative's farthest is 6.0 ps. The block's derated late arrival is then 1.0631 times the model's, which the late cell derate of 1.07 still covers.
 
 The comparison of the masks counts, per layer, the polygons of the exclusive-or of each level's layout and its base's:
 
@@ -923,35 +923,35 @@ The comparison of the masks counts, per layer, the polygons of the exclusive-or 
      - polygons, A1 on A0
      - area (um2), A1 on A0
    * - M2, V1
-     - 1057, 196
-     - 2.52, 0.06
-     - 655, 185
-     - 1.99, 0.06
+     - 1062, 197
+     - 2.65, 0.06
+     - 627, 176
+     - 2.10, 0.06
    * - M3, V2
-     - 806, 353
-     - 2.08, 0.11
-     - 526, 230
-     - 3.56, 0.07
+     - 767, 342
+     - 2.22, 0.11
+     - 538, 227
+     - 3.33, 0.07
    * - M4, V3
-     - 435, 184
-     - 7.17, 0.08
-     - 325, 135
-     - 5.86, 0.06
+     - 428, 179
+     - 7.73, 0.08
+     - 362, 144
+     - 7.57, 0.06
    * - M5, V4
-     - 312, 102
-     - 3.04, 0.06
-     - 212, 78
-     - 5.30, 0.04
+     - 330, 108
+     - 2.78, 0.06
+     - 229, 92
+     - 5.51, 0.05
    * - M6, V5
-     - 128, 63
-     - 4.56, 0.05
-     - 102, 38
-     - 4.50, 0.03
+     - 131, 65
+     - 5.26, 0.05
+     - 96, 36
+     - 4.67, 0.03
    * - M7, V6
-     - 34, 23
-     - 1.51, 0.02
-     - 45, 30
-     - 1.81, 0.03
+     - 38, 25
+     - 2.01, 0.03
+     - 42, 28
+     - 1.60, 0.03
 
 The hand-off measures no IR drop and runs no sign-off, so neither is given here for the derivative's A1.
 

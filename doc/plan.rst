@@ -170,7 +170,7 @@ Verification
 
 The reference model and the self-checking testbench are written from the interface page. The testbench runs every mode, conflicts up to the worst case, writes, mode changes, bus errors, each reset alone in mid-traffic with an access in the first cycle after it, and the sustained workload, which prints the measured lookups per cycle and gives the activity for power. Two Murphi models check the grant, replay and write-ordering rules and the port messages (``make model``).
 
-The A1 bench cases are planned but not yet written, because A1 is not built. They are a forced write in a 16-copy burst, checking the count and order of the results and that one acceptance slot is lost, the write-forced status set once per forced write and cleared by writing one, and a reset of each domain alone after an odd number of forced writes, which must set no false event.
+The A1 bench cases (Revision A1, Bench) are a forced write in a 16-copy burst, checking the count and order of the results and that one acceptance slot is lost, the write-forced status set once per forced write and cleared by writing one, and a reset of each domain alone after an odd number of forced writes, which must set no false event. A STATUS read in the data phase of a clear must return the cleared bit.
 
 RTL freeze
 ----------
@@ -210,7 +210,7 @@ The grade ``plu_1200`` takes A0's place in the core's tile of a 1.2 GHz product.
      - 34,474 um2 at most
      - the same, A0's outline
 
-The port budgets keep A0's share of the period. The grade has no planned metal revision, so ``lookup_ready`` keeps no reserve. At 833 ps its budget leaves about 44 ps at SS (833 - 28 - 292 - 469 ps of clock-to-pin at A0's layout), where an A1-like change would take 67 ps.
+The port budgets keep A0's share of the period. The grade has no planned metal revision, so ``lookup_ready`` keeps no reserve. At 833 ps its budget leaves about 44 ps at SS (833 - 28 - 292 - 469 ps of clock-to-pin at A0's layout), where an A1-like change would take 68 ps.
 
 The latency stays exactly 4 cycles, as the core's pipeline expects of a drop-in, so no stage is added. The grant, the replay mask and the ready to the core still close in one cycle, and every fix stays inside its stage.
 
@@ -319,12 +319,12 @@ Released start
 
 ``make signoff`` rebuilds every level from its sources, and the frozen check and the layer comparison take the rebuilt derivative as start. The start must be the layout that was released, so ``runs/released_bases.txt`` holds the digest of the final DEF and of the GDS base layers (every layer but M1 to M7 and V1 to V6, flattened and merged) of A0 as released in 1.0 and of the derivative as released in 1.2, written by ``flow/base_digest.py`` from fresh clones of the release commits. Every A1 target of either level (``a1-*`` and ``compact-a1-*``) first runs ``a1-base``, which compares its start with these digests and stops on a mismatch. ``make a1-base-selftest`` moves one cell by a site in a copy of the start, once in the DEF and once in the GDS, and both copies fail. The check reruns only when the start's content changes.
 
-The derivative's change has its own mapping (``flow/plu_compact_a1_mapping.txt``), its own delta netlists in its build folder and its own settings in ``flow/levels.mk``. A0's A1 keeps its binding search and its delta, and ``make a1-released`` holds A0's A1 DEF to its release 1.0 digest. A0's A1 built from the release 1.0 commit and from the current sources gave the same DEF.
+The derivative's change has its own mapping (``flow/plu_compact_a1_mapping.txt``), its own delta netlists in its build folder and its own settings in ``flow/levels.mk``. A0's A1 keeps its binding search and its delta, and ``make a1-released`` compares A0's A1 DEF with its digest in ``runs/released_bases.txt``.
 
 Spare mapping
 ~~~~~~~~~~~~~
 
-The derivative keeps A0's 44 spare groups, the kept gates ``u_eco_ready.u_gate`` and ``u_ctrl.u_slave.u_eco_status.u_gate``, the spare synchronizer beside the register slave and the group beside the grant. The groups stand on an 18.1 um grid, so a group number names a different place than in A0. The change's binding search takes each cell to a free spare of its master near the taps and kept cells of its side and then moves and swaps cells to shorten the new wires, with the links into ``lookup_ready`` counted eight times. The binding of the trial (run D1) is written to the mapping file and read back as it stands.
+The derivative keeps A0's 44 spare groups, the kept gates ``u_eco_ready.u_gate`` and ``u_ctrl.u_slave.u_eco_status.u_gate``, the spare synchronizer beside the register slave and the group beside the grant. The groups stand on an 18.1 um grid, so a group number names a different place than in A0. The change's binding search takes each cell to a free spare of its master near the taps and kept cells of its side and then moves and swaps cells to shorten the new wires, with the links into ``lookup_ready`` counted eight times. The mapping file takes the force side from the search of run D1 and the status side from that of run D4, which read D1's force side, and the level reads it back as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -341,17 +341,17 @@ The derivative keeps A0's 44 spare groups, the kept gates ``u_eco_ready.u_gate``
      - ``spare_g016`` (4), ``spare_g018`` (3), ``spare_g017`` (3)
      - as above
      - the reset copy at (22.6, 95.3), the synchronizer at (10.5, 116.6)
-   * - write-forced status, ``hclk`` side, 12 cells (2 flops)
-     - ``spare_g024`` (9), ``spare_g025`` (1), ``spare_g034`` (2)
-     - ``spare_g024`` at (13.0, 117.5), ``spare_g034`` at (13.4, 138.6)
+   * - write-forced status, ``hclk`` side, 13 cells (2 flops)
+     - ``spare_g024`` (8), ``spare_g025`` (3), ``spare_g034`` (2)
+     - ``spare_g024`` at (13.3, 117.5), ``spare_g025`` at (33.0, 117.5), ``spare_g034`` at (13.4, 138.6)
      - the STATUS gate at (10.9, 114.2), the bus decode at (3.5 to 11.1, 114.3)
 
-Counted from the two netlists, write priority takes 17 cells and the write-forced status 22, against a limit of 30 each, as on A0. The two inverters in ``spare_g034`` delay ``hresetn`` into the two new ``hclk`` flops, as on A0. The two spare gates into the kept gate's second input (``spare_g018_nor1``, ``spare_g018_inv1``) take the earliest copy of ``write_issue`` and stand 27 um from it and 24 um from the kept gate.
+Counted from the two netlists, write priority takes 17 cells and the write-forced status 23, against a limit of 30 each, as on A0. The two inverters in ``spare_g034`` delay ``hresetn`` into the two new ``hclk`` flops, as on A0. The two spare gates into the kept gate's second input (``spare_g018_nor1``, ``spare_g018_inv1``) take the earliest copy of ``write_issue`` and stand 27 um from it and 24 um from the kept gate.
 
 Nets, layers and masks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change edits 62 nets, as on A0, and the router moved the wires of two neighbours, ``_05689_`` (in the grant logic, moved by a few tenths of a micron on M4 to M6) and ``_21804_`` (on a path from ``lookup_mask[0]`` into the grant, one via more). The rerouted nets carry 165 um of M2, 92 um of M3, 281 um of M4, 115 um of M5, 170 um of M6 and 56 um of M7 (``6_final_rerouted_layers.txt``). The layer comparison against the derivative's GDS lists 12 changed masks, M2 to M7 and V1 to V6, and no base layer. M1 keeps its shapes.
+The change edits 63 nets, as on A0. The router also moved one jog of a neighbour, ``_03599_`` (the output of ``u_request.g_lane[12].g_pair[15].bank_q``), from M4 to M2 between two of its M3 wires at (50.6, 97.1) beside ``spare_g018``, so sign-off counts 64 rerouted nets. The flow's list of rerouted nets (``6_final_rerouted.txt``) names only the edited nets, which carry 169 um of M2, 101 um of M3, 304 um of M4, 103 um of M5, 180 um of M6 and 52 um of M7 (``6_final_rerouted_layers.txt``). The layer comparison against the derivative's GDS lists 12 changed masks, M2 to M7 and V1 to V6, and no base layer. M1 keeps its shapes.
 
 All nets of the change lie in the band's northwest quarter, and none crosses the middle or the east cut. At the west cut (x 51.9 um) M4 carries 541 guides against 742 free tracks (538 before the change), M2 323 against 1,187 (317) and M6 349 against 714 (349). Along the west pin wall no gcell within 2.28 um of the edge has more demand than free tracks on any layer before or after the change, and within 5.7 um the M3 gcells over their free tracks fell from 24 to 22.
 
@@ -362,22 +362,22 @@ Timing
    :header-rows: 1
 
    * - path, sign-off (flow)
-     - A0's A1 (run E2)
-     - derivative's A1 (run D1)
+     - A0's A1 (run E3)
+     - derivative's A1 (run D4)
    * - ``lookup_ready`` at SS against the full 330 ps
-     - 49.3 ps (37.6)
-     - 109.9 ps (102.0)
+     - 48.1 ps (37.6)
+     - 109.7 ps (101.0)
    * - the same path's slack before A1, beyond the 60 ps reserve
      - 56.4 ps (50.8)
      - 65.1 ps (60.4)
    * - cost of the A1 term, as the difference of the two slacks
-     - 67 ps (73)
-     - 15.2 ps (18.4)
+     - 68 ps (73)
+     - 15.4 ps (19.4)
    * - ``lookup_ready`` into the grant and the accept gates at SS, flow
-     - not reported
-     - 149.8 ps and 179.7 ps
+     - 102.7 ps and 95.5 ps
+     - 150.3 ps and 179.7 ps
    * - worst setup at SS and hold at FF, whole block
      - 35.2 ps and 6.5 ps
-     - 51.8 ps and 9.0 ps
+     - 52.0 ps and 9.0 ps
 
-The worst ``lookup_ready`` path runs from ``u_grant.pending[11]`` through the write issue logic to ``_26952_`` and then through the two spare gates into the kept gate. The cost of the A1 term is the difference between the slack of that path and that of the early ready path into the gate's first input, which was the worst before the change, so it is not a gate delay and it differs between the layouts. The margin of 109.9 ps needs no other write issue copy or spare group. At FF no new path needed a buffer: the paths into the new flops hold by at least 18.9 ps (a scan link) and 23.4 ps (a D input), and the worst hold through any rerouted net is 16.9 ps, on A0's path from ``hresetn`` into the register slave whose net now also feeds the spare inverters. The level from the new ``clk`` flop into the synchronizer crosses to ``hclk`` and is not timed. The run record is titled Derivative's A1, runs D1 to D3.
+The worst ``lookup_ready`` path runs from ``u_grant.pending[11]`` through the write issue logic to ``_26952_`` and then through the two spare gates into the kept gate. The cost of the A1 term is the difference between the slack of that path and that of the early ready path into the gate's first input, which was the worst before the change, so it is not a gate delay and it differs between the layouts. The margin of 109.7 ps needs no other write issue copy or spare group. At FF no new path needed a buffer. The paths into the new flops hold by at least 16.9 ps (the scan link into ``spare_g024_flop0``, the worst hold through any edited net) and 23.8 ps (a D input), and A0's path from ``hresetn`` into the register slave, whose net now also feeds the spare inverters, holds by 18.1 ps. The level from the new ``clk`` flop into the synchronizer crosses to ``hclk`` and is not timed. The run records are titled Derivative's A1, runs D1 to D3, and A1 cut again (runs E3 and D4).

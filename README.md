@@ -18,21 +18,21 @@ A0 as laid out in run S5 (`make readme-picture`): the SRAM banks, the read regis
 
 Release 1.4 is commit 005380d. Its figures were last rebuilt by run F3 (`make signoff` in a fresh clone of e9126df, all five levels side by side), in which every level gave SIGNOFF PASS with the release bars and its sign-off figures equal to its recorded row; the run that first gave each figure is named in the column. Setup is at SS with 5% OCV, hold at FF; figures are sign-off's unless marked *own* (the project's own checks).
 
-| target (the specification's) | `plu` (S5) | `plu_a1` (E2) | `plu_1200` (G1) | `plu_compact` (C1) | `plu_compact_a1` (D1) |
+| target (the specification's) | `plu` (S5) | `plu_a1` (E3) | `plu_1200` (G1) | `plu_compact` (C1) | `plu_compact_a1` (D4) |
 |---|---|---|---|---|---|
-| `clk` setup slack, 943 ps (grade 833 ps), 28 ps uncertainty | +35.5 ps | +35.2 ps | +36.3 ps | +51.1 ps | +51.8 ps |
+| `clk` setup slack, 943 ps (grade 833 ps), 28 ps uncertainty | +35.5 ps | +35.2 ps | +36.3 ps | +51.1 ps | +52.0 ps |
 | hold slack at FF, 8 ps uncertainty | +6.5 ps | +6.5 ps | +6.9 ps | +9.1 ps | +9.0 ps |
-| `lookup_ready` out slack, 330 ps (grade 292 ps); A0 and the derivative keep 60 ps of it for A1 | 56.4 ps + 60 ps reserve | 49.3 ps | 50.6 ps | 65.1 ps + 60 ps reserve | 109.9 ps |
+| `lookup_ready` out slack, 330 ps (grade 292 ps); A0 and the derivative keep 60 ps of it for A1 | 56.4 ps + 60 ps reserve | 48.1 ps | 50.6 ps | 65.1 ps + 60 ps reserve | 109.7 ps |
 | other port budgets, `hclk` crossings, modes `func` and `shift` | met | met | met | met | met |
 | `clk` insertion at most 350 ps, skew 80 ps (*own*) | 271.3, 18.1 ps | A0's tree | 288.8, 23.6 ps | 275.7, 22.5 ps | the derivative's tree |
 | SLVT at most 32% of cells (*own*) | 7.7% | 7.7% | 7.1% | 11.5% | 11.5% |
 | die at most 34,474 um2 (derivative: 29,000, 529 rows) | 34,473 um2 | A0's | A0's | 28,992 um2 | the derivative's |
 | DRC, LVS, router violations | clean, 0 | clean, 0 | clean, 0 | clean, 0 | clean, 0 |
 | static IR drop at most 3% per rail (estimate) | 1.46%, 1.25% | 1.46%, 1.25% | 1.69%, 1.48% | 1.41%, 1.25% | 1.41%, 1.25% |
-| spare cells 2% of cell area (*own*) | 1.96% | 39 of 660 used | 1.95% | 1.94% | 39 of 660 used |
-| A1: at most 30 cells a change, no base layer (*own*) | | 17 and 22; M2-M7, V1-V6 | | | 17 and 22; M2-M7, V1-V6 |
+| spare cells 2% of cell area (*own*) | 1.96% | 40 of 660 used | 1.95% | 1.94% | 40 of 660 used |
+| A1: at most 30 cells a change, no base layer (*own*) | | 17 and 23; M2-M7, V1-V6 | | | 17 and 23; M2-M7, V1-V6 |
 | latency at most 6 cycles (grade: 4); 15 lookups a cycle | 4; 15.5 | 4; 15.5 | 4; 15.5 | 4; 15.5 | 4; 15.5 |
-| mutants caught, of 30 and of 20 (bar 14); line and branch coverage | 30, 16; 100% | 29 (13 proved equal), 16; 100% | 30, 16; 100% | 30, 16; 100% | 29, 16; 100% |
+| mutants caught, of 30 and of 20 (bar 14); line and branch coverage | 30, 16; 100% | 30 (2 more proved equivalent), 16; 100% | 30, 16; 100% | 30, 16; 100% | 30 (2 more proved equivalent), 16; 100% |
 | scan: 16 chains shift (*own*) | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
 | power at TT on the workload (estimate) | 94.2 mW | 94.1 mW | 106.5 mW | 95.0 mW | 95.0 mW |
 | cells after synthesis (limit 96,000; grade and derivative 50,000) | 25,075 | A0's cells | 25,082 | 25,075 | the derivative's cells |
@@ -55,12 +55,11 @@ The tools below must be installed. `build/` holds every result: it is not commit
 ## Open items
 
 - Four control mutants survive sign-off's mutant check on all five levels; the own rule check catches each (release notes, Open items).
-- A1's logic takes about 67 ps of `lookup_ready` on A0, more than the 60 ps reserve; the grade keeps none (implementation plan, Revision A1).
+- A1's logic takes about 68 ps of `lookup_ready` on A0, more than the 60 ps reserve; the grade keeps none (implementation plan, Revision A1).
 - The derivative's north band has M4 full at its east cut, so a later revision there has little M4 (implementation plan, Compact derivative).
 - The derivative needs 1,337 hold buffers against A0's 1,009 (release notes, Open items).
 - The flow's extraction reads net capacitance about 13% above sign-off's (release notes, Open items).
 - The hand-off timing models carry no OCV derate (integration).
-- The proof of A1's mutant 13 compares outputs only, in SymbiYosys (revision A1).
 - SRAM paths, power and IR drop are estimates; DRC samples 63 of 315 windows on the derivative (release notes, Open items).
 - CI builds no routed layout, so its released-bases step only reads the digest table (own sign-off checks).
 - The reset simulation runs at 943 ps for the grade too; its netlists carry no delays (own sign-off checks).
@@ -79,7 +78,7 @@ The tools below must be installed. `build/` holds every result: it is not commit
 | interface, design review, revision A1, integration, model checking, scan and spare cells, own sign-off checks | `doc/interface.rst`, `design_review.rst`, `a1.rst`, `integration.rst`, `model_checking.rst`, `scan.rst`, `own_checks.rst` |
 | runs: the table of runs and a record of each run that decided something | `runs/` |
 
-RTL is frozen, and A1's RTL and bench changes stand as patches in `eco/`. No limit is pending (`signoff/pending` is empty).
+RTL is frozen, and A1's RTL and bench changes stand as patches in `eco/`. The A1 change that releases 1.0 to 1.4 were cut with (its RTL patch, status logic and the derivative's binding) stays in `eco/superseded/release_1.4`, which no target, build or CI step reads; it runs at commit 005380d. No limit is pending (`signoff/pending` is empty).
 
 ## Tools
 
