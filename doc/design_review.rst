@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A gate of A1 in the grant loop or on a queue load enable costs 40 to 60 ps at SS, and A1 may not resize. A gated queue enable lost a vector. The force flag can last less than one ``hclk`` period, so a level synchronizer missed it. A constant STATUS bit has no read mux after synthesis.
      - medium
      - No queue, so A1 gates only ``lookup_ready``, whose output path keeps 60 ps of slack in A0. Kept two-input gates with a tied input sit on ``lookup_ready`` and on STATUS bit 1, and a spare synchronizer and a spare group are placed in A0. The write-forced event crosses as a stretched level (see S4).
-     - A1 run E2 (``a1_1.rst``): ``lookup_ready`` meets the full 330 ps with 49.3 ps of slack at SS through the two added gates, which with the write-issue term take about 67 ps, 7 ps more than the reserve, so A1 rests on A0's 56.4 ps beyond it; the changes take 17 and 22 spare cells; A1's netlist is proved equal to the A1 RTL and its resynthesis; the frozen check and the layer comparison find no base-layer change
+     - A1 run E3 (``a1_2.rst``): ``lookup_ready`` meets the full 330 ps with 48.1 ps of slack at SS through the two added gates, which with the write-issue term take about 68 ps, 8 ps more than the reserve, so A1 rests on A0's 56.4 ps beyond it; the changes take 17 and 23 spare cells; A1's netlist is proved equal to the A1 RTL and its resynthesis; the frozen check and the layer comparison find no base-layer change
    * - DR6
      - With no traffic during reset, a counter's clock-gate enable stayed low, so the counter never took its synchronous reset.
      - medium
@@ -131,9 +131,9 @@ A review of the 833 ps grade's plan and of release 1.0 found five cases. Each is
      - A1's surviving mutant 13 inverts bit 1 of the write-forced hold count. From reset the count runs 2, 1, 0, 3 instead of 0, 1, 2, 3, so the level is still high for exactly four cycles, and no port, phase sweep or length assertion can see it.
      - low
      - A sequential equivalence proof from reset of the mutated module against the A1 RTL, with resets free after the first cycle, in place of a bench case. Sign-off's score stays as the command reports it.
-     - ``make a1-mutant13-proof`` (proved by PDR and by k-induction) and ``make a1-mutant13-selftest`` (a hold compared with 2 gives a counterexample at step 8); Revision A1 (Mutant 13 proof)
+     - ``make a1-mutant13-proof`` (proved by PDR and by k-induction) and ``make a1-mutant13-selftest`` (a hold compared with 2 gives a counterexample at step 8); Revision A1 (Mutant 13 proof). Since run E3 sign-off's mutants check also proves it equivalent
    * - SG2
-     - ``lookup_ready`` at 833 ps with a 292 ps budget has about 44 ps at SS. The released constraints keep a 60 ps A1 reserve by default, which would read -16 ps, and an A1-like change of 67 ps could never fit.
+     - ``lookup_ready`` at 833 ps with a 292 ps budget has about 44 ps at SS. The released constraints keep a 60 ps A1 reserve by default, which would read -16 ps, and an A1-like change of 68 ps could never fit.
      - high
      - The grade has no planned metal revision. Its constraints set the reserve to 0, and the plan says so.
      - ``constraints/plu_1200_func.sdc``; run G1: ``lookup_ready`` 50.6 ps at SS by sign-off, 42.6 ps by the flow (run record 1,200 MHz grade, runs G0 and G1)

@@ -276,5 +276,15 @@ Each row is a run that decided something. Setup is at SS in mode ``func`` and ho
      - 0
      - 16,016
      - ``a1_2.rst``
+   * - F4
+     - all five levels as jobs side by side from a clean checkout of 26aee68 (``make signoff SIGNOFF_ARGS=--release``)
+     - whole sign-off of all five with the release bars: PASS, record 18 of 18 each; every own check and hand-off passes; every final DEF equals its released digest, the A1 levels' those of release 1.5 (54 of 54 targets); 1 h 17 min; sign-off runs peak at 16.5 to 18.1 GB
+     - each level's row
+     - 0
+     - each level's row
+     - 0
+     - 0
+     - each level's row
+     - ``a1_2.rst``
 
 The flow's own reading of R2 and S3 missed sign-off's by 80 to 106 ps. The causes (an aim at a late-data share and crosstalk that no limit asks for, constraints read before parasitics, three corners in one session, and the placer's timer counting an output delay from the reference register's early arrival) are traced and fixed in ``a0_signoff_4.rst``. From S4 on, the flow's final figure is OpenROAD's, one corner a session, and ``make compare-signoff`` holds the named budget paths within 25 ps of sign-off in setup at SS and 10 ps in hold at FF.

@@ -84,6 +84,44 @@ The status side lies in ``spare_g024`` (8 cells), ``spare_g025`` (3) and ``spare
 
 The change's nets on the derivative (``make compact-a1-picture``, run D4).
 
+Run F4: all five levels from a fresh clone
+------------------------------------------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of 26aee68 with an empty build folder built and signed off every level as jobs side by side::
+
+   SIGNOFF PASS plu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS plu_compact_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: 54 passed, 0 failed
+
+Each level's record item passed 18 of 18, and every final DEF equals its digest in ``runs/released_bases.txt`` (``a1-released`` and ``compact-a1-released`` against release 1.5), so the A1 layouts of E3 and D4 rebuild byte for byte from the committed files. Every A1 check job passed (counts, both equivalence proofs per level, layer comparisons, own checks, the altered copies, the mutant 13 proof and its self-test, the base self-tests), and so did every hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - jobs
+     - time
+     - peak resident memory
+   * - layouts of A0, the grade and the derivative
+     - 4 to 5 min
+     - 1.7 GB
+   * - layouts of both A1 levels, with their layer comparisons
+     - 5 min
+     - 5.3 GB
+   * - sign-off runs at 6 threads
+     - 16 min 30 s to 19 min 01 s
+     - 16.5 to 18.1 GB
+   * - hand-offs at 3 threads
+     - 4 to 6 min
+     - 3.3 GB
+   * - whole run
+     - 1 h 16 min 32 s
+     - 30.9 GB at once
+
+The whole run took 33% of run D3's 3 h 54 min and 62% of run F3's 2 h 03 min. The layouts of A0, the grade and the derivative took 4 to 5 min against F3's 10.8 to 12.8 min at the same thread counts and gave the same DEFs, and the sign-off runs 16.5 to 19.0 min at 6 threads against 33.6 to 37.9 min at 5. Most of the gain is the machine's speed, not the settings.
+
 Before and after
 ----------------
 
@@ -130,3 +168,8 @@ Before and after
      - 94.1 mW
      - 95.0 mW
      - 95.0 mW
+
+Not used
+--------
+
+The change's own session times the routed change with the SS and FF corners loaded together and reads ``lookup_ready`` at 12.3 ps at SS (``A1 final, extracted`` in ``6_final.log``), where ``make a1-final-timing``, one corner a session, reads 37.6 ps and sign-off 48.1 ps. Only the one-corner figures are reported. The two-corner reading was not compared on run E2's build.
