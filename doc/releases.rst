@@ -3,6 +3,26 @@ Chameleon-PLU release notes
 
 One section per release, newest first. Each gives the commit that carries the release, what it adds, the run that built it, its sign-off lines and what was not run, and then the narrative with every figure and reason as it stood at that release. The runs are in ``runs/README.rst`` with a record of each. The open items at the current release close the page.
 
+Release 1.5
+-----------
+
+:Commit: 6956367 (the A1 levels' recorded rows and release 1.5's digests of their final DEFs); documents in the commits after it
+:Adds: A1's metal change cut again on A0's and the derivative's released layouts, so that a STATUS read in the data phase of a clear returns STATUS.WRITE_FORCED as the clear leaves it
+:Built by: run F4, ``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of 26aee68, ``signoff: 54 passed, 0 failed``, 1 h 17 min on 15 cores and 47 GB
+:Sign-off: run F4: **SIGNOFF PASS** on ``plu`` (29 passed), ``plu_a1`` (30), ``plu_1200`` (30), ``plu_compact`` (30) and ``plu_compact_a1`` (30), each with the release bars and record 18 of 18; runs E3 and D4 before it, each with ``--record`` (29 passed)
+:Release run: ``make release`` as one command in run F4's clone at 26aee68: **SIGNOFF PASS** on ``plu`` (29 passed), ``plu_a1`` (30), ``plu_1200`` (30), ``plu_compact`` (30) and ``plu_compact_a1`` (30), each with record 18 of 18 (``release: 5 passed, 0 failed``, 50 min 15 s, two runs at once at 6 threads and 21 GB, peaks 16.4 to 19.3 GB)
+:CI: 16 of 16 steps in 5 min 34 s alone, in a fresh clone of d0f3932 with an empty HOME
+:Not run: CI beside a sign-off or release run; a whole run on the machine of run F3, whose speed the run times of release 1.4 rest on
+
+Release 1.5 changes the layouts of ``plu_a1`` and ``plu_compact_a1`` only, in metal. A0, the grade and the derivative, and every base layer of the two A1 levels, are as released. In A1 the register slave loaded ``hrdata`` for a STATUS read from the sticky bit as it stood before the edge that clears it, so a read whose address phase was a clear's data phase returned the bit still set (0x42 where 0x40 was due). The read term now takes the bit's next value, as MODE and MODE_BUSY already forwarded a write in its data phase. ``test=forced`` reads STATUS in the cycle after each clear and fails at cycle 660 on the RTL before the fix, and the altered copy ``read_before_clear`` keeps it failing. The status change takes 23 spare cells (22 before) on both levels, and each level's change was cut from spare cells on its released start, proved equivalent to the fixed RTL, routed with no marker and signed off again (runs E3 and D4). The layer comparisons list M2 to M7 and V1 to V6 and no base layer, and the GDS base layers of both A1 levels equal their starts'. Their final DEFs are release 1.5's digests in ``runs/released_bases.txt``. The change that releases 1.0 to 1.4 were cut with stays in ``eco/superseded/release_1.4``.
+
+Closed in this release:
+
+- A STATUS read in the data phase of a clear returns the cleared bit in A1 and in the derivative's A1 (Chameleon-PLU interface, Bus protocol and Revision A1).
+- The interface page gives ``result_valid`` at reset and power-up, clocks stopped outside reset, a withdrawn table offer, the end of a drain and the bound on applying a mode, a round of at most 13 ``hclk`` cycles, and A1's bit when ``hclk`` stops or ``hresetn`` meets a forced write. The plan gives the throughput workload of each revision, and the README A0's synthesis cell limit of 96,000.
+- Sign-off's mutants check proves A1's mutant 13 equivalent itself, so both A1 levels catch 30 of 30 with 2 proved equivalent.
+- ``make signoff`` took 1 h 17 min (run F4), 33% of run D3's time, on a machine that ran the same layouts about 2.5 times as fast as run F3's.
+
 Release 1.4
 -----------
 
@@ -100,20 +120,20 @@ Release 1.0 is commit e2c9120, which carries the record of runs S5 and E2. ``sig
 Open items
 ----------
 
-At release 1.4.
+At release 1.5.
 
 - Four control mutants survive sign-off's mutant check (bar 14 of 20) on all five levels, because no port shows them and sign-off's bench may not reach inside the design. The own rule check (``make rules``) catches each.
-- A1's logic takes about 67 ps of the ``lookup_ready`` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 49.3 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps). The derivative keeps the reserve and ends 65.1 ps beyond it, and A1's change cut on it costs 15.2 ps of the path by sign-off's reading (109.9 ps against 330 ps in ``plu_compact_a1``).
+- A1's logic takes about 68 ps of the ``lookup_ready`` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 48.1 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps). The derivative keeps the reserve and ends 65.1 ps beyond it, and A1's change cut on it costs 15.2 ps of the path by sign-off's reading (109.9 ps against 330 ps in ``plu_compact_a1``).
 - In the derivative's north band M4 is full at the east cut: the global route's guides take 744 of the 742 M4 tracks that are clear of the supply shapes across a strap pitch (706 of 742 at the middle), while M6 keeps a third of its tracks. The router still found no congested edge and routed clean, but a later metal revision has little M4 there, and moving the demand to M6 by the router's layer adjustment overflowed (run C2). The derivative's A1 lies in the band's northwest quarter and took 3 more M4 guides at the west cut (538 to 541 of 742), none at the east cut.
 - The derivative needs 1,337 hold buffers against A0's 1,009, because its shorter wires give less natural hold, and its grant loop keeps 93 ps at SS against A0's 146 ps (flow timing).
 - The flow's extraction reads net capacitance about 13% above sign-off's with the same rules, so the flow stays 3 to 23 ps pessimistic on the named paths.
 - The hand-off timing models carry no OCV derate. The integration page gives the derate and margins that the chip must apply, from a comparison with the block's own timing.
-- The proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (``tools/README.rst``). It compares the module's two outputs only, so a scan shift through the spare flops, which would tell the two apart, is outside it.
+- The project's own proof of A1's mutant 13 runs in SymbiYosys, because the equivalence checker of the flow refuses two RTL versions of one module (``tools/README.rst``), and compares the module's two outputs only. Sign-off's mutants check also proves the mutant equivalent since run E3.
 - The cut report counts free tracks with the supply shapes at minimum spacing only, and global route guides only approximate wire demand.
-- CI took 10.5 minutes alone (4749d94) and 13.5 minutes beside a release run (eaa685b), 16 of 16 steps each; its derivative job waits for the placement job's threads.
-- ``make release`` passed as one command at eaa685b with its runs at 7 threads and 19 GB each, two at once, but the runs peaked at up to 21.2 GB, above what they were given; they now run at 6 threads and 21 GB, which no whole ``make release`` has tried yet; its first two runs, ``plu`` and ``plu_a1``, passed so at 4749d94 and peaked at 16.8 and 20.0 GB. At 005380d the out-of-memory killer had ended the grade's run, three runs having started together at 14 GB each beside run F2's hand-off.
-- ``make signoff`` took 2 h 03 min in run F3, 53% of run D3's 3 hours 54 minutes, not under half. The sign-off runs decide the time: each takes 34 to 38 minutes at 5 threads, peaks at 15.4 to 17.6 GB, and the machine has 47 GB. Run F3 held three at once at 14 GB each, which could have met their peaks together beyond the machine's memory; it passed, but not by design. A sign-off run is now given 21 GB at 6 threads, two at once, which by F3's durations gives about 2 h 10 min and which no whole ``make signoff`` has tried yet. The layouts of run F3 took 10.8 to 12.8 minutes against 8.2 to 9.7 in run F2 with equal results, so the machine's speed varied between the runs.
-- The job runner starts any job whose threads and memory fit, in the order given, with no look ahead. In run F3 A1's sign-off job waited 35 minutes after its layout while the A1 check jobs and the rule self-test took 2 threads at a time, and A0's hand-off waited 32 minutes for memory. With two sign-off runs at 6 threads and 21 GB, a third cannot start anyway and a check or hand-off has 3 threads beside them, but the runner itself still has no priority beyond the order.
+- CI took 5 min 34 s alone (d0f3932, 16 of 16 steps), against 10.5 minutes at 4749d94 on the slower machine; its derivative job waits for the placement job's threads.
+- ``make release`` passed as one command in 50 min 15 s (26aee68) at 6 threads and 21 GB a run, two at once, and its runs peaked at 16.4 to 19.3 GB. At 7 threads (eaa685b) they had peaked at up to 21.2 GB.
+- ``make signoff`` took 1 h 17 min in run F4, 33% of run D3's 3 hours 54 minutes, with each sign-off run given 21 GB at 6 threads, two at once, which held at most 30.9 GB together. The same layouts ran about 2.5 times as fast as in run F3 (2 h 03 min), so most of the gain is the machine's speed. By F3's durations the settings would give about 2 h 10 min on that machine, which no run has measured.
+- The job runner starts any job whose threads and memory fit, in the order given, with no look ahead. In run F4 two sign-off runs at 21 GB each left 2 GB of the 44 GB that it counts, so the checks and hand-offs (4 GB each) waited 40 minutes with 3 threads idle, although the runs peaked at 16.5 to 18.1 GB.
 - Paths through the SRAM, power and IR drop rest on the macro's typical-only view and its stated power, so they are estimates. The DRC deck runs on 72 of the die's 357 windows (63 of 315 on the derivative), as the sign-off command samples them.
 - CI builds no routed layout, so its released-bases step only reads the digest table and requires each level's rows. The digests themselves are compared in ``make signoff`` and before every A1 target.
 - The four-state reset simulation is locked with ``clk`` at 943 ps and runs so for the grade too. Its netlists carry no delays, so the period changes nothing in it.

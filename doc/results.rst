@@ -3,24 +3,24 @@ Chameleon-PLU targets and results
 
 The targets of the specification against the figures of each level, with the runs that gave them and the source of each figure: the sign-off command, the project's own checks (Chameleon-PLU own sign-off checks) or the testbench. Setup is at SS and hold at FF.
 
-All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of e9126df with an empty build folder (run F3, the levels side by side; run F2 at 6dea48d before it), and ``make release`` at eaa685b gave SIGNOFF PASS on all five. Their sign-off figures equal their recorded rows, which is what each level's record item checks, and every final DEF equals its released digest, so every figure below stands as its run gave it. The figures were first given by runs S5 and G2 (A0), E2 and G2 (A1), G1 and G2 (the grade), C1 and C3 (the derivative) and D1 and D3 (the derivative's A1), and the build of release 1.3 (run D3) gave them again.
+All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of 26aee68 with an empty build folder (run F4, the levels side by side), and ``make release`` in the same clone gave SIGNOFF PASS on all five. Their sign-off figures equal their recorded rows, which is what each level's record item checks, and every final DEF equals its released digest, so every figure below stands as its run gave it. The figures were first given by runs S5 and G2 (A0), E3 and G2 (A1), G1 and G2 (the grade), C1 and C3 (the derivative) and D4 (the derivative's A1).
 
 .. list-table::
    :header-rows: 1
 
    * - target (the specification's)
      - A0 (runs S5 and G2)
-     - A1 (runs E2 and G2)
+     - A1 (runs E3 and G2)
      - ``plu_1200`` (runs G1 and G2)
      - ``plu_compact`` (runs C1 and C3)
-     - ``plu_compact_a1`` (runs D1 and D3)
+     - ``plu_compact_a1`` (run D4)
      - source
    * - ``clk`` at SS with 5% OCV, 28 ps setup uncertainty: 943 ps (A0, A1), 833 ps (grade)
      - +35.5 ps worst setup slack
      - +35.2 ps
      - +36.3 ps
      - +51.1 ps
-     - +51.8 ps
+     - +52.0 ps
      - sign-off
    * - hold at FF, 8 ps uncertainty
      - +6.5 ps worst hold slack
@@ -31,10 +31,10 @@ All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--relea
      - sign-off
    * - ``lookup_ready`` out: 330 ps (A0 keeps 60 ps of it for A1), 292 ps in the grade with no reserve
      - 56.4 ps beyond the reserve
-     - 49.3 ps against the full 330 ps
+     - 48.1 ps against the full 330 ps
      - 50.6 ps
      - 65.1 ps beyond the reserve
-     - 109.9 ps against the full 330 ps
+     - 109.7 ps against the full 330 ps
      - sign-off
    * - other port budgets: lookup in 380 / 336 ps, result and ``table_ready`` out 330 / 292 ps, table write in 470 / 415 ps, AHB 1.25 ns
      - met in both modes at SS, TT and FF
@@ -87,17 +87,17 @@ All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--relea
      - sign-off
    * - spare cells 2% of cell area, even, flops on clock leaves and chains
      - 1.96%, spread 1.17 pitch, every spare flop on its clock and chain
-     - 39 of 660 used
+     - 40 of 660 used
      - 1.95%, spread 1.17 pitch, every spare flop on its clock and chain
      - 1.94%, spread 1.17 pitch, every spare flop on its clock and chain
-     - 39 of 660 used
+     - 40 of 660 used
      - own check
    * - A1: each change within 30 cells, no base-layer change
      - ..
-     - 17 (write priority) and 22 (write-forced status); 12 masks differ, M2 to M7 and V1 to V6, none a base layer
+     - 17 (write priority) and 23 (write-forced status); 12 masks differ, M2 to M7 and V1 to V6, none a base layer
      - ..
      - ..
-     - 17 and 22; 12 masks differ from the derivative's, M2 to M7 and V1 to V6, none a base layer; start digest-matched to release 1.2
+     - 17 and 23; 12 masks differ from the derivative's, M2 to M7 and V1 to V6, none a base layer; start digest-matched to release 1.2
      - own checks, sign-off frozen
    * - conflict-free latency at most 6 cycles (the grade: exactly 4, as A0)
      - 4 cycles, asserted on every vector
@@ -115,10 +115,10 @@ All five levels were last built by ``make signoff THREADS=6 SIGNOFF_ARGS=--relea
      - testbench
    * - mutants and coverage
      - 30 of 30 and 16 of 20 caught; 100% of lines and branches
-     - 29 of 30 and 16 of 20 caught (mutant 13 proved equivalent by ``make a1-mutant13-proof``); 100%
+     - 30 of 30 (mutants 4 and 13 proved equivalent) and 16 of 20 caught; 100%
      - 30 of 30 and 16 of 20; 100%
      - 30 of 30 and 16 of 20; 100%
-     - 29 of 30 and 16 of 20 caught, as A1; 100%
+     - 30 of 30 and 16 of 20 caught, as A1; 100%
      - sign-off
    * - scan: 16 chains, shift through every chain
      - 16 of 16

@@ -16,7 +16,7 @@ A0 as laid out in run S5 (`make readme-picture`): the SRAM banks, the read regis
 
 ## Targets and results
 
-Release 1.4 is commit 005380d. Its figures were last rebuilt by run F3 (`make signoff` in a fresh clone of e9126df, all five levels side by side), in which every level gave SIGNOFF PASS with the release bars and its sign-off figures equal to its recorded row; the run that first gave each figure is named in the column. Setup is at SS with 5% OCV, hold at FF; figures are sign-off's unless marked *own* (the project's own checks).
+Release 1.5 is commit 6956367. Its figures were last rebuilt by run F4 (`make signoff` in a fresh clone of 26aee68, all five levels side by side), in which every level gave SIGNOFF PASS with the release bars and its sign-off figures equal to its recorded row; the run that first gave each figure is named in the column. Setup is at SS with 5% OCV, hold at FF; figures are sign-off's unless marked *own* (the project's own checks).
 
 | target (the specification's) | `plu` (S5) | `plu_a1` (E3) | `plu_1200` (G1) | `plu_compact` (C1) | `plu_compact_a1` (D4) |
 |---|---|---|---|---|---|
@@ -50,7 +50,7 @@ The tools below must be installed. `build/` holds every result: it is not commit
 | `make release` | the sign-off command with the release bars on all five built levels | one `SIGNOFF PASS` line per level |
 | `make handoff` | the hand-off views of every level and their check | `build/handoff` |
 
-`THREADS` sets A0's and A1's layout threads; the grade and the derivatives are pinned at 8, because a layout repeats exactly only at a fixed count. The sign-off jobs run at 6 threads, the hand-offs at 3 and the other checks at 2. Jobs run side by side, never with more threads than `nproc` or more memory than the machine has less 3 GB; a sign-off run is given 9 GB and 2 GB a thread (21 GB at 6 threads), above its measured peaks of 17.6 GB at 5 threads and 21.2 GB at 7, so two run at once on 47 GB. On this machine's 15 cores and 47 GB, `make signoff` took 2 h 03 min (run F3), `make release` 1 h 31 min (eaa685b), and CI 10.5 minutes alone (4749d94) and 13.5 minutes beside a release run. Every other target is listed in the targets page.
+`THREADS` sets A0's and A1's layout threads; the grade and the derivatives are pinned at 8, because a layout repeats exactly only at a fixed count. The sign-off jobs run at 6 threads, the hand-offs at 3 and the other checks at 2. Jobs run side by side, never with more threads than `nproc` or more memory than the machine has less 3 GB; a sign-off run is given 9 GB and 2 GB a thread (21 GB at 6 threads), above its measured peaks of 16.4 to 19.3 GB at 6 threads, so two run at once on 47 GB. On this machine's 15 cores and 47 GB, `make signoff` took 1 h 17 min (run F4), `make release` 50 min (26aee68), and CI 5.5 minutes alone (d0f3932). Every other target is listed in the targets page.
 
 ## Open items
 
@@ -63,8 +63,7 @@ The tools below must be installed. `build/` holds every result: it is not commit
 - SRAM paths, power and IR drop are estimates; DRC samples 63 of 315 windows on the derivative (release notes, Open items).
 - CI builds no routed layout, so its released-bases step only reads the digest table (own sign-off checks).
 - The reset simulation runs at 943 ps for the grade too; its netlists carry no delays (own sign-off checks).
-- `make signoff` took 2 h 03 min (run F3), 53% of release 1.3's 3 h 54 min, not under half: the sign-off runs peak at up to 17.6 GB at 5 threads, so memory lets two run at once safely, and the settings for that are untried in a whole run (release notes, Release 1.4).
-- `make release` passed all five as one command at 7 threads (1 h 31 min), but its runs peaked above the 19 GB they were given; at the 6-thread, 21 GB setting since, only its first two runs have run, peaking at up to 20.0 GB (release notes, Release 1.4).
+- `make signoff` took 1 h 17 min (run F4), 33% of release 1.3's 3 h 54 min, mostly because this machine ran the same layouts 2.5 times as fast as run F3's; two sign-off runs at 21 GB each leave the checks and hand-offs waiting for memory (release notes, Open items).
 - The job runner starts any job whose threads and memory fit, in the order given, so a short check can take the threads of a waiting sign-off run (release notes, Open items).
 
 ## Documents
