@@ -122,6 +122,8 @@ Each level's record item passed 18 of 18, and every final DEF equals its digest 
 
 The whole run took 33% of run D3's 3 h 54 min and 62% of run F3's 2 h 03 min. The layouts of A0, the grade and the derivative took 4 to 5 min against F3's 10.8 to 12.8 min at the same thread counts and gave the same DEFs, and the sign-off runs 16.5 to 19.0 min at 6 threads against 33.6 to 37.9 min at 5. Most of the gain is the machine's speed, not the settings.
 
+``make release`` then ran in the same clone as one command, two runs at once at 6 threads and 21 GB: ``release: 5 passed, 0 failed`` in 50 min 15 s, SIGNOFF PASS on all five with record 18 of 18, peaks 16.4 to 19.3 GB. CI (``.ci/run``) passed 16 of 16 steps in 5 min 34 s alone in a fresh clone of d0f3932 with an empty HOME.
+
 Before and after
 ----------------
 
