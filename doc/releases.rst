@@ -123,7 +123,7 @@ Open items
 At release 1.5.
 
 - Four control mutants survive sign-off's mutant check (bar 14 of 20) on all five levels, because no port shows them and sign-off's bench may not reach inside the design. The own rule check (``make rules``) catches each.
-- A1's logic takes about 68 ps of the ``lookup_ready`` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 48.1 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps). The derivative keeps the reserve and ends 65.1 ps beyond it, and A1's change cut on it costs 15.2 ps of the path by sign-off's reading (109.9 ps against 330 ps in ``plu_compact_a1``).
+- A1's logic takes about 68 ps of the ``lookup_ready`` path at SS by sign-off's reading (116.4 ps against 330 ps in A0, 48.1 ps in A1), more than the 60 ps that A0 kept. A1 meets 330 ps because A0's path ended with 56.4 ps beyond the reserve. The grade keeps no reserve, so it has no room for such a change (50.6 ps at 292 ps). The derivative keeps the reserve and ends 65.1 ps beyond it, and A1's change cut on it costs 15.4 ps of the path by sign-off's reading (109.7 ps against 330 ps in ``plu_compact_a1``).
 - In the derivative's north band M4 is full at the east cut: the global route's guides take 744 of the 742 M4 tracks that are clear of the supply shapes across a strap pitch (706 of 742 at the middle), while M6 keeps a third of its tracks. The router still found no congested edge and routed clean, but a later metal revision has little M4 there, and moving the demand to M6 by the router's layer adjustment overflowed (run C2). The derivative's A1 lies in the band's northwest quarter and took 3 more M4 guides at the west cut (538 to 541 of 742), none at the east cut.
 - The derivative needs 1,337 hold buffers against A0's 1,009, because its shorter wires give less natural hold, and its grant loop keeps 93 ps at SS against A0's 146 ps (flow timing).
 - The flow's extraction reads net capacitance about 13% above sign-off's with the same rules, so the flow stays 3 to 23 ps pessimistic on the named paths.
